@@ -1,0 +1,531 @@
+Interface specification
+=======================
+
+The correlator has two levels. ``das_top`` takes the interleaved I/Q samples of four fibers, derotates each fiber by its own NCO, and feeds four copies of the channel partition ``das_channel``. Each channel correlates overlapping 1,024-sample segments against the code spectrum and returns a trace of 1,024 complex lags for every 512 samples. The top merges the four lag streams into one trace stream and holds the registers and the code-spectrum memory.
+
+All arithmetic below is two's complement. ``>>>`` is an arithmetic shift right. ``sat16(v)`` clamps ``v`` to [-32768, 32767] and ``sat8(v)`` to [-128, 127]. Every rounding in this document is round half up, ``(v + 2^(n-1)) >>> n``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Logic
+   * - ``clk_core``
+     - 115 MHz
+     - port
+     - channels, sample FIFO read side, NCOs, segment timing, code server, trace merge, counters and sticky flags
+   * - ``clk_axi``
+     - 57.5 MHz
+     - ``clk_core`` divided by 2 inside ``das_top``
+     - AXI4-Lite slave and configuration registers
+   * - ``clk_smp``
+     - 40 MHz, asynchronous to ``clk_core``
+     - port
+     - sample FIFO write side
+
+``clk_axi`` rises on every second rising edge of ``clk_core``. The output ``axi_phase`` is a ``clk_core`` register output that is 1 in each core cycle that ends on a rising edge of ``clk_axi``. A bus master on ``clk_core`` therefore drives the AXI4-Lite inputs after a rising ``clk_core`` edge at which ``axi_phase`` goes to 1, and the slave samples them, and changes its outputs, on the next rising edge. Because ``axi_phase`` is registered, it is sampled by the bench at a rising edge with the value it had in the cycle before.
+
+Each reset is active low and asserted asynchronously. Each is released through a two-stage synchronizer in its own domain, so the logic leaves reset at the second rising edge of its clock at which the pin is high. Registers that drive a memory's enable, write, address or data pins, all logic that feeds them, and ``clk_axi`` registers that ``clk_core`` logic reads take a synchronous reset from two further flip-flops after the synchronizer. Their assertion therefore falls on a clock edge, and a memory access or a bus transfer is never cut short. In ``test_mode`` every synchronizer is bypassed.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Ports
+   * - ``rst_smp_n``
+     - sample FIFO, both pointers and their synchronizers; samples still in the FIFO are lost
+     - everything else: sample index, traces in progress, registers, code memory
+     - ``smp_valid`` is ignored from the assertion until the release has passed the synchronizer
+   * - ``rst_core_n``
+     - sample FIFO (both sides), NCO phases, sample index, channels, code server, trace merge, counters and sticky flags, ``axi_phase``
+     - configuration registers, code memory contents, ``clk_axi`` keeps running in phase
+     - ``trc_valid`` falls at once and a trace in progress is never completed; ``smp_valid`` is ignored; a code-window access waits
+   * - ``rst_axi_n``
+     - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables
+     - sample path, channels, traces in progress, counters and sticky flags, code memory contents
+     - the AXI4-Lite ready and valid outputs are 0; ``clk_axi`` keeps running
+
+The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. Either reset alone leaves ``clk_axi`` running in phase.
+
+Each side of the sample FIFO also receives the other side's reset through a synchronizer of its own. While either reset is asserted both pointers and both pointer synchronizers are held clear, so the FIFO leaves any reset empty. The write side accepts a sample at a rising ``clk_smp`` edge only when it is out of reset, that is from the third rising ``clk_smp`` edge at which both ``rst_smp_n`` and ``rst_core_n`` are sampled high. A sample offered at an earlier edge is dropped and is not counted.
+
+After ``rst_core_n`` is released the sample index starts again at 0 with the first sample that the FIFO delivers, every channel starts empty, and the trace stream starts with a header beat.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional (``func``)
+     - 0
+     - 0
+     - as above
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - ``clk_core`` and ``clk_smp`` at 25 MHz, ``clk_axi`` replaced by ``clk_core``
+   * - scan capture
+     - 1
+     - 0
+     - as in shift
+
+Scan chains are inserted after synthesis. Each chain lies in one clock domain and holds at most about 300 flip-flops. Clock gates pass the clock while ``scan_en`` or ``test_mode`` is 1.
+
+das_top ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - sample clock
+   * - ``rst_core_n``, ``rst_axi_n``, ``rst_smp_n``
+     - in
+     - 1 each
+     -
+     - resets, active low
+   * - ``smp_data``
+     - in
+     - 64
+     - ``clk_smp``
+     - fiber k in bits [16k+15:16k]: I in [16k+7:16k], Q in [16k+15:16k+8], 8-bit signed
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_smp``
+     - one sample of all four fibers at each rising edge where it is 1
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 13
+     - ``clk_axi``
+     - byte address; bits [1:0] are ignored
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rready``
+     - in/out
+     - 1 each
+     - ``clk_axi``
+     - AXI4-Lite handshakes; ready and valid outputs of the slave
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - ``clk_axi``
+     - write data and byte strobes
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2 each
+     - ``clk_axi``
+     - always OKAY (0)
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``clk_axi``
+     - read data
+   * - ``axi_phase``
+     - out
+     - 1
+     - ``clk_core``
+     - 1 in each core cycle that ends on a rising ``clk_axi`` edge
+   * - ``trc_data``
+     - out
+     - 64
+     - ``clk_core``
+     - trace stream beat
+   * - ``trc_valid``, ``trc_last``
+     - out
+     - 1 each
+     - ``clk_core``
+     - beat valid; last beat (trailer) of a trace
+   * - ``trc_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - sink takes the beat at a rising edge where ``trc_valid`` and ``trc_ready`` are both 1
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_axi``
+     - level interrupt, 1 while any enabled sticky flag is set
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - test controls, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 48 each
+     -
+     - scan chains; bits [8k+7:8k] are the chains of channel k, bits [47:32] the top's own
+
+das_channel ports
+-----------------
+
+Every port is on ``clk_core`` and is registered inside the channel next to its pin. The top registers the other side too. The channel's parameter ``TWIDDLE_WIDTH`` sets the width of its twiddle factors (12 to 18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1 each
+     - clock; reset, active low, already synchronized by the top
+   * - ``sample_data``
+     - in
+     - 16
+     - derotated sample, I in [7:0], Q in [15:8]
+   * - ``sample_valid``
+     - in
+     - 1
+     - a sample; never 1 in two consecutive cycles
+   * - ``sample_first``
+     - in
+     - 1
+     - with ``sample_valid``: this sample is the first of a half-segment (segment start)
+   * - ``code_req``
+     - out
+     - 1
+     - request of one code-memory word
+   * - ``code_addr``
+     - out
+     - 9
+     - word address of the request
+   * - ``code_data``
+     - in
+     - 64
+     - code word, broadcast to all channels
+   * - ``code_valid``
+     - in
+     - 1
+     - ``code_data`` holds this channel's word; 4 cycles after ``code_req`` at the pins
+   * - ``lag_data``
+     - out
+     - 64
+     - two lags of a trace
+   * - ``lag_valid``, ``lag_last``
+     - out
+     - 1 each
+     - a beat; the last of the 512 beats of a trace
+   * - ``lag_ready``
+     - in
+     - 1
+     - stop request (see below)
+   * - ``cfg_enable``
+     - in
+     - 1
+     - channel enable
+   * - ``cfg_scale_fwd``, ``cfg_scale_inv``
+     - in
+     - 10 each
+     - scale schedules; bit s halves the output of stage s
+   * - ``status_readout``
+     - out
+     - 1
+     - the channel has a trace whose beats are not all sent
+   * - ``status_sequence``
+     - out
+     - 16
+     - sequence number of the trace being computed or read out
+   * - ``status_saturated``
+     - out
+     - 1
+     - some value of the current trace saturated
+   * - ``status_late``
+     - out
+     - 1
+     - a segment start was dropped while the current trace was computed
+   * - ``status_code_miss``
+     - out
+     - 1
+     - a code word of the current trace did not arrive
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan chains
+
+Samples and segments
+--------------------
+
+The top pops one word from the sample FIFO whenever it holds one, but never in two consecutive core cycles. Popped samples are numbered by the sample index n, which counts from 0 after ``rst_core_n``. Each fiber's sample is derotated by its channel's NCO and sent to that channel with ``sample_valid``. ``sample_first`` is 1 with sample n at channel k when n mod 512 = 128k, so channel k starts its segments k quarter traces after channel 0. All four channels receive the same n at the same time.
+
+NCO derotation
+~~~~~~~~~~~~~~
+
+Channel k's NCO holds a 32-bit phase p, which is 0 after ``rst_core_n``. Sample n of fiber k is rotated with the phase p that holds when it is popped, and p then steps by ``FREQ`` of channel k (modulo 2^32). A write to ``FREQ`` takes effect with the next popped sample. With ``x = xi + j·xq`` the 8-bit sample, ``m = p[31:22]`` and the 10-bit table below:
+
+.. code-block:: text
+
+   c  = cos10(m)          s = sin10(m)
+   yi = sat8((xi·c + xq·s + 256) >>> 9)
+   yq = sat8((xq·c - xi·s + 256) >>> 9)
+
+``cos10`` and ``sin10`` come from the quarter-wave table ``T10[i] = floor(511·cos(2πi/1024) + 0.5)`` for i = 0 to 256, extended as given for the twiddle table below with 1,024 points in a turn. Derotation therefore multiplies by e^(-jθ), θ = 2πm/1024.
+
+Channel segments
+~~~~~~~~~~~~~~~~
+
+Channel k counts every ``sample_first`` it receives since ``rst_core_n`` in a 16-bit sequence counter j (0, 1, 2 …), enabled or not. The segment started by the j-th ``sample_first`` holds the 1,024 samples before it, n = 128k + 512(j-2) to 128k + 512j - 1. Its start index is s = (128k + 512j) mod 1024, and a lag l of its trace belongs to fiber bin (l + s) mod 1024, so a fixed reflector stays in one bin from trace to trace and channel to channel.
+
+A channel with ``cfg_enable`` 0 writes no samples and starts no trace. Once enabled, it writes samples from the next ``sample_first`` on, and starts a trace at the third ``sample_first`` after it was enabled, and at every one after that. A trace in progress always completes, even if ``cfg_enable`` falls.
+
+A channel is busy from the ``sample_first`` that starts a trace until the last beat of that trace has left it. A ``sample_first`` that arrives while the channel is busy is a late segment start. That segment gets no trace, the sequence number still counts it, and ``status_late`` is set for the trace being computed, so that its trailer carries the mark. The next segment is processed normally.
+
+Correlation
+-----------
+
+Frame values are 16-bit I and Q. A raw sample enters the forward transform as ``x = (xi << 7) + j·(xq << 7)``, with the older half-segment at frame addresses 0 to 511 and the newer at 512 to 1023.
+
+Twiddles
+~~~~~~~~
+
+With W = ``TWIDDLE_WIDTH`` and A = 2^(W-1) - 1, the quarter-wave table is ``T[i] = floor(A·cos(2πi/1024) + 0.5)`` for i = 0 to 256. For an exponent e from 0 to 511:
+
+.. code-block:: text
+
+   cos(e) = T[e]        for e <= 256,   -T[512-e]  for e > 256
+   sin(e) = T[256-e]    for e <= 256,    T[e-256]  for e > 256
+
+The forward twiddle is ``wr + j·wi`` with ``wr = cos(e)``, ``wi = -sin(e)``. The inverse twiddle is its conjugate, ``wi = +sin(e)``. In a complex product ``(ar + j·ai)(wr + j·wi)`` the real part is ``ar·wr - ai·wi`` and the imaginary part ``ar·wi + ai·wr``, both at full precision.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Radix-2 decimation in frequency, in place, natural order in, bit-reversed order out. Stage s (0 to 9) has span h = 512 >> s and ``sc = cfg_scale_fwd[s]``. For every p with (p mod 2h) < h, q = p + h and e = (p mod h) << s:
+
+.. code-block:: text
+
+   sum  = x[p] + x[q]                          (17 bits a part)
+   diff = x[q] subtracted from x[p]            (17 bits a part)
+   t    = diff · w(e)                          (full precision)
+   x[p] = sat16((sum + sc) >>> sc)             each of I and Q
+   x[q] = sat16((t + 2^(W-2+sc)) >>> (W-1+sc)) each of I and Q
+
+Spectral multiply
+~~~~~~~~~~~~~~~~~
+
+After the forward transform, frame address a holds bin b = bitrev10(a). Code word w of ``u_code`` holds bin w in bits [31:0] and bin w + 512 in bits [63:32], each as I in the lower and Q in the upper 16 bits, with unit magnitude at 2^15. For each a, with ``c = cr + j·ci`` the code bin b:
+
+.. code-block:: text
+
+   x[a] = sat16((xr·cr + xi·ci + 2^14) >>> 15) + j·sat16((xi·cr - xr·ci + 2^14) >>> 15)
+
+which is x times the conjugate of c. Addresses 2v and 2v+1 need bins bitrev9(v) and bitrev9(v) + 512, which are one code word, so the channel requests word bitrev9(v) once for the two.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+Radix-2 decimation in time, in place, bit-reversed order in, natural order out. Stage s (0 to 9) has span h = 1 << s and ``sc = cfg_scale_inv[s]``. For every p with (p mod 2h) < h, q = p + h and e = (p mod h) << (9 - s), with the inverse twiddle:
+
+.. code-block:: text
+
+   t    = x[q] · w(e)                                    (full precision)
+   x[p] = sat16((x[p]·2^(W-1) + t + 2^(W-2+sc)) >>> (W-1+sc))
+   x[q] = sat16((x[p]·2^(W-1) - t + 2^(W-2+sc)) >>> (W-1+sc))
+
+where both lines use x[p] as it was before the butterfly. The last stage writes no memory: its butterfly j (p = j, q = j + 512) is lag beat j, which carries lag j and lag j + 512.
+
+Saturation
+~~~~~~~~~~
+
+Any clamp by ``sat16`` in either transform or in the spectral multiply sets ``status_saturated`` for the trace. The derotator's ``sat8`` sets no flag.
+
+Lag stream
+----------
+
+Beat j of a trace (j = 0 to 511) is ``lag_data = {Q(j+512), I(j+512), Q(j), I(j)}``, 16 bits each, and ``lag_last`` is 1 on beat 511. With ``lag_ready`` high, beats leave at one a cycle.
+
+``lag_ready`` is a stop request, not a per-beat handshake. The top takes every beat with ``lag_valid`` high. The channel issues no new beat while it sees ``lag_ready`` low, and at most 12 beats leave the channel after the first rising edge at which ``lag_ready`` is low at its pin. ``status_readout`` goes to 1 when a trace's last inverse stage is due, and falls with the beat that carries ``lag_last``. The status outputs that describe a trace (``status_sequence``, ``status_saturated``, ``status_late``, ``status_code_miss``) are valid, for that trace, in the cycle of its ``lag_last`` beat.
+
+With ``lag_ready`` high throughout, the last beat of a trace leaves the channel at most 11,400 cycles after the ``sample_first`` that started it. A trace period is 11,776 core cycles at 5 MS/s.
+
+Code spectrum
+-------------
+
+The top's code server takes ``code_req`` and ``code_addr`` from the four channels. The request is registered at the channel's pin (cycle 0), in the code server (1), the memory reads at its clock edge (2), its output is registered (3) and drives ``code_data`` with the requesting channel's ``code_valid``. The channel registers both (4) and the multiplier takes them into its operand register (5). Each channel requests at most one word every second cycle, and only during its own spectral multiply. The four multiply windows are 2,944 cycles apart and last about 1,030 cycles each, so they never overlap in operation. If two channels still request in one cycle, the lowest-numbered one is served. The other's ``code_valid`` stays 0, the channel then uses zero for those two bins and sets ``status_code_miss`` for the trace.
+
+An AXI4-Lite access to the code window is carried out in the first core cycle in which no channel requests, and never changes a word that a channel is reading in the same cycle.
+
+Trace stream
+------------
+
+The merge sends each trace whole, as one header beat, the 512 lag beats in order and one trailer beat. ``trc_last`` is 1 on the trailer only. The beat after a trailer, or the first beat after ``rst_core_n``, is a header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Contents
+   * - header
+     - [63:60]
+     - 4'hA
+   * -
+     - [57:56]
+     - channel k
+   * -
+     - [47:32]
+     - sequence number j
+   * -
+     - [9:0]
+     - start index s
+   * -
+     - others
+     - 0
+   * - lag beat j
+     - [63:0]
+     - ``{Q(j+512), I(j+512), Q(j), I(j)}``
+   * - trailer
+     - [63:60]
+     - 4'h5
+   * -
+     - [57:56]
+     - channel k
+   * -
+     - [47:32]
+     - sequence number j
+   * -
+     - [2]
+     - code miss
+   * -
+     - [1]
+     - late: a later segment start was dropped while this trace was computed
+   * -
+     - [0]
+     - saturated
+   * -
+     - others
+     - 0
+
+``trc_valid``, ``trc_data`` and ``trc_last`` follow the AXI4-Stream rule. Once ``trc_valid`` is 1 it stays 1, with the beat unchanged, until the sink takes it. ``trc_ready`` reaches only a two-entry skid buffer at the output, so the sink may lower and raise it in any cycle. Every beat is delivered once and in order.
+
+When one trace is complete, the merge serves the lowest-numbered channel whose ``status_readout`` is 1. It gives that channel ``lag_ready`` while its 32-entry FIFO has room for the beats that can still arrive, and holds the others' ``lag_ready`` low until the trailer has been queued. A channel waiting for the merge stalls its last inverse stage.
+
+Least acceptance rate
+~~~~~~~~~~~~~~~~~~~~~
+
+No trace is lost while ``trc_ready`` is 1 in at least 60% of the cycles in which a trace is being sent, with the sample clock within 1% of its nominal rate. A random pattern with ``trc_ready`` low in 40% of cycles meets this. The header and 512 lag beats of a trace then leave within the channel's spare cycles before its next segment start. Below that rate a channel is still busy when its next segment starts. That segment is dropped as a late segment start, the trailer of the trace that was late carries the late mark, the trace of the dropped segment is never sent, its sequence number is skipped, and ``DROPS`` counts the late trace. No trace is ever sent in part, except when ``rst_core_n`` cuts the stream.
+
+Registers
+---------
+
+Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable byte. A read of an unmapped address returns 0 and a write to one is ignored, both with OKAY. The slave handles one transfer at a time. When a write address and a read address are both offered, the write is served first. A write's response is sent after the write has taken effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4441_5301
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [3:0] ``cfg_enable`` of channels 3 to 0
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [3:0] saturated, [7:4] late segment, [11:8] code miss, one bit a channel; set by the trailer of a trace that carries the mark
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - the same bits; ``irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not 0
+   * - 0x010
+     - ``SAMPLE_INDEX``
+     - RO
+     - 0
+     - sample index n of the next sample to be popped
+   * - 0x100 + 0x20k
+     - ``SCALE`` of channel k
+     - RW
+     - 0x03FF_03FF
+     - [9:0] forward schedule, [25:16] inverse schedule
+   * - 0x104 + 0x20k
+     - ``FREQ`` of channel k
+     - RW
+     - 0
+     - NCO frequency word
+   * - 0x108 + 0x20k
+     - ``TRACES`` of channel k
+     - RO
+     - 0
+     - traces sent (trailers taken by the sink), modulo 2^32
+   * - 0x10C + 0x20k
+     - ``DROPS`` of channel k
+     - RO
+     - 0
+     - traces whose trailer carries the late mark, modulo 2^32; the number of dropped segments is the gap in sequence numbers
+   * - 0x1000 to 0x1FFF
+     - code window
+     - RW
+     - kept
+     - code word w at 0x1000 + 8w (bins w) and 0x1004 + 8w (bins w + 512)
+
+``STATUS``, ``TRACES``, ``DROPS`` and ``SAMPLE_INDEX`` live on ``clk_core`` and are cleared by ``rst_core_n``, not by ``rst_axi_n``. A ``STATUS`` bit that is set and cleared in the same cycle stays set. A write of 1 to a ``STATUS`` bit clears it once, whatever the phase of ``clk_axi``. ``CONTROL``, ``IRQ_ENABLE``, ``SCALE`` and ``FREQ`` are cleared by ``rst_axi_n`` only, and reach the channels and NCOs within 3 core cycles of the write. A change of a channel's ``SCALE`` during a trace applies from the next stage that starts.
+
+A code-window access waits for the code server. While ``rst_core_n`` is asserted it waits until the core domain is out of reset, and a write that was already carried out when the reset came may be carried out again, with the same data.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two channels request the code memory in one cycle
+     - cannot occur in operation; the lowest-numbered is served, the other flags code miss
+   * - AXI4-Lite access to ``u_code`` against channel reads
+     - channels first; the access waits for a free core cycle (at most one cycle while a channel multiplies)
+   * - write and read address offered together
+     - write first
+   * - ``trc_ready`` low
+     - beats wait in the skid buffer and merge FIFO, then the channel's last stage stalls; see the least acceptance rate
+   * - late segment start
+     - dropped, counted in ``DROPS`` and ``STATUS``, marked in the trailer of the trace that was running
+   * - saturation
+     - clamped value, flag in the trailer and ``STATUS``
+   * - full sample FIFO
+     - cannot fill while ``clk_core`` runs at its rate; a sample offered while it is full is dropped without a flag
+   * - ``STATUS`` set and W1C in one cycle
+     - the bit stays set
+   * - a reset alone in mid-traffic
+     - as the reset table above; the first access after it follows the synchronizer rules
