@@ -289,7 +289,7 @@ Channel k's NCO holds a 32-bit phase p, which is 0 after ``rst_core_n``. Sample 
    yi = sat8((xi·c + xq·s + 256) >>> 9)
    yq = sat8((xq·c - xi·s + 256) >>> 9)
 
-``cos10`` and ``sin10`` come from the quarter-wave table ``T10[i] = floor(511·cos(2πi/1024) + 0.5)`` for i = 0 to 256, extended as given for the twiddle table below with 1,024 points in a turn. Derotation therefore multiplies by e^(-jθ), θ = 2πm/1024.
+``cos10`` and ``sin10`` come from the quarter-wave table ``T10[i] = floor(511·cos(2πi/1024) + 0.5)`` for i = 0 to 256. For m from 0 to 511 they are extended as the twiddle table below, and for m from 512 to 1023 both are negated, ``cos10(m) = -cos10(m-512)`` and ``sin10(m) = -sin10(m-512)``. Derotation therefore multiplies by e^(-jθ), θ = 2πm/1024.
 
 Channel segments
 ~~~~~~~~~~~~~~~~
@@ -333,7 +333,7 @@ Radix-2 decimation in frequency, in place, natural order in, bit-reversed order 
 Spectral multiply
 ~~~~~~~~~~~~~~~~~
 
-After the forward transform, frame address a holds bin b = bitrev10(a). Code word w of ``u_code`` holds bin w in bits [31:0] and bin w + 512 in bits [63:32], each as I in the lower and Q in the upper 16 bits, with unit magnitude at 2^15. For each a, with ``c = cr + j·ci`` the code bin b:
+After the forward transform, frame address a holds bin b = bitrev10(a). Code word w of ``u_code`` holds bin w in bits [31:0] and bin w + 512 in bits [63:32], each as I in the lower and Q in the upper 16 bits, with unit magnitude at 2^15. The bins are the DFT of the code with the kernel e^(-j2πkn/1024), the same sign as the forward transform, divided by their magnitude of 32. For each a, with ``c = cr + j·ci`` the code bin b:
 
 .. code-block:: text
 
