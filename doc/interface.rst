@@ -44,8 +44,8 @@ Each reset is active low and asserted asynchronously. Each is released through a
      - everything else: sample index, traces in progress, registers, code memory
      - ``smp_valid`` is ignored from the assertion until the release has passed the synchronizer
    * - ``rst_core_n``
-     - sample FIFO (both sides), NCO phases, sample index, channels, code server, trace merge, counters and sticky flags, ``axi_phase``
-     - configuration registers, code memory contents, ``clk_axi`` keeps running in phase
+     - sample FIFO (both sides), NCO phases, sample index, channels, code server, trace merge, counters and sticky flags
+     - configuration registers, code memory contents, ``clk_axi`` and ``axi_phase`` keep running in phase
      - ``trc_valid`` falls at once and a trace in progress is never completed; ``smp_valid`` is ignored; a code-window access waits
    * - ``rst_axi_n``
      - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables

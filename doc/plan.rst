@@ -1,0 +1,409 @@
+Design specification
+====================
+
+The correlator is the signal-processing core of a four-fiber distributed acoustic sensing interrogator. Each fiber's backscatter arrives as 8-bit I and Q at 5 MS/s and is correlated against the code that modulates the laser. Every 512 samples, each fiber yields a complex Rayleigh trace of 1,024 range bins. The design is built in IHP SG13G2 at 115 MHz from two levels: the channel partition ``das_channel``, hardened once and placed four times, and the top ``das_top``, which holds the sample input, the NCOs, the code-spectrum memory, the trace merge and the registers.
+
+Ports, registers and the arithmetic to the bit are defined in the Interface specification and are not repeated here.
+
+Function
+--------
+
+The laser is phase-modulated by a Frank code of 1,024 chips, repeated without gaps, at one chip per sample. At 5 MS/s a chip lasts 200 ns, the time light takes to travel about 20 m of fiber and back, and 1,024 lags cover about 20 km. One code period of 1,024 samples (204.8 us) is the round trip over that length.
+
+Each channel correlates segments of 1,024 samples, hopped by 512, against the code. Because the code is periodic, a circular correlation over one code period gives all lags at once. It is computed by FFT in three passes over a frame of 1,024 complex values:
+
+#. A forward radix-2 FFT with decimation in frequency, natural order in and bit-reversed order out.
+#. A multiply of each bin by the conjugate of the code spectrum, in the bit-reversed order that the forward transform leaves.
+#. An inverse radix-2 FFT with decimation in time, bit-reversed order in and natural lag order out.
+
+Pairing a decimation-in-frequency forward transform with a decimation-in-time inverse removes any reordering pass. Scaling, rounding and saturation are given in the Interface specification, section Correlation.
+
+A segment starts every 512 samples (102.4 us), so each channel delivers a full complex trace every 11,776 core cycles (9.77 kHz), twice the round-trip rate. Because segments start every 512 samples while the code repeats every 1,024, a fixed point of the fiber appears at lag l in one trace and at lag (l + 512) mod 1024 in the next, and at other lags again in the other channels. Each trace header therefore carries the segment's start index s, and lag l belongs to fiber bin (l + s) mod 1024 (Interface specification, section Channel segments).
+
+Channel k starts its segments 128k samples after channel 0, a quarter trace or 2,944 core cycles. This spreads the four channels' use of the shared code memory and of the trace stream evenly over the trace period.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells (estimate)
+     - Ceiling in the specification's limits
+   * - ``das_channel``
+     - ``u_ch0`` (north-west), ``u_ch1`` (north-east), ``u_ch2`` (south-west), ``u_ch3`` (south-east)
+     - 17,000 each
+     - 34,000
+   * - ``das_top``
+     - one
+     - 11,000 of its own
+     - 22,000
+
+The whole design is about 79,000 cells (estimate) and 17 SRAMs. The ceiling is twice the estimate because synthesis settings alone move the count by half. Cell counts are reported against the estimates. Channel k takes ``smp_data[16k+15:16k]``.
+
+The channel's parameter ``TWIDDLE_WIDTH`` is 16. Any width from 12 to 18 must be accepted with the trace period unchanged, and nothing in the schedule depends on it.
+
+Channel
+-------
+
+The channel holds two raw half-segment buffers, two frame banks and the logic between them. Every port is registered next to its pin.
+
+Sample writer
+   Writes each derotated sample into the raw buffer that holds the older half of the current segment, which becomes the newer half of the next. At each segment start the roles of ``u_raw0`` and ``u_raw1`` swap. Because the first forward stage is still reading that buffer when the new samples begin, a sample is held until the first stage has read the address it overwrites.
+
+Butterfly
+   One radix-2 butterfly a cycle, shared by both transforms. It reads one operand from each frame bank (from each raw buffer in the first forward stage) and writes one result to each bank. The complex multiply by the twiddle is split over at least two register stages (see Budgets). Each stage's output is halved with rounding when its bit of the scale schedule is set, and saturated to 16 bits with a sticky flag.
+
+Twiddle generator
+   A quarter-wave table of 257 cosines of ``TWIDDLE_WIDTH`` bits, built in logic. Sine and cosine of each of the 512 exponents are formed from it by symmetry, and the inverse transform uses the conjugate twiddle.
+
+Spectral multiplier
+   One bin a cycle. The frame value is multiplied by the conjugate of the code bin and rounded to 16-bit I and Q, with the same saturation flag. One code word holds the bins of frame addresses 2v and 2v + 1, and a word is requested once for the two, in alternate cycles.
+
+Stage sequencer
+   Drives addresses, bank selects and write enables for the 20 transform stages, the multiply and the readout. It issues code requests five cycles ahead of their use, inserts the raw-buffer write slots, stalls the last inverse stage while ``lag_ready`` is low, detects late segment starts and drives the status outputs.
+
+Frame banks
+~~~~~~~~~~~
+
+Frame address a (10 bits) lies in bank parity(a), at row a[9:1]. The two operands of any radix-2 butterfly differ in one address bit, so they always lie in different banks. The same holds for the multiply, which works through addresses 2v and 2v + 1 in consecutive cycles, and for the readout, which reads j and j + 512. Each bank therefore sees at most one read and one write a cycle. Port A of each bank reads and port B writes.
+
+Top
+---
+
+Sample FIFO
+   64 bits wide and 8 deep, with Gray-coded pointers, written on ``clk_smp`` and read on ``clk_core``. The read side pops a word whenever the FIFO holds one, but never in two consecutive core cycles. At 5 MS/s against 115 MHz it normally holds a single word.
+
+NCO derotation
+   One per channel. A 32-bit phase accumulator steps once a sample by the channel's ``FREQ`` word, and its top 10 bits address a sine and cosine table built from a quarter-wave table of 257 values. The sample is multiplied by the complex value, rounded and saturated back to 8-bit I and Q (Interface specification, section NCO derotation).
+
+Segment timing
+   A counter of popped samples, the sample index, marks ``sample_first`` for channel k when the index modulo 512 is 128k. All four channels receive each sample in the same cycle.
+
+Code server
+   Takes ``code_req`` and ``code_addr`` from the four channels, reads ``u_code`` and returns ``code_data`` on one bus broadcast to all channels, with ``code_valid`` for the channel that asked. A register access to the code window takes a cycle in which no channel requests.
+
+Trace merge
+   Collects the four lag streams into the ``trc_`` stream, one trace at a time, as a header beat, 512 lag beats and a trailer beat. A 32-entry FIFO absorbs the sink's stalls and drives each channel's ``lag_ready``. A two-entry skid buffer at the north pins is the only logic that ``trc_ready`` reaches.
+
+Registers
+   The AXI4-Lite slave and the configuration registers on ``clk_axi``, and the event counters and sticky flags on ``clk_core`` (Interface specification, section Registers).
+
+Clock and reset logic
+   The clock divider, the test clock multiplexer, ``axi_phase`` and the reset synchronizers, described under Clocking and Resets.
+
+Cycle budget
+------------
+
+A trace period is 512 samples at 5 MS/s, which is 512 × 23 = 11,776 cycles of ``clk_core``. With one butterfly a cycle, each transform takes 10 stages of 512 butterflies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Cycles per trace
+   * - forward FFT, whose first stage reads the raw buffers directly, so loading costs no cycles of its own
+     - 5,120
+   * - spectral multiply, one bin a cycle
+     - 1,024
+   * - inverse FFT, whose last stage drives ``lag_data``, so readout costs no cycles of its own
+     - 5,120
+   * - drains between passes, raw-buffer write slots, and last-stage stalls while ``lag_ready`` is low
+     - at most 400
+   * - reserve for a sample clock running fast against ``clk_core``
+     - at least 112
+   * - trace period
+     - 11,776
+
+The last inverse stage writes no memory. Its butterfly j produces lags j and j + 512, which leave together as lag beat j.
+
+Stage boundaries
+~~~~~~~~~~~~~~~~
+
+Within a stage the butterflies are issued in natural order, by increasing lower address p. With this order a stage does not have to wait for the one before it.
+
+In the forward transform, stage s has span h = 512 >> s. Butterfly b of stage s + 1 reads two addresses that stage s wrote in its butterflies b, b - h/2 or b + h/2, depending on where b lies in its block. In the inverse transform, with span h = 1 << s, the sources are butterflies b - h, b and b + h. The look-ahead is therefore at most 256 butterflies, half a stage, in both transforms.
+
+Butterfly b of stage s + 1 is issued 512 cycles after butterfly b of stage s. Its operands were written no later than butterfly b + 256 of stage s, which completes D cycles after its issue, where D is the depth of the butterfly pipeline from operand read to result write. The operands are therefore ready at least 256 - D cycles before they are read. Any pipeline shorter than 256 cycles runs the ten stages of a transform back to back without a bubble, and a result is not read in the cycle in which it is written. This also keeps the two-port banks, which have no collision handling, free of a read and a write to one address in one cycle.
+
+Drains and write slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+The overhead that is not a stall is made of three parts:
+
+* A drain at each of the two pass boundaries, forward to multiply and multiply to inverse, of at most one pipeline depth, about 10 cycles each (estimate).
+* The latency of the last lag beat after its butterfly is issued, about 10 cycles (estimate).
+* The raw-buffer write slots. During the first forward stage both raw buffers are read in every cycle, and a single-port macro cannot take a write in the same cycle. Each sample that arrives during those 512 cycles costs one butterfly slot, and at one sample every 23 cycles that is 23 slots. Samples that arrive later in the trace are written while the raw buffers are idle.
+
+Together these come to about 55 cycles (estimate). The Interface specification bounds them at 136, since with ``lag_ready`` high the last beat leaves at most 11,400 cycles after the segment start (section Lag stream).
+
+Least acceptance rate
+~~~~~~~~~~~~~~~~~~~~~
+
+The rest of the 400 cycles covers stalls of the last inverse stage while ``lag_ready`` is low. The 112 cycles above them let the sample clock run fast by up to 112 / 11,664, or 0.96%, before segments start late.
+
+A sink that takes a beat in a fraction r of the cycles needs 513 / r cycles for a trace's header and lag beats. When the channel's last beat leaves, the merge still holds about 16 beats. About 14 are in its FIFO, which keeps the rest of its 32 entries free for beats in flight (up to 12 from the channel, and those in the port registers between them), and 2 are in the skid buffer. The last inverse stage therefore stalls for about S = 497 / r - 512 cycles. The channel is busy for 11,264 + O + S cycles, where O is the overhead above, and must finish before its next segment starts.
+
+.. list-table:: Cycles left of the 512 spare, for the sample-clock reserve
+   :header-rows: 1
+
+   * - Sink rate r
+     - Stall cycles S
+     - Left with O = 55 (estimate)
+     - Left with O = 136 (bound)
+   * - 100%
+     - 0
+     - 457
+     - 376
+   * - 80%
+     - 109
+     - 348
+     - 267
+   * - 60%
+     - 316
+     - 141
+     - 60
+   * - 50%
+     - 482
+     - -25
+     - -106
+
+At r = 60% the stalls take about 316 cycles. With O at its estimate this leaves 141 cycles, more than the 112 held back for the sample clock. The least acceptance rate of 60% stated in the Interface specification (section Least acceptance rate) holds with the full reserve only while O stays under about 84 cycles, and the sequencer must keep to that. At O's bound of 136 cycles the reserve falls to 60 cycles (0.5%). At 50% traces are lost even with the sample clock at its nominal rate. Below the least rate a segment start arrives while the channel is still busy, and the outcome is defined in the Interface specification.
+
+Traces of different channels do not queue behind each other, because they are 2,944 cycles apart and a trace at 60% takes about 857 cycles at the sink.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Count
+     - Contents
+   * - ``u_raw0``, ``u_raw1``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.80 x 191.34
+     - 2 a channel
+     - old and new half-segments, derotated 8-bit I and Q
+   * - ``u_bank0``, ``u_bank1``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 2 a channel
+     - 1,024-point frame, 16-bit I and Q
+   * - ``u_code``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 1 in the top
+     - code spectrum, two bins a word, loaded over AXI4-Lite
+
+Every memory sits behind a wrapper module. ``A_DLY`` and ``B_DLY`` are tied to 1 as the macro's datasheet requires, the BIST inputs are held off, and unused bit masks are tied to all ones. The two-port macro has no collision handling. The sequencer must not read and write one address of a bank in the same cycle, and an assertion in the RTL checks it.
+
+The figures below are the kit's Liberty values at the slow corner, at an input slew of 0.1 ns and a load of 10 fF. Hold grows with the clock slew at the macro, and the memory clocks are kept sharp for that reason.
+
+.. list-table:: Slow corner, 1.08 V, 125 C
+   :header-rows: 1
+
+   * - Macro
+     - Read access (ns)
+     - Address hold (ns)
+     - Data hold (ns)
+   * - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 6.31
+     - 0.85
+     - 0.68
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 6.62
+     - 0.85
+     - 0.98
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 6.48
+     - 0.85
+     - 0.99
+
+Read data is registered in the cycle it arrives, with no logic before the register, in flip-flops placed along the macro's pin edge. The macros' fast views are characterized at 1.32 V and -55 C and serve for the fast corner.
+
+Clocking
+--------
+
+The design has three clocks, ``clk_core`` at 115 MHz (8.695 ns), ``clk_axi`` at 57.5 MHz divided from it, and ``clk_smp`` at 40 MHz, asynchronous. The logic on each is listed in the Interface specification, section Clocks and resets.
+
+Setup and hold are met at the slow corner (1.08 V, 125 C) with a 5% derate for on-chip variation, and hold is met at the fast corner (1.32 V, -40 C) too. Setup uncertainty is 250 ps and hold uncertainty 50 ps.
+
+``clk_axi`` is made by a divide-by-2 register and is defined as a generated clock on the cell after it. Because it is phase-locked to ``clk_core``, paths between the two clocks are timed as single-cycle core paths and are not synchronized. Each ``clk_axi`` strobe into ``clk_core`` logic is qualified by the bus phase so that it lasts one core cycle. ``axi_phase`` is a ``clk_core`` register output that is high in the core cycle ending on a rising ``clk_axi`` edge, so that a bus master on ``clk_core`` can align to the divided clock. The AXI4-Lite port budgets are written against ``clk_axi``.
+
+``clk_smp`` reaches only the write side of the sample FIFO. The pointers cross in Gray code through two-stage synchronizers, and the FIFO words are read only behind a synchronized pointer.
+
+The divider and the test multiplexer are wrapper modules built from the kit's cells. In the scan modes the multiplexer replaces ``clk_axi`` with ``clk_core``. Clock gates are a wrapper around ``sg13g2_slgcp_1`` whose test enable is ``scan_en`` or ``test_mode``, which lets gated registers shift and capture.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters on the south edge and runs as a trunk up the column to the centre line, where it branches to the four channel clock pins and to the top's registers. The top's tree delays its register clocks by the channels' internal insertion delay, which the channel's timing views carry, so that the registers on both sides of each channel port are clocked within the skew limit.
+
+Each level takes its memories' clock pins off the register tree and drives them about 0.5 ns early at the slow corner. This pays for part of the read access, and for most of the input hold. A register on the normal tree launches address and data about 0.4 ns after its clock edge at the slow corner, which with the early memory clock gives about 0.9 ns against the 0.85 to 1.0 ns of hold needed. The remainder is fixed with delay cells. The macros' control inputs need about 0.45 ns of setup, which still leaves more than 7 ns for the path into the macro.
+
+Resets
+------
+
+The three resets, ``rst_core_n``, ``rst_axi_n`` and ``rst_smp_n``, are active low and asserted asynchronously. Each is released through a two-stage synchronizer in its own domain (``das_reset_sync``), and the logic leaves reset at the second rising edge of its clock at which the pin is high. The outcome of each reset alone, at the ports and in the registers, is given in the Interface specification, section Clocks and resets. No port accepts a transfer while the logic behind it is in reset.
+
+Asynchronous assertion alone could end a memory access inside its sampling window, or change a ``clk_axi`` register between the edges at which ``clk_core`` logic samples it. Two further flip-flops without an asynchronous clear (``das_reset_hold``) therefore follow each synchronizer and give a copy of the reset that is asserted on a clock edge. This copy resets the registers that drive the enable, write, address and data pins of a memory, all logic that feeds them, and the ``clk_axi`` registers that ``clk_core`` logic reads.
+
+``rst_smp_n``
+   Synchronized on ``clk_smp`` for the FIFO's write side and, through a synchronizer of its own, on ``clk_core`` for the read side. ``rst_core_n`` reaches the write side in the same way. While either pin is low, both pointers and both pointer synchronizers are held clear and ``smp_valid`` is ignored. The FIFO therefore comes out of any single reset empty with equal pointers. The rest of the design is unaffected.
+
+``rst_core_n``
+   Synchronized on ``clk_core`` in the top and passed to the four channels, which take it as already synchronized. Each channel makes a synchronously asserted copy for its memories from its ``rst_core_n`` input, and the top makes one for ``u_code`` and the code server. A core reset alone leaves ``clk_axi``, the slave and the configuration registers running, and a code-window access waits until the core is out of reset.
+
+``rst_axi_n``
+   Synchronized on ``clk_axi``. It clears the slave and the configuration registers. Those registers that ``clk_core`` logic reads (such as ``CONTROL``, ``SCALE``, ``FREQ`` and the code-window requests) take the synchronously asserted copy, so that ``clk_core`` logic sees them change only at a ``clk_axi`` edge, where the path is timed.
+
+The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. A core reset alone therefore neither cuts a ``clk_axi`` pulse short nor stops the bus clock, and an access in the first bus cycle after it is served.
+
+While ``test_mode`` is 1, the synchronizers and the further flip-flops are bypassed and the resets come straight from the pins.
+
+Modes
+-----
+
+The design has a functional mode (``func``) and the scan modes, shift (``shift``) and capture, with the pin settings given in the Interface specification, section Modes. In the scan modes ``clk_core`` and ``clk_smp`` run at 25 MHz and ``clk_axi`` is replaced by ``clk_core``.
+
+Timing is signed off in two modes, ``func`` and ``shift``. The constraints of ``shift`` set ``test_mode`` to 1 but leave ``scan_en`` free. Both shift and capture paths are then timed in that mode at every corner, including the capture paths between former ``clk_axi`` and ``clk_core`` registers, which are on one clock in test.
+
+Floorplan
+---------
+
+Channel floorplan
+~~~~~~~~~~~~~~~~~
+
+The channel is drawn as ``u_ch1`` (north-east, R0) sees it, with its interface edge on the west.
+
+The outline is rectangular and is sized at 56% utilization from the first scan-inserted netlist, then fixed at RTL freeze. Utilization is the area of standard cells and macros over the core area, measured by the project's script on the globally placed database. The four macros take 391,946 um². With 17,000 cells, a sixth of them scan flip-flops of 63.5 um² and the rest 10.5 um² on average (estimate), the cells take about 329,000 um². At 56% the core is then about 1.29 mm², for example 1,300 x 990.36 um. The height is a whole number of 3.78 um rows (262 in this example), and with it of the 0.42 um pitch of Metal3 and Metal5, which keeps the pins of mirrored copies on the top's tracks.
+
+The memories are strips along the north and south core edges, with their pins facing the logic between them. ``u_raw0`` and ``u_bank0`` lie on the north edge (R0), and ``u_raw1`` and ``u_bank1`` on the south edge (MX), with the raw buffers at the west end next to the pins. The band between the strips is 990.36 - 2 × 219.77 - 2 × 20 = 511 um high in the example, and holds the butterfly, the multiplier, the sequencer and the read-data registers. The butterfly reaches both strips across the band, and no path has to pass over a macro, where Metal1 to Metal4 are blocked. Macros keep a halo of at least 20 um, and the gaps between macros get soft placement blockages.
+
+The channel has 221 pins besides its supplies, all on the west edge, on Metal3 and Metal5, and grouped by interface. The code pins lie nearest the south end, which in all four copies is the end at the die's horizontal centre line. The edge holds about 2,350 tracks on each of the two layers.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is rectangular. ``u_ch1`` is placed R0 and ``u_ch0`` MY on the north side, ``u_ch3`` MX and ``u_ch2`` R180 on the south. All interface edges then face the central column, and all code pins lie close to the centre line.
+
+The plain channel between the north and south partitions of each side is 18.90 um, which is five rows and 45 Metal3 pitches, within the allowed 25 um. With both copies of a side on track, their pins stay on the top's tracks. A plain channel of 20 um would be 47.62 pitches and would put the upper copy's pins 0.26 um off track.
+
+The column is about 900 um wide, set by ``u_code`` (784.48 um) and its halo. From south to north it holds:
+
+* the sample, AXI4-Lite, reset and test pins, with the sample FIFO, the NCOs and the register file,
+* the channel interface registers and the trace merge, around the centre line,
+* the code server,
+* ``u_code`` at the north end, with its pins facing south.
+
+``u_code`` blocks Metal1 to Metal4 across most of the column, and the top routes no signal above Metal5. North-south signals can pass it only in the 38 um left on each side. Only the ``trc_`` stream, 67 wires, passes it, to the skid buffer and the ``trc_`` pins on the north edge. Each channel's code pins then lie about 1.3 mm of wire from the code server's address register and up to 1.7 mm from the farthest read-data register (Channel port budgets, section Wire lengths). The south pair is the farther and sets the code budgets.
+
+The die follows from the channel outline. It is 2 × 1,300 + 900 = 3,500 um wide, and the partitions take 2 × 990.36 + 18.90 = 1,999.6 um of its height, which with the core margin gives about 3.5 x 2.1 mm. The south edge carries 278 pins (clocks, resets, samples, AXI4-Lite, ``axi_phase``, ``irq`` and scan), and the north edge the 67 ``trc_`` pins, all within the column's width.
+
+Power grid
+----------
+
+Each channel has Metal1 rails along its rows, horizontal Metal5 straps, and vertical TopMetal1 straps that are its supply pins. The memories' Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``) are crossed by Metal5 straps in a macro grid, and ``VDDARRAY`` is joined to ``VDD``.
+
+The top has the same grid in its column. It adds horizontal TopMetal2 straps over the whole die, which connect down to the channels' TopMetal1 pins and are the top's supply pins.
+
+The drops of the two levels add, because a channel's grid is fed from the top's straps. The 3% static drop allowed per rail is therefore shared as 2.0% inside a channel and 1.0% at the top, which is 24 mV and 12 mV at 1.20 V. The top takes the smaller share because its current flows mainly in TopMetal2 (0.0145 ohm a square) over short distances, while a channel's current flows in Metal1 rails and Metal5 straps (0.135 and 0.103 ohm a square).
+
+Scan
+----
+
+Scan chains are inserted after synthesis. The channel has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, declared in its RTL so that its abstract and RTL agree. The top's 48 scan inputs and outputs carry channel k's chains on bits [8k+7:8k] and the top's own 16 chains on bits [47:32]. The top's chains are shared among ``clk_core``, ``clk_axi`` and ``clk_smp`` in proportion to each domain's flip-flops.
+
+As the Interface specification states (section Modes), each chain lies in one clock domain and holds at most about 300 flip-flops. No chain ends on the first stage of a synchronizer, where the scan path would join a clock-domain crossing. Eight chains of 300 hold 2,400 flip-flops, a seventh of a channel's planned cells. The outline allows for a sixth (about 2,830), which would need about 355 a chain. The channel's flip-flop count is therefore checked against the chains at the first scan-inserted netlist.
+
+Budgets
+-------
+
+Memory read
+~~~~~~~~~~~
+
+The period of 8.695 ns less 0.25 ns of uncertainty leaves 8.445 ns. The frame bank's access of 6.6 ns becomes 6.93 ns with the 5% derate, and a scan flip-flop needs about 0.4 ns of setup at the slow corner. This leaves about 1.1 ns for the wire from the macro's output pin to its register, and the early memory clock adds about 0.5 ns to that. The read-data registers are placed along the pin edge, which keeps the wire short.
+
+Multipliers
+~~~~~~~~~~~
+
+A 16 by 16 product takes about 8 ns of gate delay at the slow corner (estimate), close to the whole 8.445 ns before wires and derate. The butterfly's products are wider, up to 17 by 18 bits with the widest twiddle, and are followed by an addition, rounding and saturation. Each product is therefore split over at least two register stages, in the butterfly and in the spectral multiplier.
+
+Code round trip
+~~~~~~~~~~~~~~~
+
+The code spectrum must reach the spectral multiplier within 5 cycles of the request, because the channel schedule has no buffer for it. The path has a register at each boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - request register at the channel's ``code_req`` pin
+   * - 1
+     - code server's address register
+   * - 2
+     - clock edge of ``u_code``
+   * - 3
+     - read-data register at ``u_code``
+   * - 4
+     - channel's input register at ``code_data``
+   * - 5
+     - multiplier's operand register
+
+The two top-level wires, from the channel to the code server and from the read-data register back to the channels, each have a whole cycle for 1.3 and 1.7 mm of wire (estimates). Neither needs a repeater, and their budgets are given in Channel port budgets.
+
+Channel ports
+~~~~~~~~~~~~~
+
+Every channel port is registered on both sides. One set of port budgets and one abstract serve all four instances, mirrored ones included. The first budgets come from the delay-optimal repeater count and spacing for the longest top wire of each port group, with the kit's Metal3 and Metal4 resistance and capacitance and ``sg13g2_buf_4``. After the first flat timing with extracted parasitics the budgets are set once more, and both versions are kept with each instance's worst flat slack. The derivation and the figures are in Channel port budgets.
+
+Top ports
+~~~~~~~~~
+
+The top's port budgets are the specification's limits, each counted from the mean clock arrival at its registers. The time left inside is the period less the outside delay and the 0.25 ns setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Left inside
+   * - ``smp_data``, ``smp_valid``
+     - ``clk_smp``, 25 ns
+     - 10 ns in (40%)
+     - 14.75 ns
+   * - ``s_axi_*``
+     - ``clk_axi``, 17.39 ns
+     - 7.8 ns in and out (45%)
+     - 9.34 ns
+   * - ``trc_data``, ``trc_valid``, ``trc_last``
+     - ``clk_core``, 8.695 ns
+     - 3.9 ns out (45%)
+     - 4.55 ns
+   * - ``trc_ready``
+     - ``clk_core``, 8.695 ns
+     - 4.7 ns in (54%)
+     - 3.75 ns
+
+The ``trc_`` outputs come from registers at the north pins, and ``trc_ready`` reaches only the skid buffer there. The short inside budgets therefore cover a local path. The specification's limits name no budget for ``axi_phase`` and ``irq``. They are held to the share of the bus outputs, 45% of their clock, which is 3.9 ns for ``axi_phase`` on ``clk_core`` and 7.8 ns for ``irq`` on ``clk_axi``.
+
+Layers and drop
+~~~~~~~~~~~~~~~
+
+Signals use Metal1 to Metal5 at both levels. TopMetal1 is the channel's supply layer and TopMetal2 the top's. The static drop is 2.0% in a channel and 1.0% at the top, as derived under Power grid.
+
+Figures measured by the project
+-------------------------------
+
+Sign-off does not measure partition utilization, skew at the channel ports across the two levels, flat timing, the code round trip in cycles, chain continuity or the trace period. The project's scripts measure them. Flat timing reads both levels' final netlists and each instance's extracted parasitics, in every mode and corner, and reports each instance's worst slack for each port group.
+
+The workload run of the top testbench prints ``FIGURE trace_rate_hz``, which must be at least 9,765 (the nominal rate is 5 MS/s / 512 = 9,765.6 Hz). It is the number of complete, correctly checked traces of the slowest channel in steady state, divided by the time the sample stream took to deliver the samples they were made from. Output jitter therefore does not move it, and a lost trace lowers it by a whole trace.
