@@ -81,7 +81,7 @@ Modes
      - 0
      - as in shift
 
-Scan chains are inserted after synthesis. Each chain lies in one clock domain and holds at most about 300 flip-flops. Clock gates pass the clock while ``scan_en`` or ``test_mode`` is 1.
+The shift mode's constraints hold ``test_mode`` at 1 and leave ``scan_en`` free, so that capture paths between registers of ``clk_axi`` and ``clk_core``, which share ``clk_core`` in test mode, are timed along with the shift paths. Scan chains are inserted after synthesis. Each chain lies in one clock domain and holds at most about 300 flip-flops. Clock gates pass the clock while ``scan_en`` or ``test_mode`` is 1.
 
 das_top ports
 -------------
@@ -223,7 +223,7 @@ Every port is on ``clk_core`` and is registered inside the channel next to its p
    * - ``code_valid``
      - in
      - 1
-     - ``code_data`` holds this channel's word; 4 cycles after ``code_req`` at the pins
+     - ``code_data`` holds this channel's word; at the pins 3 cycles after ``code_req``, so 4 cycles from the channel's request register to its input register
    * - ``lag_data``
      - out
      - 64
