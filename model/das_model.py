@@ -2,7 +2,7 @@ import math
 
 import numpy as np
 
-TWIDDLE_WIDTH = 16
+TWIDDLE_WIDTH = 12
 
 POINTS = 1024
 HALF = 512

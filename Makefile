@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+TWIDDLE_WIDTH ?= 12
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+
+.PHONY: all cases model-test cases-check function early ci signoff
+
+all: das_channel-place
+
+# reference model and generated test cases
+cases:
+	$(PYTHON) model/generate_cases.py --out tests/cases --twiddle-width $(TWIDDLE_WIDTH)
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# the committed cases must be what the model writes now
+cases-check:
+	rm -rf build/ci/cases
+	$(PYTHON) model/generate_cases.py --out build/ci/cases --twiddle-width $(TWIDDLE_WIDTH) > /dev/null
+	diff -r -q tests/cases build/ci/cases
+
+# function checks of signoff at both levels
+FUNCTION_CHECKS ?= lock,design,bench
+function:
+	$(SIGNOFF) run signoff/das_channel.toml --only $(FUNCTION_CHECKS) --out build/ci/das_channel-function
+	$(SIGNOFF) run signoff/das_top.toml --only $(FUNCTION_CHECKS) --out build/ci/das_top-function
+
+# constraints and taps before routing, at both levels
+early: das_channel-place das_top-synth
+	$(SIGNOFF) run signoff/das_channel.toml --early build/das_channel/4_place.odb --out build/ci/das_channel-early
+	$(SIGNOFF) run signoff/das_top.toml --early build/das_top/1_synth.v --out build/ci/das_top-early
+
+# the test command of continuous integration
+ci: model-test cases-check function das_channel-place das_channel-check-floorplan floorplan-check-bad early
+	@echo "ci: every step passed"
