@@ -366,7 +366,7 @@ Beat j of a trace (j = 0 to 511) is ``lag_data = {Q(j+512), I(j+512), Q(j), I(j)
 
 ``lag_ready`` is a stop request, not a per-beat handshake. The top takes every beat with ``lag_valid`` high. The channel issues no new beat while it sees ``lag_ready`` low, and at most 12 beats leave the channel after the first rising edge at which ``lag_ready`` is low at its pin. ``status_readout`` goes to 1 when a trace's last inverse stage is due, and falls with the beat that carries ``lag_last``. The status outputs that describe a trace (``status_sequence``, ``status_saturated``, ``status_late``, ``status_code_miss``) are valid, for that trace, in the cycle of its ``lag_last`` beat.
 
-With ``lag_ready`` high throughout, the last beat of a trace leaves the channel at most 11,400 cycles after the ``sample_first`` that started it. A trace period is 11,776 core cycles at 5 MS/s.
+With ``lag_ready`` high throughout and samples at the nominal rate, the last beat of a trace leaves the channel at most 11,400 cycles after the ``sample_first`` that started it. A trace period is 11,776 core cycles at 5 MS/s. Each sample that arrives during the first forward stage costs that stage one cycle, so samples delivered faster than the nominal rate lengthen the trace.
 
 Code spectrum
 -------------
