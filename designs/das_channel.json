@@ -1,0 +1,92 @@
+{
+  "top": "das_channel",
+  "files": [
+    "rtl/das_butterfly.sv",
+    "rtl/das_clock_gate.sv",
+    "rtl/das_reset_hold.sv",
+    "rtl/das_sample_writer.sv",
+    "rtl/das_sequencer.sv",
+    "rtl/das_spectral_multiplier.sv",
+    "rtl/das_sram_frame.sv",
+    "rtl/das_sram_raw.sv",
+    "rtl/das_twiddle.sv",
+    "rtl/das_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "das_top_tb",
+    "files": [
+      "rtl/das_axi_slave.sv",
+      "rtl/das_channel_config.sv",
+      "rtl/das_clock_divider.sv",
+      "rtl/das_clock_mux.sv",
+      "rtl/das_code_server.sv",
+      "rtl/das_cosine_table.sv",
+      "rtl/das_event_counters.sv",
+      "rtl/das_nco.sv",
+      "rtl/das_registers.sv",
+      "rtl/das_reset_sync.sv",
+      "rtl/das_sample_fifo.sv",
+      "rtl/das_segment_timing.sv",
+      "rtl/das_skid_buffer.sv",
+      "rtl/das_sram_code.sv",
+      "rtl/das_sync.sv",
+      "rtl/das_trace_merge.sv",
+      "rtl/das_top.sv",
+      "tb/das_tb_pkg.sv",
+      "tb/das_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_ch0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=slow_sink",
+      "+test=toggle_ready",
+      "+test=saturate",
+      "+test=reset_smp",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=registers",
+      "+test=reflector"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/das_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/das_channel_settings.tcl",
+    "sdc": [
+      "constraints/das_channel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trace_rate_hz",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Interconnect Optimization Algorithm in SOC Layout Design"
+    ]
+  }
+}
