@@ -1,0 +1,71 @@
+set top das_channel
+set threads 8
+
+# synthesis
+set clock_period_ps 8695
+set sram_masters {
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set planned_cells 17000
+
+# floorplan
+set target_utilization 0.56
+set row_height 3.78
+set site_width 0.48
+set core_margin_x 7.68
+set core_margin_y 7.56
+set band_height 500
+# fixed at RTL freeze, empty while the outline follows the netlist
+set core_size {}
+set macro_halo 20.0
+set macro_gap 60.48
+set north_macros {*raw0* *bank0*}
+set south_macros {*raw1* *bank1*}
+set pin_side west
+set pin_layers {Metal3 Metal5}
+set pin_groups {
+  code_*
+  clk_core
+  rst_core_n
+  sample_*
+  cfg_*
+  status_*
+  lag_*
+  test_mode
+  scan_*
+}
+set signal_layers {Metal1 Metal5}
+set supply_layer TopMetal1
+
+# power grid
+set rail_width 0.44
+set strap_width_m5 1.2
+set strap_pitch_m5 75.6
+set strap_width_tm1 2.2
+set strap_pitch_tm1 75.6
+set strap_spacing_tm1 4.0
+set macro_strap_width 2.2
+set macro_strap_pitch 30.24
+
+# scan
+set scan_chains 8
+set scan_max_length 300
+
+# placement
+set place_density 0.70
+set image_width 400
+
+# back end, at six threads
+set backend_threads 6
+
+# clock tree
+set clock_port clk_core
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set memory_clock_buffer sg13g2_buf_8
+set memory_clock_lead 0.5
+set hold_margin 0.05

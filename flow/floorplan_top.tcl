@@ -1,0 +1,109 @@
+source flow/load.tcl
+load_checkpoint $build_dir/1_synth.v
+
+# mapping buffers go now, repair puts back what the placed design needs
+# remove_buffers strips every buffer when given no name that matches
+set mapping_buffers {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
+  lappend mapping_buffers [get_full_name $cell]
+}
+if {[llength $mapping_buffers] > 0} {
+  remove_buffers {*}$mapping_buffers
+}
+
+# tie cells beside their loads
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  lassign [split $tie /] cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 2.0 $library/$cell/$port
+}
+
+# scan flip-flops before the power grid
+scan_replace
+
+# outline from the channel abstract: two copies on each side of the column,
+# north and south copies apart by the plain channel
+set channel [[ord::get_db] findMaster das_channel]
+set channel_width [ord::dbu_to_microns [$channel getWidth]]
+set channel_height [ord::dbu_to_microns [$channel getHeight]]
+set die_width [expr {2 * $channel_width + $column_width}]
+set die_height [expr {2 * $channel_height + $channel_gap}]
+puts [format "outline: channel %.2f x %.2f um, column %.2f um, die %.2f x %.2f um" \
+  $channel_width $channel_height $column_width $die_width $die_height]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+
+# tracks as in the channel, so its pins land on the top's tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# channel copies, each with its interface edge on the column
+set column_left $channel_width
+set column_right [expr {$channel_width + $column_width}]
+set north_y [expr {$channel_height + $channel_gap}]
+foreach {name orientation row side} $channel_instances {
+  set x [expr {$side eq "west" ? 0 : $column_right}]
+  set y [expr {$row eq "south" ? 0 : $north_y}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# code memory at the north end of the column, pins facing south
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $sram_masters [$master getName]] >= 0} {
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set x [expr {floor(($column_left + ($column_width - $width) / 2) / $site_width) * $site_width}]
+    set y [expr {$die_height - $code_north_gap - $height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set halo [expr {round($macro_halo * 1000)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
+
+# rows only in the column, clear of the halos, so the plain channels stay empty
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins on the column's south and north edges, on the vertical layers
+suppress_message PPL 70
+proc place_edge {patterns y} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [$::block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] ni {POWER GROUND} && [string match $pattern $name] && [lsearch -exact $names $name] < 0} {
+        lappend group $name
+      }
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  set span [expr {$::column_width - 2 * $::macro_halo}]
+  set pitch [expr {floor($span / ([llength $names] + 1) / $::site_width) * $::site_width}]
+  set x [expr {ceil(($::column_left + $::macro_halo) / $::site_width) * $::site_width}]
+  set layer_index 0
+  foreach name $names {
+    set x [expr {$x + $pitch}]
+    place_pin -pin_name $name -layer [lindex $::pin_layers $layer_index] \
+      -location [list $x $y] -pin_size {0.2 1.0} -force_to_die_boundary
+    set layer_index [expr {1 - $layer_index}]
+  }
+  return $names
+}
+set placed_pins [concat [place_edge $south_pins 0] [place_edge $north_pins $die_height]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $placed_pins [$bterm getName]] < 0} {
+    error "pin [$bterm getName] is on neither edge"
+  }
+}
+
+report_design_area
+write_db $build_dir/2_floorplan.odb
