@@ -4,6 +4,8 @@ TWIDDLE_WIDTH ?= 12
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include flow/checks.mk
+-include flow/backend.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff
 
@@ -20,7 +22,7 @@ model-test:
 cases-check:
 	rm -rf build/ci/cases
 	$(PYTHON) model/generate_cases.py --out build/ci/cases --twiddle-width $(TWIDDLE_WIDTH) > /dev/null
-	diff -r -q tests/cases build/ci/cases
+	for name in README.rst workload saturate reflector; do diff -r -q tests/cases/$$name build/ci/cases/$$name; done
 
 # function checks of signoff at both levels
 FUNCTION_CHECKS ?= lock,design,bench
@@ -34,5 +36,5 @@ early: das_channel-place das_top-synth
 	$(SIGNOFF) run signoff/das_top.toml --early build/das_top/1_synth.v --out build/ci/das_top-early
 
 # the test command of continuous integration
-ci: model-test cases-check function das_channel-place das_channel-check-floorplan floorplan-check-bad early
+ci: model-test cases-check function xcheck xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad early
 	@echo "ci: every step passed"

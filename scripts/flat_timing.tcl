@@ -1,0 +1,232 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set parasitics $::env(FLAT_PARASITICS)
+set instances {u_ch0 u_ch1 u_ch2 u_ch3}
+set groups {code_* sample_* cfg_* lag_* status_* scan_* rst_core_n}
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set problems {}
+
+proc stop {message} {
+  puts "FAIL $message"
+  puts "flat timing $::mode $::corner: FAIL"
+  exit 1
+}
+
+proc need {variable} {
+  if {![info exists ::env($variable)]} {
+    stop "$variable is not given"
+  }
+  if {![file exists $::env($variable)]} {
+    stop "$variable: $::env($variable) is missing"
+  }
+  return $::env($variable)
+}
+
+proc first_warning {text} {
+  if {[regexp -line {^Warning.*$} $text warning]} {
+    return $warning
+  }
+  return ""
+}
+
+set top_netlist [need FLAT_TOP_NETLIST]
+set channel_netlist [need FLAT_CHANNEL_NETLIST]
+set top_spef [need FLAT_TOP_SPEF]
+set channel_spef [need FLAT_CHANNEL_SPEF]
+set sdc [need FLAT_SDC]
+
+# timing views of the corner, the kit's fast memories are characterised at -55 C
+set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  lappend liberty(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend liberty(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+if {![info exists liberty($corner)]} {
+  stop "no corner $corner"
+}
+
+if {[catch {
+  foreach file $liberty($corner) {
+    read_liberty $file
+  }
+
+  # both levels, the channel netlist under every instance
+  read_verilog $channel_netlist
+  read_verilog $top_netlist
+  link_design das_top
+} message]} {
+  stop "netlists do not link: $message"
+}
+
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1 || ![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "das_channel"} {
+    lappend problems "$instance is not linked to the das_channel netlist"
+  } elseif {[llength [get_cells -quiet $instance/*]] == 0} {
+    lappend problems "$instance holds no cells"
+  }
+}
+
+# parasitics, the channel's under each instance
+sta::redirect_string_begin
+set status [catch {
+  read_spef $top_spef
+  foreach instance $instances {
+    read_spef -path $instance $channel_spef
+  }
+} message]
+set spef_messages [sta::redirect_string_end]
+if {$status} {
+  stop "parasitics do not read: $message"
+}
+if {[set warning [first_warning $spef_messages]] ne ""} {
+  lappend problems "parasitics read with warnings, first: $warning"
+}
+
+# estimated parasitics come from placement, before any clock tree
+set ::clock_tree_built [expr {$parasitics eq "extracted"}]
+sta::redirect_string_begin
+set status [catch {read_sdc $sdc} message]
+set sdc_messages [sta::redirect_string_end]
+if {$status} {
+  stop "$sdc does not read: $message"
+}
+if {[set warning [first_warning $sdc_messages]] ne ""} {
+  lappend problems "$sdc reads with warnings, first: $warning"
+}
+if {[llength [all_clocks]] == 0} {
+  lappend problems "$sdc defines no clock"
+}
+
+proc is_loaded {pin} {
+  set iterator [$pin connected_pin_iterator]
+  set loaded 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      set loaded 1
+    }
+  }
+  $iterator finish
+  return $loaded
+}
+
+# drivers without parasitics, leaving out nets that drive nothing
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [is_loaded $pin]} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated] > 0} {
+  lappend problems "[llength $unannotated] loaded nets without parasitics, driven by [lrange $unannotated 0 4]"
+}
+
+# the leaf pins on the far side of a channel pin, whose slack is that of the paths through the pin
+proc far_loads {pin instance} {
+  set loads {}
+  set input [expr {[get_property $pin direction] eq "input"}]
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {![$other is_load] || !([$other is_leaf] || [$other is_top_level_port])} {
+      continue
+    }
+    set inside [string match $instance/* [get_full_name $other]]
+    if {$inside == $input} {
+      lappend loads $other
+    }
+  }
+  $iterator finish
+  return $loads
+}
+
+proc worst {pins property} {
+  set result INF
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "INF" && ($result eq "INF" || $slack < $result)} {
+      set result $slack
+    }
+  }
+  return $result
+}
+
+proc show {slack} {
+  if {$slack eq "INF"} {
+    return "-"
+  }
+  return [format %.3f $slack]
+}
+
+puts ""
+puts "flat timing, mode $mode, corner $corner"
+if {$parasitics eq "extracted"} {
+  puts "parasitics extracted from the routed layouts, clocks propagated"
+} else {
+  puts "parasitics estimated from placement (set_wire_rc, estimate_parasitics -placement), clocks ideal"
+  puts "this run stands in for the routed one and signs nothing off"
+}
+puts [format "%-8s %-12s %6s %10s %10s" instance group pins setup_ns hold_ns]
+foreach instance $instances {
+  if {[llength [get_cells -quiet $instance]] != 1} {
+    continue
+  }
+  set all_loads {}
+  foreach group $groups {
+    set loads {}
+    set pins [get_pins -quiet $instance/$group]
+    foreach pin $pins {
+      lappend loads {*}[far_loads $pin $instance]
+    }
+    if {[llength $pins] == 0} {
+      lappend problems "$instance has no pin $group"
+    }
+    lappend all_loads {*}$loads
+    set setup [worst $loads slack_max]
+    set hold [worst $loads slack_min]
+    puts [format "%-8s %-12s %6d %10s %10s" $instance [string trimright $group *] [llength $pins] [show $setup] [show $hold]]
+    foreach {slack kind} [list $setup setup $hold hold] {
+      if {$slack ne "INF" && $slack < 0} {
+        lappend problems "$instance [string trimright $group *] $kind slack [show $slack] ns"
+      }
+    }
+  }
+  puts [format "%-8s %-12s %6s %10s %10s" $instance overall "" [show [worst $all_loads slack_max]] [show [worst $all_loads slack_min]]]
+}
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "%-8s %-12s %6s %10s %10s" design "every path" "" [show $setup] [show $hold]]
+foreach {side kind} {max setup min hold} {
+  set path_end [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path_end ne ""} {
+    puts "worst $kind endpoint [get_full_name [get_property $path_end endpoint]]"
+  }
+}
+foreach {slack kind} [list $setup setup $hold hold] {
+  if {$slack < 0} {
+    lappend problems "design $kind slack [show $slack] ns"
+  }
+}
+
+# worst paths for the record
+if {$setup < 0 || $hold < 0} {
+  report_checks -path_delay min_max -format end -group_path_count 3
+}
+
+foreach problem $problems {
+  puts "FAIL $problem"
+}
+puts "flat timing $mode $corner: [expr {[llength $problems] ? "FAIL" : "PASS"}]"
+exit [expr {[llength $problems] > 0}]
