@@ -48,8 +48,8 @@ Each reset is active low and asserted asynchronously. Each is released through a
      - configuration registers, code memory contents, ``clk_axi`` and ``axi_phase`` keep running in phase
      - ``trc_valid`` falls at once and a trace in progress is never completed; ``smp_valid`` is ignored; a code-window access waits
    * - ``rst_axi_n``
-     - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables
-     - sample path, channels, traces in progress, counters and sticky flags, code memory contents
+     - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables; with ``CONTROL`` at 0 no channel starts a new trace, and with ``FREQ`` at 0 the NCOs stop turning until the registers are written again
+     - sample path, channels, traces in progress (each keeps the schedules it started with), counters and sticky flags, code memory contents
      - the AXI4-Lite ready and valid outputs are 0; ``clk_axi`` keeps running
 
 The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. Either reset alone leaves ``clk_axi`` running in phase.
@@ -499,7 +499,7 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
      - kept
      - code word w at 0x1000 + 8w (bins w) and 0x1004 + 8w (bins w + 512)
 
-``STATUS``, ``TRACES``, ``DROPS`` and ``SAMPLE_INDEX`` live on ``clk_core`` and are cleared by ``rst_core_n``, not by ``rst_axi_n``. A ``STATUS`` bit that is set and cleared in the same cycle stays set. A write of 1 to a ``STATUS`` bit clears it once, whatever the phase of ``clk_axi``. ``CONTROL``, ``IRQ_ENABLE``, ``SCALE`` and ``FREQ`` are cleared by ``rst_axi_n`` only, and reach the channels and NCOs within 3 core cycles of the write. A change of a channel's ``SCALE`` during a trace applies from the next stage that starts.
+``STATUS``, ``TRACES``, ``DROPS`` and ``SAMPLE_INDEX`` live on ``clk_core`` and are cleared by ``rst_core_n``, not by ``rst_axi_n``. A ``STATUS`` bit that is set and cleared in the same cycle stays set. A write of 1 to a ``STATUS`` bit clears it once, whatever the phase of ``clk_axi``. ``CONTROL``, ``IRQ_ENABLE``, ``SCALE`` and ``FREQ`` are cleared by ``rst_axi_n`` only, and reach the channels and NCOs within 3 core cycles of the write. A channel takes its ``SCALE`` at the ``sample_first`` that starts a trace, so neither a write nor ``rst_axi_n`` changes a trace in progress.
 
 A code-window access waits for the code server. While ``rst_core_n`` is asserted it waits until the core domain is out of reset, and a write that was already carried out when the reset came may be carried out again, with the same data.
 

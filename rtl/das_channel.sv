@@ -257,6 +257,7 @@ module das_channel #(
 
   das_sram_frame u_bank0 (
     .clk          (clk_core),
+    .rst_n        (rst_n),
     .read_enable  (read_enable0),
     .read_row     (read_row0),
     .read_data    (bank0_dout),
@@ -267,6 +268,7 @@ module das_channel #(
 
   das_sram_frame u_bank1 (
     .clk          (clk_core),
+    .rst_n        (rst_n),
     .read_enable  (read_enable1),
     .read_row     (read_row1),
     .read_data    (bank1_dout),

@@ -133,6 +133,18 @@ module das_code_server (
     end
   end
 
+
+  // checks wait until the reset has held for two edges, since registers power up at random
+  logic [1:0] reset_seen = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'd0;
+    end
+  end
+
   // checks that a code word reaches the channel pin three cycles after its request left it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,9 +153,9 @@ module das_code_server (
     end else begin
       request_delayed  <= request;
       request_answered <= request_delayed;
-      assert ($isunknown(request_answered) || code_valid == (request_answered & -request_answered))
+      assert (!reset_seen[1] || $isunknown(request_answered) || code_valid == (request_answered & -request_answered))
         else $error("code_valid %b does not answer the requests %b of three cycles before", code_valid, request_answered);
-      assert ($isunknown(code_valid) || (code_valid & (code_valid - 4'd1)) == 4'd0)
+      assert (!reset_seen[1] || $isunknown(code_valid) || (code_valid & (code_valid - 4'd1)) == 4'd0)
         else $error("code_valid %b names more than one channel", code_valid);
     end
   end

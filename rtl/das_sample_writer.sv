@@ -107,8 +107,20 @@ module das_sample_writer (
     end
   end
 
+
+  // checks wait until the reset has held for two edges, since registers power up at random
+  logic [1:0] reset_seen = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && accept) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen[1] && rst_n && accept) begin
       assert (!held_valid || write_grant)
         else $error("sample %0d arrived before the held sample %0d was written", sample_address, held_address);
     end

@@ -89,6 +89,11 @@ module das_sequencer (
     cfg_scale_inv_q <= cfg_scale_inv;
   end
 
+  // a trace keeps the schedules it started with, so a register write or a
+  // bus reset never changes a trace in progress
+  logic [9:0] trace_scale_fwd;
+  logic [9:0] trace_scale_inv;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lag_ready_q <= 1'b0;
@@ -180,6 +185,13 @@ module das_sequencer (
   assign next_inverse = phase != FORWARD;
 
   always_ff @(posedge clk) begin
+    if ((phase == IDLE) && trace_start) begin
+      trace_scale_fwd <= cfg_scale_fwd_q;
+      trace_scale_inv <= cfg_scale_inv_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       stage <= 4'd0;
@@ -204,7 +216,7 @@ module das_sequencer (
       end else begin
         index <= 10'd0;
         stage <= next_stage;
-        stage_scale <= next_inverse ? cfg_scale_inv_q[next_stage] : cfg_scale_fwd_q[next_stage];
+        stage_scale <= next_inverse ? trace_scale_inv[next_stage] : trace_scale_fwd[next_stage];
         if ((phase == FORWARD) && (stage == 4'd9)) begin
           phase <= MULTIPLY;
         end else if (phase == MULTIPLY) begin
@@ -377,12 +389,23 @@ module das_sequencer (
     end
   end
 
+  // checks wait until the reset has held for two edges, since registers power up at random
+  logic [1:0] reset_seen = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && busy && raw_write && raw_select[older_buffer] && (raw_reads_done != 10'd512)) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen[1] && rst_n && busy && raw_write && raw_select[older_buffer] && (raw_reads_done != 10'd512)) begin
       assert ({1'b0, raw_address} < raw_reads_done)
         else $error("raw buffer %0d address %0d written before the first stage read it", older_buffer, raw_address);
     end
-    if (rst_n && first_stage && write_pending) begin
+    if (reset_seen[1] && rst_n && first_stage && write_pending) begin
       assert (write_buffer == older_buffer)
         else $error("sample for the newer half-segment still held in the first stage");
     end

@@ -32,8 +32,20 @@ module das_spectral_multiplier (
     code_data_q <= code_data;
   end
 
+
+  // checks wait until the reset has held for two edges, since registers power up at random
+  logic [1:0] reset_seen = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && code_valid_q) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen[1] && rst_n && code_valid_q) begin
       assert (code_expected)
         else $error("code_valid arrived without a request four cycles earlier");
     end

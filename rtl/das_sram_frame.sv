@@ -1,5 +1,6 @@
 module das_sram_frame (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read_enable,
   input  logic [8:0]  read_row,
   output logic [31:0] read_data,
@@ -46,9 +47,20 @@ module das_sram_frame (
     .B_BIST_BM   (32'd0)
   );
 
+  // checks wait until the reset has held for two edges, since registers power up at random
+  logic [1:0] reset_seen = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'd0;
+    end
+  end
+
   // the macro has no collision handling
   always_ff @(posedge clk) begin
-    if (read_enable && write_enable) begin
+    if (reset_seen[1] && rst_n && read_enable && write_enable) begin
       assert (read_row != write_row)
         else $error("frame bank row %0d read and written in one cycle", read_row);
     end

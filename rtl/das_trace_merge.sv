@@ -215,12 +215,24 @@ module das_trace_merge (
 
   assign {head_last, head_data} = entries[read_pointer];
 
+
+  // checks wait until the reset has held for two edges, since registers power up at random
+  logic [1:0] reset_seen = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'd0;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
       header_sequence <= candidate_sequence;
     end
-    if (rst_n) begin
+    if (reset_seen[1] && rst_n) begin
       assert (!(write && full))
         else $error("merge fifo overflow");
       assert ((in_lag_valid & ~(state == STREAM ? 4'(1 << channel) : 4'd0)) == 4'd0)
