@@ -25,15 +25,16 @@ cases-check:
 	for name in README.rst workload saturate reflector; do diff -r -q tests/cases/$$name build/ci/cases/$$name; done
 
 # function checks of signoff at both levels
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 12
 function:
-	$(SIGNOFF) run signoff/das_channel.toml --only $(FUNCTION_CHECKS) --out build/ci/das_channel-function
-	$(SIGNOFF) run signoff/das_top.toml --only $(FUNCTION_CHECKS) --out build/ci/das_top-function
+	$(SIGNOFF) run signoff/das_channel.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/das_channel-function
+	$(SIGNOFF) run signoff/das_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/das_top-function
 
 # constraints and taps before routing, at both levels
 early: das_channel-place das_top-synth
-	$(SIGNOFF) run signoff/das_channel.toml --early build/das_channel/4_place.odb --out build/ci/das_channel-early
-	$(SIGNOFF) run signoff/das_top.toml --early build/das_top/1_synth.v --out build/ci/das_top-early
+	$(SIGNOFF) run signoff/das_channel.toml --early build/das_channel/4_place.odb -j $(SIGNOFF_CORES) --out build/ci/das_channel-early
+	$(SIGNOFF) run signoff/das_top.toml --early build/das_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/das_top-early
 
 # the test command of continuous integration
 ci: model-test cases-check function xcheck xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad early

@@ -16,7 +16,7 @@ The architecture was reviewed against the requirements before design work began,
      - serious
      - The last inverse stage sent 512 beats in 512 cycles with no back-pressure. A sink that takes every other beat fills the 32-entry merge FIFO about 64 cycles into each readout, so every trace is lost. Buffering a whole trace would take 32,768 flip-flops.
      - ``lag_ready`` stalls the last inverse stage within the 400-cycle allowance. The least acceptance rate (60%) and the outcome below it are specified.
-     - backpressure, slow_sink (planned)
+     - backpressure, slow_sink
    * - DR-2
      - serious
      - With ``u_code`` at the centre of the column, about 350 north-south wires had to pass it on about 290 free Metal2 and Metal4 tracks, and global routing overflows.
@@ -26,22 +26,22 @@ The architecture was reviewed against the requirements before design work began,
      - serious
      - Each side of the sample FIFO saw only its own reset. With both pointers at 5, ``rst_smp_n`` alone left the read side seeing 11 entries in an 8-deep FIFO, and stale words shifted every later segment start.
      - Each side also takes the other side's reset through its own synchronizer. While either is asserted both pointers and their synchronizers are held clear and ``smp_valid`` is ignored.
-     - reset_smp, reset_core (planned)
+     - reset_smp, reset_core
    * - DR-4
      - minor
      - Saturation in the last stage is known only at the last beat, but the status went out in the header, so clipped lags were sent under a clean status.
      - Status moves to a trailer beat, which carries ``trc_last``. The header keeps the channel and sequence number.
-     - saturate (planned)
+     - saturate
    * - DR-5
      - minor
      - At a segment start the first new sample could be written to address 0 of the buffer before the first forward stage had read it, replacing x[0] with a sample 1,024 samples later.
      - The sample writer holds a sample until the first stage has read the address it overwrites.
-     - RTL assertion that no raw-buffer address is written before the current trace has read it (planned)
+     - RTL assertion that no raw-buffer address is written before the current trace has read it, active in every run
    * - DR-6
      - minor
      - The example outline of 1,250 x 950 um reaches 56% only if a tenth of the cells are flip-flops. With a sixth it is about 61%.
      - The outline is sized from the first scan-inserted netlist, about 1.3 mm², and fixed at RTL freeze. The die follows from it.
-     - floorplan check, utilization of the placed channel (planned)
+     - floorplan check, utilization of the globally placed channel (55.99%)
    * - DR-7
      - minor
      - The limits' ``cells`` was read as the planned size, which would make 1.5 times it the real ceiling.
@@ -56,41 +56,41 @@ The architecture was reviewed against the requirements before design work began,
      - minor
      - With ``trc_ready`` registered before use, a beat taken at one edge was offered again at the next and taken twice.
      - A two-entry skid buffer at the north pins is the only logic that ``trc_ready`` reaches.
-     - toggle_ready (planned)
+     - toggle_ready
    * - DR-10
      - minor
      - Asynchronous reset assertion can drop a memory's enable or address inside its hold window and write a partial word into ``u_code``, or cut a bus request or the trace stream half way.
      - Registers at memory pins, and ``clk_axi`` registers read by ``clk_core`` logic, take a synchronously asserted reset. The effect of a core reset on the stream and the memories is specified.
-     - reset_core, reset_axi, each during a code load and a trace burst (planned)
+     - reset_core, reset_axi, each during a code load and a trace burst
    * - DR-11
      - minor
      - Counters on ``clk_axi`` missed half of the one-cycle core events that start on a ``clk_axi`` edge, and a ``clk_axi`` strobe acted twice in ``clk_core``.
      - Counters and sticky flags live on ``clk_core``. Each ``clk_axi`` strobe into ``clk_core`` is qualified by the bus phase to last one core cycle.
-     - registers, events on both bus phases and a clear acting once (planned)
+     - registers, events on both bus phases and a clear acting once
    * - SR-1
      - serious
      - Segments start every 512 samples but the code repeats every 1,024, so one fiber position appears at different lags from trace to trace and from channel to channel.
      - The header carries the segment's start index s, and lag l belongs to fiber bin (l + s) mod 1024.
-     - reflector (planned)
+     - reflector
    * - SR-2
      - minor
      - The DR-10 fix still asserted asynchronously at memory pins and between ``clk_axi`` and ``clk_core``, because a reset synchronizer asserts asynchronously.
      - Two flip-flops without asynchronous clear after each synchronizer reset the memory control and data registers, the logic feeding them, and the ``clk_axi`` registers read by ``clk_core`` logic.
-     - reset_core, reset_axi, and timing of those paths (planned)
+     - reset_core, reset_axi; timing of those paths at the channel (first whole sign-off run); at the top (planned)
    * - SR-3
      - serious
      - A core reset alone cleared the clock divider, cutting a ``clk_axi`` pulse short and stopping the AXI4-Lite clock for as long as the reset lasted.
      - The divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and are released through a ``clk_core`` synchronizer.
-     - reset_core with an access right after it, reset_axi (planned)
+     - reset_core with an access right after it, reset_axi, and the four-state reset simulation
    * - SR-4
      - serious
      - With every channel port registered, ``lag_ready`` cannot follow the usual valid and ready rule, and beats in flight are lost or repeated.
      - ``lag_ready`` is a stop request. The merge takes every beat with ``lag_valid`` high and lowers ``lag_ready`` while it still has room for the beats in flight, up to 12 from the channel and those in the port registers.
-     - backpressure, toggle_ready, slow_sink, RTL assertion that the merge FIFO never overflows (planned)
+     - backpressure, toggle_ready, slow_sink, RTL assertion that the merge FIFO never overflows
    * - SR-5
      - minor
      - Scan capture paths between ``clk_axi`` and ``clk_core`` registers were never checked for hold, since the constraints of ``shift`` held ``scan_en`` at 1.
      - The constraints of ``shift`` set ``test_mode`` to 1 and leave ``scan_en`` free, so capture paths are timed at every corner.
-     - sign-off timing of ``shift`` (planned until the layout is routed)
+     - sign-off timing of ``shift`` at the channel (first whole sign-off run); at the top (planned until its layout is routed)
 
 Later work that changes the architecture is reviewed in the same way and added to this table.

@@ -1,0 +1,59 @@
+# Orchha-DAS correlator
+
+The correlation engine of a four-fiber distributed acoustic sensing interrogator, in IHP SG13G2 at 115 MHz. Each fiber delivers 8-bit I/Q at 5 MS/s. Every 512 samples, each channel correlates the last 1,024 samples against the 1,024-chip Frank code that modulates the laser (forward FFT, multiply by the conjugate code spectrum, inverse FFT) and returns a complex Rayleigh trace of 1,024 lags, 9.77 kHz per fiber. The design has two levels: the channel partition `das_channel` (two 512x16 raw buffers, two 512x32 frame banks, one shared radix-2 butterfly), hardened once and placed four times, and the top `das_top` (sample FIFO, NCO derotation, the 512x64 code-spectrum memory, trace merge, AXI4-Lite registers).
+
+![das_top placed: four channel copies around the central column, u_code at its north end](runs/das_top_placed.png)
+
+The specification is in `doc/plan.rst` and `doc/interface.rst`, the channel port budgets in `doc/budgets.rst`, and the review of the plan in `doc/design_review.rst`.
+
+## Targets and results
+
+Figures come from the runs named, recorded in `runs/`, at the commit given in the last section.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | bench `workload`, RTL |
+| channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.313 ns routed | S1 |
+| channel, hold at fast corner | slack not negative | +0.057 ns routed | S1 |
+| top, setup at slow corner | slack not negative | -0.24 ns placed, estimated channel views | P2 |
+| flat timing, four instances | meets in every mode and corner | not run on routed views | |
+| channel cells | about 17,000 (estimate) | 17,541 at `TWIDDLE_WIDTH` 12 | synthesis, S1 |
+| top's own cells | about 11,000 (estimate) | 21,280 | synthesis, P2 |
+| whole design | about 79,000 cells, 17 SRAMs | 91,444 cells, 17 SRAMs | synthesis |
+| channel utilization | 56% | 55.99% on the globally placed database | S1 |
+| static drop | channel 2.0%, top 1.0% | channel 0.087% (fed at every TopMetal1 strap); top not run | S1 |
+| sign-off | SIGNOFF PASS at both levels | not reached; see below | |
+
+`TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541, the nearest to the estimate. The top's own logic is about twice its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports (about 7,070). The top's count is within the ceiling of the specification's limits (22,000).
+
+## Status
+
+Closed:
+- RTL of both levels, every unit at full size, with RTL checks for frame-bank collisions, raw-buffer overwrites before the first stage reads them, and the 5-cycle code round trip.
+- The reference model (`model/`) and the generated cases (`tests/cases/`).
+- The self-checking top-level testbench: 10 runs, all passing on RTL, with mutants caught at both levels in `signoff` (channel 93.3% of all, 80.0% of control).
+- Constraints by level and mode, first channel port budgets, signoff configurations.
+- The flow (Yosys and OpenROAD Tcl, one script per stage, checkpoints in `build/`): the channel through routing, fill and GDS; the top through placement.
+- The project's own checks: floorplan, scan shift through every chain, four-state reset simulation, flat timing (run on placed databases with estimated parasitics only).
+
+Open:
+- `signoff run` whole on the channel: the first run (S1) passed 26 checks and failed bench (a stale pending row), gatesim (an RTL check that fired before reset, now fixed) and record. It is being repeated on the current RTL.
+- The top is placed and globally routed with estimated channel views; its clock tree, routing, GDS and sign-off are not done.
+- Flat timing with extracted parasitics, the rebudget of the channel ports, power and static drop of the top, RTL freeze.
+- Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan.
+
+Open items of `signoff` stand in `signoff/pending`.
+
+## Use
+
+Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PASS is sign-off), `yosys` with `read_slang`, `openroad`, `verilator`, `iverilog`, `klayout`, GNU make and Python 3 with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`, and the OpenROAD flow scripts' platform files from `$FLOW_HOME/platforms/ihp-sg13g2`; nothing of either is copied here.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command of continuous integration (`.ci/run` installs what it uses, then calls it) |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make das_channel-place`, `make das_top-place` | the flow through placement, checkpoints in `build/<level>/` |
+| `make das_channel-views` | the channel through routing, GDS and its abstract views |
+| `make xcheck`, `make scan-check-das_channel`, `make flat-timing` | the project's own checks |
+
+`build/` is where every result goes; nothing in it is committed.
