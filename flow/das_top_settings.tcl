@@ -1,5 +1,5 @@
 set top das_top
-set threads 8
+set threads 6
 
 # synthesis
 # the channel is hardened on its own and placed four times
@@ -14,18 +14,33 @@ set partition_masters {
 }
 set planned_cells 11000
 
+# channel views
+# estimates from the placed channel until the back end writes the final ones
+set view_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set channel_views build/das_top/views/das_channel_estimate
+if {[info exists ::env(CHANNEL_VIEWS)]} {
+  set channel_views $::env(CHANNEL_VIEWS)
+}
+
 # floorplan
-set partition_lefs {build/das_channel/4_place.lef}
+set partition_lefs [list $channel_views.lef]
 set row_height 3.78
 set site_width 0.48
+set core_margin_y 3.78
 set channel_gap 18.90
 set column_width 900.0
-set code_north_gap 41.58
 set macro_halo 20.0
+set skid_rows 6
+set north_cells {u_skid.*}
 set channel_instances {u_ch1 R0 north east u_ch0 MY north west u_ch3 MX south east u_ch2 R180 south west}
 set pin_layers {Metal2 Metal4}
 set south_pins {smp_* clk_smp rst_smp_n s_axi_* rst_axi_n irq axi_phase clk_core rst_core_n test_mode scan_en scan_*}
 set north_pins {trc_*}
+set signal_layers {Metal1 Metal5}
 set supply_layer TopMetal2
 
 # power grid
@@ -39,3 +54,24 @@ set strap_width_tm2 4.0
 set strap_pitch_tm2 75.6
 set macro_strap_width 2.2
 set macro_strap_pitch 30.24
+
+# scan
+# the top's own chains on scan_in[47:32] and scan_out[47:32], the channels'
+# chains straight through on the lower bits
+set scan_chains 16
+set scan_first_port 32
+set scan_max_length 300
+set synchronizer_first_stages {*u_sync_*.stage* *u_rst_*.stage_reg}
+
+# placement
+set place_density 0.60
+# no wire longer than the first segment that the lag budget leaves a channel
+# output, (113 - 3.6) fF at 0.183 fF/um of Metal3
+set max_wire_length 600
+# the NCO tables' paths read about 0.6 ns slower on global routes than here
+set setup_margin 0.7
+# narrower pictures leave the cells out
+set image_width 1200
+
+# global routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -79,7 +79,38 @@ das_channel-clean:
 top_dir := build/das_top
 das_top_rtl ?= $(call rtl_files,das_top)
 das_top_sdc ?= constraints/das_top_func.sdc
-top_env = LEVEL=das_top BUILD_DIR=$(top_dir) SDC_FILE=$(das_top_sdc)
+
+# channel views, the back end's once all four exist, else estimates written
+# from the placed channel
+top_views_dir := $(top_dir)/views
+top_final_views := $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(channel_dir)/das_channel$(view))
+ifeq ($(wildcard $(top_final_views)),$(top_final_views))
+top_channel_views := $(channel_dir)/das_channel
+top_view_targets :=
+else
+top_channel_views := $(top_views_dir)/das_channel_estimate
+top_view_targets = $(top_view_files)
+endif
+top_view_files := $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(top_channel_views)$(view))
+top_views_env = LEVEL=das_top CHANNEL_DB=$(channel_dir)/4_place.odb CHANNEL_SDC=$(das_channel_sdc)
+
+$(top_views_dir)/estimate.sum: $(channel_dir)/4_place.sum flow/channel_views.tcl flow/das_top_settings.tcl $(das_channel_sdc) FORCE
+	$(write_sum)
+
+$(top_views_dir)/das_channel_estimate.lef: $(top_views_dir)/estimate.sum | $(channel_dir)/4_place.odb
+	$(call run_stage,lef,$(top_views_env) CHANNEL_VIEW=lef VIEW_FILE=$@ $(openroad_run) flow/channel_views.tcl)
+
+$(top_views_dir)/das_channel_estimate_%.lib: $(top_views_dir)/estimate.sum | $(channel_dir)/4_place.odb
+	$(call run_stage,lib_$*,$(top_views_env) CHANNEL_VIEW=$* VIEW_FILE=$@ $(openroad_run) flow/channel_views.tcl)
+
+# the views in use, by content; the back end's are read as they stand, so
+# that the top never starts the channel's back end
+$(top_views_dir)/channel.sum: $(top_view_targets) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(top_view_files) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+top_env = LEVEL=das_top BUILD_DIR=$(top_dir) SDC_FILE=$(das_top_sdc) CHANNEL_VIEWS=$(top_channel_views)
 
 $(top_dir)/1_synth.sum: flow/synth.tcl flow/das_top_settings.tcl $(das_top_rtl) $(wildcard designs/das_top.json) FORCE
 	$(write_sum)
@@ -87,10 +118,10 @@ $(top_dir)/1_synth.sum: flow/synth.tcl flow/das_top_settings.tcl $(das_top_rtl) 
 $(top_dir)/1_synth.v: $(top_dir)/1_synth.sum
 	$(call run_stage,1_synth,$(top_env) RTL_FILES="$(das_top_rtl)" $(YOSYS) -q -c flow/synth.tcl)
 
-$(top_dir)/2_floorplan.sum: $(top_dir)/1_synth.sum $(channel_dir)/4_place.sum flow/load.tcl flow/floorplan_top.tcl $(das_top_sdc) FORCE
+$(top_dir)/2_floorplan.sum: $(top_dir)/1_synth.sum $(top_views_dir)/channel.sum flow/load.tcl flow/floorplan_top.tcl $(das_top_sdc) FORCE
 	$(write_sum)
 
-$(top_dir)/2_floorplan.odb: $(top_dir)/2_floorplan.sum | $(top_dir)/1_synth.v $(channel_dir)/4_place.odb
+$(top_dir)/2_floorplan.odb: $(top_dir)/2_floorplan.sum | $(top_dir)/1_synth.v
 	$(call run_stage,2_floorplan,$(top_env) $(openroad_run) flow/floorplan_top.tcl)
 
 $(top_dir)/3_pdn.sum: $(top_dir)/2_floorplan.sum flow/pdn_top.tcl FORCE
@@ -99,13 +130,55 @@ $(top_dir)/3_pdn.sum: $(top_dir)/2_floorplan.sum flow/pdn_top.tcl FORCE
 $(top_dir)/3_pdn.odb: $(top_dir)/3_pdn.sum | $(top_dir)/2_floorplan.odb
 	$(call run_stage,3_pdn,$(top_env) $(openroad_run) flow/pdn_top.tcl)
 
-.PHONY: das_top-synth das_top-floorplan das_top-pdn das_top-clean
+$(top_dir)/4_place.sum: $(top_dir)/3_pdn.sum flow/place_top.tcl flow/scan_top.tcl FORCE
+	$(write_sum)
+
+$(top_dir)/4_place.odb: $(top_dir)/4_place.sum | $(top_dir)/3_pdn.odb
+	$(call run_stage,4_place,$(top_env) $(openroad_run) flow/place_top.tcl)
+
+$(top_dir)/4_groute.sum: $(top_dir)/4_place.sum flow/groute_top.tcl FORCE
+	$(write_sum)
+
+$(top_dir)/4_groute.odb: $(top_dir)/4_groute.sum | $(top_dir)/4_place.odb
+	$(call run_stage,4_groute,$(top_env) $(openroad_run) flow/groute_top.tcl)
+
+.PHONY: das_top-views das_top-synth das_top-floorplan das_top-pdn das_top-place das_top-groute das_top-check-floorplan das_top-check-floorplan-bad das_top-early das_top-clean
+das_top-views: $(top_views_dir)/channel.sum
 das_top-synth: $(top_dir)/1_synth.v
 das_top-floorplan: $(top_dir)/2_floorplan.odb
 das_top-pdn: $(top_dir)/3_pdn.odb
+das_top-place: $(top_dir)/4_place.odb
+das_top-groute: $(top_dir)/4_groute.odb
+
+das_top-check-floorplan: $(top_dir)/4_place.odb
+	CHECK_SETTINGS=flow/das_top_settings.tcl CHECK_GLOBAL_DB=$(top_dir)/4_1_global.odb CHECK_PLACED_DB=$(top_dir)/4_place.odb \
+	  $(top_env) $(openroad_run) scripts/check_floorplan.tcl
+
+# the check must reject the top with its north copies 1.1 um higher, a 20 um
+# plain channel that takes their pins off the top's tracks
+top_bad_dir := build/flow/top_bad
+das_top-check-floorplan-bad: $(top_dir)/4_place.odb
+	@mkdir -p $(top_bad_dir)
+	@printf '%s\n' 'read_db $(top_dir)/4_place.odb' 'foreach name {u_ch0 u_ch1} {' \
+	  '  set inst [[ord::get_db_block] findInst $$name]' '  lassign [$$inst getLocation] x y' \
+	  '  $$inst setPlacementStatus PLACED' '  $$inst setLocation $$x [expr {$$y + 1100}]' \
+	  '  $$inst setPlacementStatus FIRM' '}' 'write_db $(top_bad_dir)/gap_20.odb' > $(top_bad_dir)/gap_20.tcl
+	@$(openroad_run) $(top_bad_dir)/gap_20.tcl > $(top_bad_dir)/gap_20.log 2>&1
+	@CHECK_SETTINGS=flow/das_top_settings.tcl CHECK_GLOBAL_DB=$(top_bad_dir)/gap_20.odb CHECK_PLACED_DB=$(top_bad_dir)/gap_20.odb \
+	  $(top_env) $(openroad_run) scripts/check_floorplan.tcl > $(top_bad_dir)/check.log 2>&1; \
+	status=$$?; grep "^FAIL" $(top_bad_dir)/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL channel_pins_on_track:" $(top_bad_dir)/check.log \
+	  && grep -q "^FAIL plain_channel/u_ch1-u_ch3: 20.00 um" $(top_bad_dir)/check.log; then \
+	  echo "floorplan check rejected the 20 um plain channel, as it must"; \
+	else echo "floorplan check did not reject the 20 um plain channel"; exit 1; fi
+
+# constraints of the placed top, against the channel views that placed it
+das_top-early: $(top_dir)/4_place.odb
+	$(SIGNOFF) run signoff/das_top.toml --early $(top_dir)/4_place.odb --out $(top_dir)/early
 
 das_top-clean:
 	rm -f $(top_dir)/[1-4]_*
+	rm -rf $(top_views_dir)
 
 # the floorplan check must reject a settings file that routes signals above Metal5
 .PHONY: floorplan-check-bad
