@@ -22,7 +22,7 @@ model-test:
 cases-check:
 	rm -rf build/ci/cases
 	$(PYTHON) model/generate_cases.py --out build/ci/cases --twiddle-width $(TWIDDLE_WIDTH) > /dev/null
-	for name in README.rst workload saturate reflector; do diff -r -q tests/cases/$$name build/ci/cases/$$name; done
+	for name in workload saturate reflector; do diff -r -q tests/cases/$$name build/ci/cases/$$name || exit 1; done
 
 # function checks of signoff at both levels
 FUNCTION_CHECKS ?= lock,design,bench,mutants
@@ -37,5 +37,6 @@ early: das_channel-place das_top-synth
 	$(SIGNOFF) run signoff/das_top.toml --early build/das_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/das_top-early
 
 # the test command of continuous integration
-ci: model-test cases-check function xcheck xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad early
-	@echo "ci: every step passed"
+CI_STEPS := model-test cases-check function xcheck xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad early
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

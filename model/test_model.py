@@ -333,18 +333,20 @@ def test_literal_check_rejects_truncation():
 
 
 def main():
+    passed = 0
     failed = 0
     for name, test in sorted(globals().items()):
         if not name.startswith("test_") or not callable(test):
             continue
         try:
             test()
+            passed += 1
             print("pass  %s" % name)
         except Exception:
             failed += 1
             print("FAIL  %s" % name)
             traceback.print_exc()
-    print("%d failed" % failed)
+    print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
 

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row a run that decided something. Each has a short record beside this table. Slack is the worst at the slow corner (setup) and the fast corner (hold), in ns, with 5% OCV and the specification's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - das_channel
+     - 41a719f
+     - global placement
+     - -0.02
+     - -0.02
+     - not timed
+     - not routed
+     - not run
+     - die 1.212 mm2, 55.99% utilization
+     - none; the worst path was the butterfly's rounding, met in S1
+   * - S1
+     - das_channel
+     - 41a719f
+     - GDS and whole sign-off
+     - +0.313
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - die 1.212 mm2, 59.2% after the tree
+     - das_channel_signoff_1.rst
+   * - P2
+     - das_top
+     - bd4e8ba
+     - global route
+     - +0.44
+     - 0
+     - not timed
+     - 0 (2,455 before the fix)
+     - not run
+     - die 6.636 mm2
+     - das_top_global_route.rst

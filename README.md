@@ -15,7 +15,8 @@ Figures come from the runs named, recorded in `runs/`, at the commit given in th
 | trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | bench `workload`, RTL |
 | channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.313 ns routed | S1 |
 | channel, hold at fast corner | slack not negative | +0.057 ns routed | S1 |
-| top, setup at slow corner | slack not negative | -0.24 ns placed, estimated channel views | P2 |
+| top, setup at slow corner | slack not negative | +0.54 ns placed, +0.44 ns at global route (estimate: channel views of S1, wire estimates) | P2 |
+| top, global route overflow | none | 0 on every layer | P2 |
 | flat timing, four instances | meets in every mode and corner | not run on routed views | |
 | channel cells | about 17,000 (estimate) | 17,541 at `TWIDDLE_WIDTH` 12 | synthesis, S1 |
 | top's own cells | about 11,000 (estimate) | 21,280 | synthesis, P2 |
@@ -38,9 +39,9 @@ Closed:
 
 Open:
 - `signoff run` whole on the channel: the first run (S1) passed 26 checks and failed bench (a stale pending row), gatesim (an RTL check that fired before reset, now fixed) and record. It is being repeated on the current RTL.
-- The top is placed and globally routed with estimated channel views; its clock tree, routing, GDS and sign-off are not done.
+- The top is placed and globally routed with the channel views of S1; its clock tree, routing, GDS and sign-off are in progress.
 - Flat timing with extracted parasitics, the rebudget of the channel ports, power and static drop of the top, RTL freeze.
-- Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan.
+- Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan: 16 single-domain chains cannot hold 4,866 flip-flops at 300.
 
 Open items of `signoff` stand in `signoff/pending`.
 
