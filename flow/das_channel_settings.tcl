@@ -66,6 +66,20 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
+set clock_branch_distance 50
 set memory_clock_buffer sg13g2_buf_8
 set memory_clock_lead 0.5
-set hold_margin 0.05
+set hold_margin 0.1
+
+# routing
+# Metal1 serves pin access only
+set route_layers {Metal2 Metal5}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_start_slack -0.1
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+
+# fill, no decap cells because they break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final_image_width 360
