@@ -50,3 +50,14 @@ One row a run that decided something. Each has a short record beside this table.
      - not run
      - die 6.636 mm2
      - das_top_global_route.rst
+   * - S2
+     - das_channel
+     - 153fa6e
+     - GDS, views and whole sign-off
+     - +0.286
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - die 1.211 mm2, 59.2% after the tree
+     - das_channel_signoff_2.rst

@@ -13,33 +13,34 @@ Figures come from the runs named, recorded in `runs/`, at the commit given in th
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | bench `workload`, RTL |
-| channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.313 ns routed | S1 |
-| channel, hold at fast corner | slack not negative | +0.057 ns routed | S1 |
+| channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.286 ns routed | S2 |
+| channel, hold at fast corner | slack not negative | +0.053 ns routed | S2 |
 | top, setup at slow corner | slack not negative | +0.54 ns placed, +0.44 ns at global route (estimate: channel views of S1, wire estimates) | P2 |
 | top, global route overflow | none | 0 on every layer | P2 |
 | flat timing, four instances | meets in every mode and corner | not run on routed views | |
-| channel cells | about 17,000 (estimate) | 17,541 at `TWIDDLE_WIDTH` 12 | synthesis, S1 |
+| channel cells | about 17,000 (estimate) | 17,504 at `TWIDDLE_WIDTH` 12 | synthesis, S2 |
 | top's own cells | about 11,000 (estimate) | 21,280 | synthesis, P2 |
-| whole design | about 79,000 cells, 17 SRAMs | 91,444 cells, 17 SRAMs | synthesis |
-| channel utilization | 56% | 55.99% on the globally placed database | S1 |
-| static drop | channel 2.0%, top 1.0% | channel 0.087% (fed at every TopMetal1 strap); top not run | S1 |
-| sign-off | SIGNOFF PASS at both levels | not reached; see below | |
+| whole design | about 79,000 cells, 17 SRAMs | 91,296 cells, 17 SRAMs | synthesis, S2 and P2 |
+| channel utilization | 56% | 55.99% on the globally placed database | S1, S2 |
+| static drop | channel 2.0%, top 1.0% | channel 0.071% (estimate, fed at every TopMetal1 strap); top not run | S2 |
+| sign-off | SIGNOFF PASS at both levels | channel: every check passes but record (S2); top: not run | S2 |
 
-`TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541, the nearest to the estimate. The top's own logic is about twice its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports (about 7,070). The top's count is within the ceiling of the specification's limits (22,000).
+`TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541 at the first synthesis (17,504 now), the nearest to the estimate. The top's own logic is about twice its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports (about 7,070). The top's count is within the ceiling of the specification's limits (22,000).
 
 ## Status
 
 Closed:
 - RTL of both levels, every unit at full size, with RTL checks for frame-bank collisions, raw-buffer overwrites before the first stage reads them, and the 5-cycle code round trip.
 - The reference model (`model/`) and the generated cases (`tests/cases/`).
-- The self-checking top-level testbench: 10 runs, all passing on RTL, with mutants caught at both levels in `signoff` (channel 93.3% of all, 80.0% of control).
+- The self-checking top-level testbench: 10 runs, all passing on RTL, with mutants caught at both levels in `signoff` (channel 90.0% of all, 80.0% of control, S2).
 - Constraints by level and mode, first channel port budgets, signoff configurations.
-- The flow (Yosys and OpenROAD Tcl, one script per stage, checkpoints in `build/`): the channel through routing, fill and GDS; the top through placement.
+- The flow (Yosys and OpenROAD Tcl, one script per stage, checkpoints in `build/`): the channel through routing, fill, GDS and its abstract views; the top through global routing with no overflow.
 - The project's own checks: floorplan, scan shift through every chain, four-state reset simulation, flat timing (run on placed databases with estimated parasitics only).
 
 Open:
-- `signoff run` whole on the channel: the first run (S1) passed 26 checks and failed bench (a stale pending row), gatesim (an RTL check that fired before reset, now fixed) and record. It is being repeated on the current RTL.
-- The top is placed and globally routed with the channel views of S1; its clock tree, routing, GDS and sign-off are in progress.
+- `signoff run` whole on the channel (S2) passes 28 checks; record needs a run with `--record` and the committed `runs/signoff.csv`.
+- The top is placed and globally routed with the channel views of S1; its clock tree, routing, GDS and sign-off are not done.
+- SR-5 at the top: capture paths between `clk_axi` and `clk_core` are constrained in the shift mode but timed only once the top is routed.
 - Flat timing with extracted parasitics, the rebudget of the channel ports, power and static drop of the top, RTL freeze.
 - Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan: 16 single-domain chains cannot hold 4,866 flip-flops at 300.
 
@@ -58,3 +59,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 | `make xcheck`, `make scan-check-das_channel`, `make flat-timing` | the project's own checks |
 
 `build/` is where every result goes; nothing in it is committed.
+
+## Where the figures come from
+
+The RTL of every figure above is that of commit 153fa6e, which later commits leave unchanged. S2 is the channel built by the flow of commit 7d62d83, and P2 the top placed and routed by the flow of commit bd4e8ba with the channel views of S1. The bench figures are those of `make ci` on the commit that holds this file.
