@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
+include flow/backend_top.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff
 

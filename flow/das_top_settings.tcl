@@ -75,3 +75,37 @@ set image_width 1200
 
 # global routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# back end, at four threads
+set backend_threads 4
+
+# clock tree
+set clock_port clk_core
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set clock_branch_distance 50
+set divider_register u_clk_div.divide_reg
+set test_clock_input {u_clk_mux.u_cell A1}
+set test_clock_stages 4
+set early_buffer sg13g2_buf_8
+set early_trunk_buffer sg13g2_buf_16
+set early_stage_delay 0.1
+set early_stages 30
+set code_clock_lead 0.5
+set hold_margin 0.1
+
+# routing
+# the passages beside the code memory overflowed on Metal2 and Metal4 once
+# the tree and the hold buffers were in, at the placement's adjustments
+set route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.05 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set route_start_slack -0.5
+
+# fill, no decap cells because they break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final_image_width 1200

@@ -1,0 +1,194 @@
+source flow/load.tcl
+set_thread_count $backend_threads
+
+foreach corner {slow fast} {
+  read_liberty -corner $corner ${channel_views}_$corner.lib
+}
+load_checkpoint $build_dir/4_place.odb
+set_routing_layers -signal [join $signal_layers -]
+
+# code memory and bus clock divider off the tree
+set clock_net [[$block findBTerm $clock_port] getNet]
+set code_pins {}
+set divider_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    lappend code_pins $iterm
+  } elseif {[$inst getName] eq $divider_register} {
+    lappend divider_pins $iterm
+  }
+}
+set test_clock_pin [[$block findInst [lindex $test_clock_input 0]] findITerm [lindex $test_clock_input 1]]
+if {[$test_clock_pin getNet] ne $clock_net} {
+  error "[join $test_clock_input /] is not on $clock_port"
+}
+foreach iterm [concat $code_pins $divider_pins [list $test_clock_pin]] {
+  $iterm disconnect
+}
+puts "taken off the tree: [llength $code_pins] code memory and [llength $divider_pins] divider clock pins, [join $test_clock_input /]"
+
+# register and channel tree
+# the channel pins are macro sinks, so the builder adds the insertion delay
+# of the channel views to them and delays the top's registers to match
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size 4 \
+  -distance_between_buffers $clock_buffer_distance \
+  -branching_point_buffers_distance $clock_branch_distance \
+  -apply_ndr none -repair_clock_nets
+detailed_placement
+
+# early branches
+# each is a trunk buffer beside the clock pin, which drives the column up to
+# a buffer beside its sinks, with delay stages ahead of the trunk buffer
+lassign [[$block findBTerm $clock_port] getFirstPinLocation] found port_x port_y
+set port_x [ord::dbu_to_microns $port_x]
+set port_y [expr {[ord::dbu_to_microns $port_y] + 2 * $row_height}]
+proc early_branch {iterms name} {
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $::clock_net
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set y [expr {[ord::dbu_to_microns $y] - $::macro_halo - $::row_height}]
+  set trunk [insert_buffer -buffer_cell $::early_trunk_buffer -net [get_nets [$::clock_net getName]] \
+    -load_pins $pins -location [list $::port_x $::port_y] -buffer_name clkbuf_${name}_trunk -net_name clk_${name}_trunk]
+  set trunk_net [get_nets -of_objects [get_pins -of_objects $trunk -filter "direction == output"]]
+  insert_buffer -buffer_cell $::early_buffer -net $trunk_net -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] $y] -buffer_name clkbuf_$name -net_name clk_$name
+  return [list $trunk $pins]
+}
+proc add_delay_stages {first_buffer count name} {
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set first_buffer [insert_buffer -buffer_cell $::early_buffer -net [get_nets [$::clock_net getName]] \
+      -load_pins [get_pins -of_objects $first_buffer -filter "direction == input"] \
+      -location [list $::port_x $::port_y] -buffer_name clkbuf_${name}_delay -net_name clk_${name}_delay]
+  }
+  detailed_placement
+  return $first_buffer
+}
+lassign [early_branch $code_pins code] code_buffer code_sta_pins
+lassign [early_branch $divider_pins divider] divider_buffer divider_sta_pins
+
+# test clock
+# in test mode the bus registers take clk_core through the multiplexer, so
+# its input hangs on the divider's branch behind as many stages as the
+# divider's clock-to-output and buffer take
+set divider_net [[lindex $divider_pins 0] getNet]
+$test_clock_pin connect $divider_net
+set test_clock_sta_pin [get_pins [join $test_clock_input /]]
+lassign [$test_clock_pin getAvgXY] found x y
+for {set stage 0} {$stage < $test_clock_stages} {incr stage} {
+  insert_buffer -buffer_cell $early_buffer -net [get_nets [$divider_net getName]] -load_pins $test_clock_sta_pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_test_delay -net_name clk_test_delay
+}
+detailed_placement
+
+# port budgets follow the tree from here on
+set clock_tree_built 1
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+if {[regexp {WARNING STA-[0-9]+} [utl::teeStringEnd]]} {
+  error "$::env(SDC_FILE) does not read cleanly after the tree"
+}
+
+# the scan enable is left free here, so that repair fixes hold on the shift
+# paths too
+unset_case_analysis [get_ports scan_en]
+
+# compared by late arrival, which the slow corner sets
+proc mean_late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc top_registers {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set bus_pins [top_registers clk_axi]
+set register_pins {}
+foreach pin [top_registers clk_core] {
+  if {$pin ni $bus_pins} {
+    lappend register_pins $pin
+  }
+}
+
+# bus registers level with the core registers
+# the divider's clock-to-output, the test multiplexer and the bus tree come
+# after the divider, so its clock is taken early by that much
+set stages 0
+while 1 {
+  estimate_parasitics -placement
+  set register_arrival [mean_late_arrival $register_pins]
+  set bus_arrival [mean_late_arrival $bus_pins]
+  set early [expr {$register_arrival - $bus_arrival}]
+  puts [format "bus clock: core registers %.3f ns, bus registers %.3f ns, early by %.3f ns after %d delay stages" \
+    $register_arrival $bus_arrival $early $stages]
+  set count [expr {int(($early - 0.05) / $early_stage_delay)}]
+  if {$count < 1 || $stages >= $early_stages} {
+    break
+  }
+  set divider_buffer [add_delay_stages $divider_buffer $count divider]
+  incr stages $count
+}
+if {abs($early) > 0.15} {
+  error [format "bus registers clocked %.3f ns away from the core registers" $early]
+}
+
+# code memory lead at the slow corner
+set stages 0
+while 1 {
+  estimate_parasitics -placement
+  set register_arrival [mean_late_arrival $register_pins]
+  set code_arrival [mean_late_arrival $code_sta_pins]
+  set lead [expr {$register_arrival - $code_arrival}]
+  puts [format "code memory clock: registers %.3f ns, memory %.3f ns, lead %.3f ns after %d delay stages" \
+    $register_arrival $code_arrival $lead $stages]
+  set count [expr {int(($lead - $code_clock_lead) / $early_stage_delay)}]
+  if {$count < 1 || $stages >= $early_stages} {
+    break
+  }
+  set code_buffer [add_delay_stages $code_buffer $count code]
+  incr stages $count
+}
+if {$lead < $code_clock_lead - 0.15} {
+  error [format "code memory clock leads the registers by %.3f ns, short of %.3f ns" $lead $code_clock_lead]
+}
+
+# setup and hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/5_cts.odb
+
+# reports
+estimate_parasitics -placement
+set report $build_dir/5_cts.rpt
+report_checks -path_delay max -scenes slow -format slack_only > $report
+report_checks -path_delay min -scenes fast -format slack_only >> $report
+report_checks -path_delay min -scenes slow -format slack_only >> $report
+report_tns >> $report
+set handle [open $report a]
+puts $handle [format "\nbus registers early by %.3f ns, code memory clock lead %.3f ns at the slow corner\n" $early $lead]
+close $handle
+report_clock_latency -scenes slow >> $report
+report_clock_latency -scenes fast >> $report
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
