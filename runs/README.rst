@@ -61,3 +61,14 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - die 1.211 mm2, 59.2% after the tree
      - das_channel_signoff_2.rst
+   * - C1
+     - das_top
+     - 153fa6e
+     - clock tree; routing stopped in global route
+     - -0.08
+     - not read in one-corner sessions
+     - +0.09 (shift -0.19)
+     - 0 (316 with placement's adjustments)
+     - not run
+     - die 6.636 mm2
+     - das_top_clock_tree.rst

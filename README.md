@@ -17,6 +17,7 @@ Figures come from the runs named, recorded in `runs/`, at the commit given in th
 | channel, hold at fast corner | slack not negative | +0.053 ns routed | S2 |
 | top, setup at slow corner | slack not negative | +0.54 ns placed, +0.44 ns at global route (estimate: channel views of S1, wire estimates) | P2 |
 | top, global route overflow | none | 0 on every layer | P2 |
+| top, after the clock tree | slack not negative | setup -0.08 ns, hold +0.09 ns func and -0.19 ns shift (estimate: placement parasitics) | C1 |
 | flat timing, four instances | meets in every mode and corner | not run on routed views | |
 | channel cells | about 17,000 (estimate) | 17,504 at `TWIDDLE_WIDTH` 12 | synthesis, S2 |
 | top's own cells | about 11,000 (estimate) | 21,280 | synthesis, P2 |
@@ -39,7 +40,7 @@ Closed:
 
 Open:
 - `signoff run` whole on the channel (S2) passes 28 checks; record needs a run with `--record` and the committed `runs/signoff.csv`.
-- The top is placed and globally routed with the channel views of S1; its clock tree, routing, GDS and sign-off are not done.
+- The top has its clock tree (C1: setup -0.08 ns at the channels' reset pins, shift-mode hold -0.19 ns, both unrepaired); its routing stalled in the incremental global route after repair, and its detailed routing, GDS and sign-off are not done.
 - SR-5 at the top: capture paths between `clk_axi` and `clk_core` are constrained in the shift mode but timed only once the top is routed.
 - Flat timing with extracted parasitics, the rebudget of the channel ports, power and static drop of the top, RTL freeze.
 - Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan: 16 single-domain chains cannot hold 4,866 flip-flops at 300.
