@@ -72,3 +72,14 @@ One row a run that decided something. Each has a short record beside this table.
      - not run
      - die 6.636 mm2
      - das_top_clock_tree.rst
+   * - S3
+     - das_channel
+     - 153fa6e
+     - whole sign-off with --record, SIGNOFF PASS
+     - +0.286
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - die 1.211 mm2
+     - das_channel_signoff_2.rst (same layout)

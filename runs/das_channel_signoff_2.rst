@@ -21,7 +21,14 @@ Result
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL das_channel (not signed off): 28 passed; failed: record
 
-Every check passed but the record, which needs the figures written to ``runs/signoff.csv`` by a run with ``--record``. That run follows on the same layout.
+Every check passed but the record, which needs the figures written to ``runs/signoff.csv`` by a run with ``--record``. That run, on the same layout, gave:
+
+.. code-block:: text
+
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS das_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The channel's port budgets are still the first version, derived before flat timing.
 
 .. list-table::
    :header-rows: 1

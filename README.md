@@ -24,7 +24,7 @@ Figures come from the runs named, recorded in `runs/`, at the commit given in th
 | whole design | about 79,000 cells, 17 SRAMs | 91,296 cells, 17 SRAMs | synthesis, S2 and P2 |
 | channel utilization | 56% | 55.99% on the globally placed database | S1, S2 |
 | static drop | channel 2.0%, top 1.0% | channel 0.071% (estimate, fed at every TopMetal1 strap); top not run | S2 |
-| sign-off | SIGNOFF PASS at both levels | channel: every check passes but record (S2); top: not run | S2 |
+| sign-off | SIGNOFF PASS at both levels | channel: SIGNOFF PASS with the first-version budgets; top: not run | S3 |
 
 `TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541 at the first synthesis (17,504 now), the nearest to the estimate. The top's own logic is about twice its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports (about 7,070). The top's count is within the ceiling of the specification's limits (22,000).
 
@@ -39,7 +39,7 @@ Closed:
 - The project's own checks: floorplan, scan shift through every chain, four-state reset simulation, flat timing (run on placed databases with estimated parasitics only).
 
 Open:
-- `signoff run` whole on the channel (S2) passes 28 checks; record needs a run with `--record` and the committed `runs/signoff.csv`.
+- The channel gives SIGNOFF PASS (S3) with the first-version port budgets; the rebudget after flat timing is still to come, so this is not yet the sign-off that the requirements ask for.
 - The top has its clock tree (C1: setup -0.08 ns at the channels' reset pins, shift-mode hold -0.19 ns, both unrepaired); its routing stalled in the incremental global route after repair, and its detailed routing, GDS and sign-off are not done.
 - SR-5 at the top: capture paths between `clk_axi` and `clk_core` are constrained in the shift mode but timed only once the top is routed.
 - Flat timing with extracted parasitics, the rebudget of the channel ports, power and static drop of the top, RTL freeze.
@@ -63,4 +63,4 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 
 ## Where the figures come from
 
-The RTL of every figure above is that of commit 153fa6e, which later commits leave unchanged. S2 is the channel built by the flow of commit 7d62d83, and P2 the top placed and routed by the flow of commit bd4e8ba with the channel views of S1. The bench figures are those of `make ci` on the commit that holds this file.
+The RTL of every figure above is that of commit 153fa6e, which later commits leave unchanged. S2 and S3 are the channel built by the flow of commit 7d62d83 (S3 is the run that recorded `runs/signoff.csv`), and P2 the top placed and routed by the flow of commit bd4e8ba with the channel views of S1. The bench figures are those of `make ci` on the commit that holds this file.
