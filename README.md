@@ -43,6 +43,7 @@ Open:
 - The top has its clock tree (C1: setup -0.08 ns at the channels' reset pins, shift-mode hold -0.19 ns, both unrepaired); its routing stalled in the incremental global route after repair, and its detailed routing, GDS and sign-off are not done.
 - SR-5 at the top: capture paths between `clk_axi` and `clk_core` are constrained in the shift mode but timed only once the top is routed.
 - Flat timing with extracted parasitics, the rebudget of the channel ports, power and static drop of the top, RTL freeze.
+- `make signoff`, which rebuilds every level from a clean checkout to GDS and runs the whole sign-off and the project's own checks, is not written yet; the hand-off views are built for the channel but not committed.
 - Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan: 16 single-domain chains cannot hold 4,866 flip-flops at 300.
 
 Open items of `signoff` stand in `signoff/pending`.
