@@ -22,11 +22,24 @@ done
 # before routing, each level's netlist and parasitics are written from its placed database
 case $parasitics in
   extracted)
-    top_netlist=build/signoff/das_top/layout/final.v
-    channel_netlist=build/signoff/das_channel/layout/final.v
+    # the signoff command's folders, named by FLAT_TOP_RUN and FLAT_CHANNEL_RUN,
+    # hold each corner's parasitics as parasitics/CORNER_VOLTAGE_TEMPERATURE.spef
+    top_run=${FLAT_TOP_RUN:-build/signoff/das_top}
+    channel_run=${FLAT_CHANNEL_RUN:-build/signoff/das_channel}
+    top_netlist=$top_run/layout/final.v
+    channel_netlist=$channel_run/layout/final.v
     for corner in slow fast; do
-      eval "top_spef_$corner=build/signoff/das_top/parasitics/$corner.spef"
-      eval "channel_spef_$corner=build/signoff/das_channel/parasitics/$corner.spef"
+      for run in top channel; do
+        folder=${run}_run
+        override=FLAT_$(echo $run | tr a-z A-Z)_SPEF_$(echo $corner | tr a-z A-Z)
+        if [ -n "${!override:-}" ]; then
+          continue
+        fi
+        files=(${!folder}/parasitics/${corner}_*.spef)
+        # a missing file stays named, so that the session reports it
+        [ ${#files[@]} -eq 1 ] || fail "${!folder}/parasitics holds ${#files[@]} $corner parasitics files"
+        eval "${run}_spef_$corner=${files[0]}"
+      done
     done
     ;;
   estimated)

@@ -169,6 +169,51 @@ proc show {slack} {
   return [format %.3f $slack]
 }
 
+# late clock arrival at the register behind a path's start or end, empty for a port
+proc clock_arrival {pin} {
+  foreach edge [get_timing_edges -to $pin] {
+    set clock_pin [$edge from_pin]
+    if {![get_property $clock_pin is_register_clock]} {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      set arrival [get_property $clock_pin arrival_max_[$arc from_edge_name]]
+      if {[string is double -strict $arrival]} {
+        return $arrival
+      }
+    }
+  }
+  return ""
+}
+
+# skew, capture less launch, over the register-to-register paths through the pins
+proc register_skews {pins} {
+  set skews {}
+  if {[llength $pins] == 0} {
+    return $skews
+  }
+  # the path ends are read before any arrival query, which frees them
+  set ends {}
+  foreach path_end [find_timing_paths -through $pins -path_delay min_max -group_path_count 100 -endpoint_path_count 1] {
+    lappend ends [get_property $path_end startpoint] [get_property $path_end endpoint]
+  }
+  foreach {start end} $ends {
+    set launch [clock_arrival $start]
+    set capture [clock_arrival $end]
+    if {$launch ne "" && $capture ne ""} {
+      lappend skews [expr {$capture - $launch}]
+    }
+  }
+  return $skews
+}
+
+proc skew_columns {skews} {
+  if {[llength $skews] == 0} {
+    return [format "%12s %12s  %s" - - "no register-to-register path"]
+  }
+  return [format "%12.3f %12.3f" [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+}
+
 puts ""
 puts "flat timing, mode $mode, corner $corner"
 if {$parasitics eq "extracted"} {
@@ -177,12 +222,17 @@ if {$parasitics eq "extracted"} {
   puts "parasitics estimated from placement (set_wire_rc, estimate_parasitics -placement), clocks ideal"
   puts "this run stands in for the routed one and signs nothing off"
 }
-puts [format "%-8s %-12s %6s %10s %10s" instance group pins setup_ns hold_ns]
+puts "skew is the late clock arrival at the capturing register less that at the launching one"
+
+# each skew search repeats the warning on clocks without a common period, which the worst-path searches below still give
+suppress_msg 1010
+puts [format "%-8s %-12s %6s %10s %10s %12s %12s" instance group pins setup_ns hold_ns skew_min_ns skew_max_ns]
 foreach instance $instances {
   if {[llength [get_cells -quiet $instance]] != 1} {
     continue
   }
   set all_loads {}
+  set all_skews {}
   foreach group $groups {
     set loads {}
     set pins [get_pins -quiet $instance/$group]
@@ -195,15 +245,19 @@ foreach instance $instances {
     lappend all_loads {*}$loads
     set setup [worst $loads slack_max]
     set hold [worst $loads slack_min]
-    puts [format "%-8s %-12s %6d %10s %10s" $instance [string trimright $group *] [llength $pins] [show $setup] [show $hold]]
+    set skews [register_skews $pins]
+    lappend all_skews {*}$skews
+    puts [format "%-8s %-12s %6d %10s %10s %s" $instance [string trimright $group *] [llength $pins] [show $setup] [show $hold] [skew_columns $skews]]
     foreach {slack kind} [list $setup setup $hold hold] {
       if {$slack ne "INF" && $slack < 0} {
         lappend problems "$instance [string trimright $group *] $kind slack [show $slack] ns"
       }
     }
   }
-  puts [format "%-8s %-12s %6s %10s %10s" $instance overall "" [show [worst $all_loads slack_max]] [show [worst $all_loads slack_min]]]
+  puts [format "%-8s %-12s %6s %10s %10s %s" $instance overall "" [show [worst $all_loads slack_max]] [show [worst $all_loads slack_min]] [skew_columns $all_skews]]
 }
+
+unsuppress_msg 1010
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
