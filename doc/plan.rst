@@ -304,6 +304,8 @@ The column is about 900 um wide, set by ``u_code`` (784.48 um) and its halo. Fro
 
 ``u_code`` blocks Metal1 to Metal4 across most of the column, and the top routes no signal above Metal5. North-south signals can pass it only in the 38 um left on each side. Only the ``trc_`` stream, 67 wires, passes it, to the skid buffer and the ``trc_`` pins on the north edge. Each channel's code pins then lie about 1.3 mm of wire from the code server's address register and up to 1.7 mm from the farthest read-data register (Channel port budgets, section Wire lengths). The south pair is the farther and sets the code budgets.
 
+The skid buffer and the ``trc_`` registers sit in a placement region of 16 rows (60.5 um) between ``u_code``'s halo and the north edge. The 64-bit beat enters the region at its two ends and runs along it, and the region must also hold the clock tree below the skid buffer's clock gate. With 6 rows the beat took both horizontal layers, global routing detoured that clock tree around it, and the ``trc_`` registers were clocked 0.8 ns late at the fast corner. Cells added after placement whose loads all lie in the region join it before each legalization, so that the detailed placer does not push them south of ``u_code``.
+
 The die follows from the channel outline. It is 2 × 1,300 + 900 = 3,500 um wide, and the partitions take 2 × 990.36 + 18.90 = 1,999.6 um of its height, which with the core margin gives about 3.5 x 2.1 mm. The south edge carries 278 pins (clocks, resets, samples, AXI4-Lite, ``axi_phase``, ``irq`` and scan), and the north edge the 67 ``trc_`` pins, all within the column's width.
 
 Power grid

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/groups.tcl
 set_thread_count $backend_threads
 
 foreach corner {slow fast} {
@@ -38,8 +39,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance \
   -branching_point_buffers_distance $clock_branch_distance \
   -apply_ndr none -repair_clock_nets
-detailed_placement
-
+legalize
 # early branches
 # each is a trunk buffer beside the clock pin, which drives the column up to
 # a buffer beside its sinks, with delay stages ahead of the trunk buffer
@@ -67,7 +67,7 @@ proc add_delay_stages {first_buffer count name} {
       -load_pins [get_pins -of_objects $first_buffer -filter "direction == input"] \
       -location [list $::port_x $::port_y] -buffer_name clkbuf_${name}_delay -net_name clk_${name}_delay]
   }
-  detailed_placement
+  legalize
   return $first_buffer
 }
 lassign [early_branch $code_pins code] code_buffer code_sta_pins
@@ -85,8 +85,7 @@ for {set stage 0} {$stage < $test_clock_stages} {incr stage} {
   insert_buffer -buffer_cell $early_buffer -net [get_nets [$divider_net getName]] -load_pins $test_clock_sta_pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_test_delay -net_name clk_test_delay
 }
-detailed_placement
-
+legalize
 # port budgets follow the tree from here on
 set clock_tree_built 1
 utl::teeStringBegin
@@ -171,7 +170,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement -verbose
 
 write_db $build_dir/5_cts.odb

@@ -34,7 +34,11 @@ set core_margin_y 3.78
 set channel_gap 18.90
 set column_width 900.0
 set macro_halo 20.0
-set skid_rows 6
+# rows north of the code memory for the skid buffer and the trc_ registers:
+# at 6 rows (22.7 um) the 64-bit beat ran along the strip on two horizontal
+# layers, global routing detoured the skid buffer's gated clock tree around
+# it, and its registers' clock came 0.8 ns late at the fast corner
+set skid_rows 16
 set north_cells {u_skid.*}
 set channel_instances {u_ch1 R0 north east u_ch0 MY north west u_ch3 MX south east u_ch2 R180 south west}
 set pin_layers {Metal2 Metal4}
@@ -76,8 +80,8 @@ set image_width 1200
 # global routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
-# back end, at four threads
-set backend_threads 4
+# back end, at eight threads: detailed routing of the top is the longest stage
+set backend_threads 8
 
 # clock tree
 set clock_port clk_core

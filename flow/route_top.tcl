@@ -1,11 +1,12 @@
 set clock_tree_built 1
 source flow/load.tcl
+source flow/groups.tcl
 set_thread_count $backend_threads
 
 foreach corner {slow fast} {
   read_liberty -corner $corner ${channel_views}_$corner.lib
 }
-load_checkpoint $build_dir/5_cts.odb
+load_checkpoint $build_dir/5_1_shift.odb
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -]
 
@@ -61,8 +62,7 @@ foreach inst [$block getInsts] {
 }
 puts "channel pin diodes: $diodes"
 global_connect
-detailed_placement
-
+legalize
 # global route
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -79,15 +79,18 @@ check_placement -verbose
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/6_1_congestion_timing.rpt
+legalize
+# a fresh global route after timing repair: the incremental one, with the
+# hold buffers of the whole top to place, ran for 14 minutes without an end,
+# while the whole top routes in under one. the jumpers of the first antenna
+# repair go with the old routes, and antenna repair runs again on the new
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_1_congestion_timing.rpt -verbose
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $build_dir/6_1_antennas.rpt

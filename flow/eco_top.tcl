@@ -1,0 +1,95 @@
+set clock_tree_built 1
+source flow/load.tcl
+source flow/groups.tcl
+set_thread_count $backend_threads
+
+foreach corner {slow fast} {
+  read_liberty -corner $corner ${channel_views}_$corner.lib
+}
+load_checkpoint $build_dir/6_route.odb
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal [join $signal_layers -]
+read_spef $build_dir/6_route.spef
+set eco_hold_margin 0.05
+
+proc worst_slacks {} {
+  list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]
+}
+lassign [worst_slacks] setup hold_fast hold_slow
+puts [format "routed: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)" $setup $hold_fast $hold_slow]
+
+# repair on the routed top
+# the misses left after routing are mended in place: new and resized cells
+# are legalized, only the nets whose pins changed or moved lose their wires,
+# and the router completes them around the wiring that stays
+if {$setup < 0 || min($hold_fast, $hold_slow) < $eco_hold_margin} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # no pin swaps, clones or buffer removal, which move loads between nets
+  # without touching the loads' cells
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin
+  legalize
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+
+  set route_arguments [list -output_drc $build_dir/6_2_eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_arguments
+  for {set round 0} {$round < $antenna_iterations} {incr round} {
+    if {![check_antennas]} {
+      break
+    }
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route {*}$route_arguments
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0 || [check_antennas] || ![design_is_routed]} {
+    write_db $build_dir/6_2_eco_failed.odb
+    error "eco routing left $violations violations, [check_antennas] antenna nets"
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $build_dir/6_2_eco.spef
+  read_spef $build_dir/6_2_eco.spef
+  lassign [worst_slacks] setup hold_fast hold_slow
+  puts [format "after eco: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)" $setup $hold_fast $hold_slow]
+}
+
+write_db $build_dir/6_2_eco.odb
+
+# report
+set report $build_dir/6_2_eco.rpt
+report_checks -path_delay max -scenes slow -format slack_only > $report
+report_checks -path_delay min -scenes fast -format slack_only >> $report
+report_checks -path_delay min -scenes slow -format slack_only >> $report
+report_tns >> $report
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

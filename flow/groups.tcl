@@ -1,0 +1,57 @@
+# legalization that keeps a placement group's helpers in its region
+# the detailed placer keeps cells outside a group out of the group's region,
+# so a buffer that the clock tree or repair adds for the group's members
+# would be legalized beyond the code memory, hundreds of microns from its
+# loads. a cell whose every load is a member joins the group first, which
+# takes in the clock tree below the skid buffer's clock gate and the hold
+# buffers ahead of the trc_ registers
+proc adopt_into_groups {} {
+  set adopted 0
+  foreach group [$::block getGroups] {
+    set group_name [$group getName]
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach inst [$::block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+          continue
+        }
+        set loads 0
+        set owned 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {[llength [$net getBTerms]] > 0} {
+            set owned 0
+          }
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            incr loads
+            set load_group [[$load getInst] getGroup]
+            if {$load_group eq "NULL" || [$load_group getName] ne $group_name} {
+              set owned 0
+            }
+          }
+        }
+        if {$owned && $loads > 0} {
+          $group addInst $inst
+          incr adopted
+          set changed 1
+        }
+      }
+    }
+  }
+  return $adopted
+}
+
+proc legalize {} {
+  set adopted [adopt_into_groups]
+  if {$adopted > 0} {
+    puts "placement groups: $adopted cells joined the group of their loads"
+  }
+  detailed_placement
+}
