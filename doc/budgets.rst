@@ -215,7 +215,7 @@ No functional group needs a repeater. The longest, the code data at 1.7 mm, is 4
 Record
 ------
 
-After the first flat timing with extracted parasitics across both levels the budgets are set once more. Both versions are kept here with the worst slack that flat timing reports for each instance and group, in ``func`` at the slow corner for setup and at the fast corner for hold.
+The first flat timing with extracted parasitics read the routed top of commit e4d14c8 (the flow's own extraction, one nominal RC corner, for both corners) and the channel of the signoff run S4 (the signoff command's slow and fast extractions), in ``func`` and ``shift`` at the slow and fast corners. Every group of every instance met with margin, so the second version keeps every budget. The reset group was the one candidate for a change, because the channel view asks 4.84 ns of setup at ``rst_core_n`` and the top missed it by 0.08 ns after its clock tree. Flat timing gives that pin 5.5 ns of setup slack in each instance, so the miss is the view's and not the wire's, and the top met it after routing. The table gives each instance's worst slack in ``func``, setup at the slow corner and hold at the fast corner, in ns.
 
 .. list-table:: Budget record
    :header-rows: 1
@@ -223,79 +223,58 @@ After the first flat timing with extracted parasitics across both levels the bud
    * - Group
      - First (ns)
      - Second (ns)
-     - ``u_ch0`` worst slack (ns)
-     - ``u_ch1`` worst slack (ns)
-     - ``u_ch2`` worst slack (ns)
-     - ``u_ch3`` worst slack (ns)
-   * - ``code_`` out
-     - 4.09
-     -
-     -
-     -
-     -
-     -
-   * - ``code_`` in
-     - 4.72
-     -
-     -
-     -
-     -
-     -
+     - ``u_ch0`` setup / hold
+     - ``u_ch1`` setup / hold
+     - ``u_ch2`` setup / hold
+     - ``u_ch3`` setup / hold
+   * - ``code_``
+     - 4.09 out, 4.72 in
+     - unchanged
+     - 5.321 / 0.273
+     - 5.338 / 0.335
+     - 4.971 / 0.328
+     - 5.217 / 0.382
    * - ``sample_``
      - 4.49
-     -
-     -
-     -
-     -
-     -
+     - unchanged
+     - 5.654 / 0.264
+     - 5.850 / 0.366
+     - 6.002 / 0.319
+     - 5.974 / 0.413
    * - ``cfg_``
      - 4.49
-     -
-     -
-     -
-     -
-     -
+     - unchanged
+     - 5.313 / 0.393
+     - 5.009 / 0.329
+     - 5.532 / 0.376
+     - 5.847 / 0.300
    * - reset
      - 4.49
-     -
-     -
-     -
-     -
-     -
+     - unchanged
+     - 5.581 / 0.670
+     - 5.535 / 0.665
+     - 5.674 / 0.583
+     - 5.581 / 0.620
    * - ``status_``
      - 4.07
-     -
-     -
-     -
-     -
-     -
-   * - ``lag_`` out
-     - 4.07
-     -
-     -
-     -
-     -
-     -
-   * - ``lag_`` in
-     - 4.43
-     -
-     -
-     -
-     -
-     -
-   * - scan in
-     - 4.93
-     -
-     -
-     -
-     -
-     -
-   * - scan out
-     - 4.43
-     -
-     -
-     -
-     -
-     -
+     - unchanged
+     - 6.498 / 0.227
+     - 6.563 / 0.184
+     - 6.480 / 0.265
+     - 6.354 / 0.273
+   * - ``lag_``
+     - 4.07 out, 4.43 in
+     - unchanged
+     - 6.543 / 0.113
+     - 6.376 / 0.133
+     - 5.917 / 0.203
+     - 6.413 / 0.214
+   * - scan
+     - 4.93 in, 4.43 out
+     - unchanged
+     - 1.942 / 0.423
+     - 2.066 / 0.358
+     - 2.402 / 0.314
+     - 2.710 / 0.245
 
-Flat timing has not been run yet, so the second version and the slack columns are empty.
+In ``shift`` the worst slack of these groups was at least 14.5 ns for setup, with the same hold figures. The skew between the registers on either side of a group stayed between -0.18 and +0.19 ns at the slow corner. These figures rest on the flow's nominal extraction of the top and are estimates until the signoff command's extraction of the top replaces it. The run is recorded in the runs table as F1.

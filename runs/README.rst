@@ -83,3 +83,47 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - die 1.211 mm2
      - das_channel_signoff_2.rst (same layout)
+   * - S4
+     - das_channel
+     - 153fa6e
+     - whole sign-off, SIGNOFF PASS (29 checks)
+     - +0.286
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - die 1.211 mm2
+     - das_top_routed.rst
+   * - R1
+     - das_top
+     - 153fa6e
+     - GDS, after the ECO stage
+     - +0.154 (flow, nominal RC)
+     - 0
+     - +0.026
+     - 0
+     - 0 by the router
+     - die 6.632 mm2
+     - das_top_routed.rst
+   * - T1
+     - das_top
+     - 153fa6e
+     - whole sign-off of R1, SIGNOFF FAIL
+     - -0.271
+     - -0.44
+     - +0.059
+     - 0
+     - 24,375 M2.d and others
+     - die 6.632 mm2
+     - das_top_routed.rst
+   * - F1
+     - both
+     - 153fa6e
+     - flat timing, R1 and S4, PASS
+     - +0.296
+     - 0
+     - +0.057
+     - routed
+     - not run
+     - four instances
+     - das_top_routed.rst

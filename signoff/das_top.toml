@@ -147,3 +147,14 @@ reason = "Gray-coded fifo pointers, one bit changes per update, each into a two-
 scheme = "qualified"
 from = ["u_fifo.g_word*"]
 reason = "a fifo word is written on clk_smp and read on clk_core only after the write pointer that covers it has passed its synchronizer"
+
+# axi4-lite responses are always OKAY, and the registers are word addressed
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access completes with the OKAY response, so both response fields are tied to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words and the interface ignores the byte offset"

@@ -2,7 +2,7 @@
 
 The correlation engine of a four-fiber distributed acoustic sensing interrogator, in IHP SG13G2 at 115 MHz. Each fiber delivers 8-bit I/Q at 5 MS/s. Every 512 samples, each channel correlates the last 1,024 samples against the 1,024-chip Frank code that modulates the laser (forward FFT, multiply by the conjugate code spectrum, inverse FFT) and returns a complex Rayleigh trace of 1,024 lags, 9.77 kHz per fiber. The design has two levels: the channel partition `das_channel` (two 512x16 raw buffers, two 512x32 frame banks, one shared radix-2 butterfly), hardened once and placed four times, and the top `das_top` (sample FIFO, NCO derotation, the 512x64 code-spectrum memory, trace merge, AXI4-Lite registers).
 
-![das_top placed: four channel copies around the central column, u_code at its north end](runs/das_top_placed.png)
+![das_top routed: four channel copies around the central column, u_code at its north end](runs/das_top_routed.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the channel port budgets in `doc/budgets.rst`, and the review of the plan in `doc/design_review.rst`.
 
@@ -15,16 +15,16 @@ Figures come from the runs named, recorded in `runs/`, at the commit given in th
 | trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | bench `workload`, RTL |
 | channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.286 ns routed | S2 |
 | channel, hold at fast corner | slack not negative | +0.053 ns routed | S2 |
-| top, setup at slow corner | slack not negative | +0.54 ns placed, +0.44 ns at global route (estimate: channel views of S1, wire estimates) | P2 |
-| top, global route overflow | none | 0 on every layer | P2 |
-| top, after the clock tree | slack not negative | setup -0.08 ns, hold +0.09 ns func and -0.19 ns shift (estimate: placement parasitics) | C1 |
-| flat timing, four instances | meets in every mode and corner | not run on routed views | |
+| top, setup at slow corner | slack not negative | -0.271 ns (4 endpoints, skid buffer ready path) | T1 |
+| top, hold at fast corner | slack not negative | +0.059 ns | T1 |
+| top, routing | no overflow, no violation | 0 overflow, 0 router violations; 8,123 Metal2 minimum-area violations in the signoff check | R1, T1 |
+| flat timing, four instances | meets in every mode and corner | meets: worst port-group setup +1.94 ns, hold +0.113 ns (estimate: top on nominal RC) | F1 |
 | channel cells | about 17,000 (estimate) | 17,504 at `TWIDDLE_WIDTH` 12 | synthesis, S2 |
 | top's own cells | about 11,000 (estimate) | 21,280 | synthesis, P2 |
 | whole design | about 79,000 cells, 17 SRAMs | 91,296 cells, 17 SRAMs | synthesis, S2 and P2 |
 | channel utilization | 56% | 55.99% on the globally placed database | S1, S2 |
-| static drop | channel 2.0%, top 1.0% | channel 0.071% (estimate, fed at every TopMetal1 strap); top not run | S2 |
-| sign-off | SIGNOFF PASS at both levels | channel: SIGNOFF PASS with the first-version budgets; top: not run | S3 |
+| static drop | channel 2.0%, top 1.0% | channel 0.071% (estimate, fed at every TopMetal1 strap); top passes its ir check | S2, T1 |
+| sign-off | SIGNOFF PASS at both levels | channel: SIGNOFF PASS (budgets kept after flat timing); top: SIGNOFF FAIL, 23 checks passed | S4, T1 |
 
 `TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541 at the first synthesis (17,504 now), the nearest to the estimate. The top's own logic is about twice its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports (about 7,070). The top's count is within the ceiling of the specification's limits (22,000).
 
@@ -38,13 +38,14 @@ Closed:
 - The flow (Yosys and OpenROAD Tcl, one script per stage, checkpoints in `build/`): the channel through routing, fill, GDS and its abstract views; the top through global routing with no overflow.
 - The project's own checks: floorplan, scan shift through every chain, four-state reset simulation, flat timing (run on placed databases with estimated parasitics only).
 
+RTL freeze: the RTL of commit 153fa6e is frozen, and coverage runs in CI. Later RTL changes need a reason from a report, a review or a failing test.
+
 Open:
-- The channel gives SIGNOFF PASS (S3) with the first-version port budgets; the rebudget after flat timing is still to come, so this is not yet the sign-off that the requirements ask for.
-- The top has its clock tree (C1: setup -0.08 ns at the channels' reset pins, shift-mode hold -0.19 ns, both unrepaired); its routing stalled in the incremental global route after repair, and its detailed routing, GDS and sign-off are not done.
-- SR-5 at the top: capture paths between `clk_axi` and `clk_core` are constrained in the shift mode but timed only once the top is routed.
-- Flat timing with extracted parasitics, the rebudget of the channel ports, power and static drop of the top, RTL freeze.
-- `make signoff`, which rebuilds every level from a clean checkout to GDS and runs the whole sign-off and the project's own checks, is not written yet; the hand-off views are built for the channel but not committed.
+- The top is not signed off (T1, SIGNOFF FAIL): setup -0.271 ns on the skid buffer's ready path, port skew of the `trc_` registers (1.48 ns late at the slow corner, the skid buffer's gated tree is not balanced), one 309 fF output, scan chains ending on sample FIFO words (`crossings`), and Metal2 to Metal4 minimum-area violations in the database written by the ECO stage. Each stands in `signoff/pending`.
+- The second channel budgets keep the first (flat timing F1 met in every group with margin); F1 read the top on the flow's nominal extraction, and is to be repeated on the signoff command's extraction.
+- `make signoff` is written but has not yet run through on a clean checkout; the hand-off views are built by `make handoff` and not committed.
 - Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan: 16 single-domain chains cannot hold 4,866 flip-flops at 300.
+- The top's back-end scripts repeat parts of the channel's (route, finish, reports), which the duplicates tool lists.
 
 Open items of `signoff` stand in `signoff/pending`.
 
@@ -59,9 +60,10 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 | `make das_channel-place`, `make das_top-place` | the flow through placement, checkpoints in `build/<level>/` |
 | `make das_channel-views` | the channel through routing, GDS and its abstract views |
 | `make xcheck`, `make scan-check-das_channel`, `make flat-timing` | the project's own checks |
+| `make signoff`, `make handoff` | every level to GDS and through `signoff`, then the own checks; the hand-off views in `build/handoff` |
 
 `build/` is where every result goes; nothing in it is committed.
 
 ## Where the figures come from
 
-The RTL of every figure above is that of commit 153fa6e, which later commits leave unchanged. S2 and S3 are the channel built by the flow of commit 7d62d83 (S3 is the run that recorded `runs/signoff.csv`), and P2 the top placed and routed by the flow of commit bd4e8ba with the channel views of S1. The bench figures are those of `make ci` on the commit that holds this file.
+The RTL of every figure above is that of commit 153fa6e, which later commits leave unchanged. S2 to S4 are the channel built by the flow of commit 7d62d83 (S3 recorded `runs/signoff.csv`, S4 repeated it), R1 and T1 the top built by the flow of commit e4d14c8 with the channel views of S2, and F1 flat timing of R1 and S4. The bench figures are those of `make ci` on the commit that holds this file.
