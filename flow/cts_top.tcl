@@ -61,11 +61,15 @@ proc early_branch {iterms name} {
     -location [list [ord::dbu_to_microns $x] $y] -buffer_name clkbuf_$name -net_name clk_$name
   return [list $trunk $pins]
 }
-proc add_delay_stages {first_buffer count name} {
+proc add_delay_stages {first_buffer count name {source_net ""} {location ""}} {
+  if {$source_net eq ""} {
+    set source_net $::clock_net
+    set location [list $::port_x $::port_y]
+  }
   for {set stage 0} {$stage < $count} {incr stage} {
-    set first_buffer [insert_buffer -buffer_cell $::early_buffer -net [get_nets [$::clock_net getName]] \
+    set first_buffer [insert_buffer -buffer_cell $::early_buffer -net [get_nets [$source_net getName]] \
       -load_pins [get_pins -of_objects $first_buffer -filter "direction == input"] \
-      -location [list $::port_x $::port_y] -buffer_name clkbuf_${name}_delay -net_name clk_${name}_delay]
+      -location $location -buffer_name clkbuf_${name}_delay -net_name clk_${name}_delay]
   }
   legalize
   return $first_buffer
@@ -116,11 +120,165 @@ proc top_registers {clock} {
   return $pins
 }
 set bus_pins [top_registers clk_axi]
+
+# gated branches
+# the tree builder hangs each clock gate on a leaf of the tree and builds its
+# gated tree below it, which it does not balance against the rest: the
+# registers behind the skid buffer's gates, the trc_ port registers among
+# them, were signed off 1.48 ns after the mean (run T1). where they come late,
+# the gates move up the tree to the deepest net that is early enough, a trunk
+# buffer beside that net's driver and a buffer beside the gates, and delay
+# stages ahead of the trunk buffer bring their registers level; where they
+# come early, delay stages go between each gate and its leaf
+proc is_clock_buffer {inst} {
+  expr {[[$inst getMaster] getName] in [concat $::clock_buffers [list $::early_buffer $::early_trunk_buffer]]}
+}
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+set gates {}
+set gated_pins {}
+foreach name $balanced_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  lappend gates $gate
+  lappend gated_pins {*}[gated_sinks $gate]
+}
 set register_pins {}
 foreach pin [top_registers clk_core] {
-  if {$pin ni $bus_pins} {
+  if {$pin ni $bus_pins && $pin ni $gated_pins} {
     lappend register_pins $pin
   }
+}
+puts "gated branches: [llength $gates] clock gates, [llength $gated_pins] registers behind them"
+
+estimate_parasitics -placement
+set gate_iterms [lmap gate $gates {$gate findITerm CLK}]
+set gate_sta_pins [lmap gate $gates {get_pins "[$gate getName]/CLK"}]
+set late [expr {[mean_late_arrival $gated_pins] - [mean_late_arrival $register_pins]}]
+set gate_arrival [mean_late_arrival $gate_sta_pins]
+puts [format "gated branches: registers %.3f ns after the others, gates at %.3f ns" $late $gate_arrival]
+if {$late > 0.1} {
+  # the deepest net up the tree, from the gates' own, whose driver's output
+  # comes early enough to leave 0.3 ns for the two new buffers
+  set target [expr {$gate_arrival - $late - 0.3}]
+  set leaf_driver [net_driver [[lindex $gate_iterms 0] getNet]]
+  if {$leaf_driver eq "NULL" || ![is_clock_buffer $leaf_driver]} {
+    error "clock gate [[lindex $gates 0] getName] hangs on no clock buffer"
+  }
+  set source_net [[$leaf_driver findITerm A] getNet]
+  while 1 {
+    set driver [net_driver $source_net]
+    if {$driver eq "NULL" || ![is_clock_buffer $driver]} {
+      set source_net $clock_net
+      break
+    }
+    if {[get_property [get_pins "[$driver getName]/X"] arrival_max_rise] <= $target} {
+      break
+    }
+    set source_net [[$driver findITerm A] getNet]
+  }
+  # off their leaves, and the buffers left without loads go
+  set leaf_nets [lmap iterm $gate_iterms {$iterm getNet}]
+  foreach iterm $gate_iterms {
+    $iterm disconnect
+    $iterm connect $source_net
+  }
+  foreach net [lsort -unique $leaf_nets] {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![is_clock_buffer $driver]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upper
+    }
+  }
+  # the estimator is told of the edits above before the resizer's next one
+  estimate_parasitics -placement
+  set driver [net_driver $source_net]
+  if {$driver eq "NULL"} {
+    set source_xy [list $port_x $port_y]
+  } else {
+    lassign [$driver getLocation] x y
+    set source_xy [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set gate_trunk [insert_buffer -buffer_cell $early_trunk_buffer -net [get_nets [$source_net getName]] \
+    -load_pins $gate_sta_pins -location $source_xy -buffer_name clkbuf_gates_trunk -net_name clk_gates_trunk]
+  lassign [[lindex $gate_iterms 0] getAvgXY] found x y
+  insert_buffer -buffer_cell $early_buffer \
+    -net [get_nets -of_objects [get_pins -of_objects $gate_trunk -filter "direction == output"]] \
+    -load_pins $gate_sta_pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_gates -net_name clk_gates
+  legalize
+  puts "gated branches: gates taken to [$source_net getName]"
+
+  set stages 0
+  while 1 {
+    estimate_parasitics -placement
+    set late [expr {[mean_late_arrival $gated_pins] - [mean_late_arrival $register_pins]}]
+    puts [format "gated branches: registers %.3f ns from the others after %d delay stages" $late $stages]
+    set count [expr {int((-$late - 0.05) / $early_stage_delay)}]
+    if {$count < 1 || $stages >= $early_stages} {
+      break
+    }
+    set gate_trunk [add_delay_stages $gate_trunk $count gates $source_net $source_xy]
+    incr stages $count
+  }
+} elseif {$late < -0.1} {
+  # early: delay stages between each gate and its leaf
+  set stages 0
+  while 1 {
+    set count [expr {int((-$late - 0.05) / $early_stage_delay)}]
+    if {$count < 1 || $stages >= $early_stages} {
+      break
+    }
+    for {set stage 0} {$stage < $count} {incr stage} {
+      foreach gate $gates {
+        lassign [[$gate findITerm CLK] getAvgXY] found x y
+        set pin [get_pins "[$gate getName]/CLK"]
+        insert_buffer -buffer_cell $early_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clkbuf_gates_delay -net_name clk_gates_delay
+      }
+    }
+    legalize
+    incr stages $count
+    estimate_parasitics -placement
+    set late [expr {[mean_late_arrival $gated_pins] - [mean_late_arrival $register_pins]}]
+    puts [format "gated branches: registers %.3f ns from the others after %d delay stages at the gates" $late $stages]
+  }
+}
+if {abs($late) > 0.15} {
+  error [format "registers behind the clock gates clocked %.3f ns away from the others" $late]
 }
 
 # bus registers level with the core registers

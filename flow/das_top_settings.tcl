@@ -92,6 +92,8 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set clock_branch_distance 50
 set divider_register u_clk_div.divide_reg
+# the skid buffer's clock gates, whose registers are brought level with the rest
+set balanced_gates {u_skid.u_gate_output.u_cell u_skid.u_gate_spill.u_cell}
 set test_clock_input {u_clk_mux.u_cell A1}
 set test_clock_stages 4
 set early_buffer sg13g2_buf_8

@@ -11,6 +11,13 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -]
 read_spef $build_dir/6_route.spef
 set eco_hold_margin 0.05
+# the signoff command reads the slow corner with maximum RC, about 11% over
+# the nominal extraction read here, and the first routed top lost 0.425 ns
+# of setup and 3% of output load between the two (runs R1 and T1), so the
+# ECO repairs to that margin
+set eco_setup_margin 0.45
+set eco_cap_margin 15
+set eco_slew_margin 15
 
 proc worst_slacks {} {
   list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
@@ -24,65 +31,68 @@ puts [format "routed: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)"
 # the misses left after routing are mended in place: new and resized cells
 # are legalized, only the nets whose pins changed or moved lose their wires,
 # and the router completes them around the wiring that stays
-if {$setup < 0 || min($hold_fast, $hold_slow) < $eco_hold_margin} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
-  # no pin swaps, clones or buffer removal, which move loads between nets
-  # without touching the loads' cells
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $eco_hold_margin
-  legalize
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-  global_route -end_incremental
-
-  set route_arguments [list -output_drc $build_dir/6_2_eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_arguments
-  for {set round 0} {$round < $antenna_iterations} {incr round} {
-    if {![check_antennas]} {
-      break
-    }
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    detailed_route {*}$route_arguments
-  }
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0 || [check_antennas] || ![design_is_routed]} {
-    write_db $build_dir/6_2_eco_failed.odb
-    error "eco routing left $violations violations, [check_antennas] antenna nets"
-  }
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build_dir/6_2_eco.spef
-  read_spef $build_dir/6_2_eco.spef
-  lassign [worst_slacks] setup hold_fast hold_slow
-  puts [format "after eco: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)" $setup $hold_fast $hold_slow]
+# repair runs whatever the routed slack, since the margins above are not
+# visible on the nominal extraction
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# no pin swaps, clones or buffer removal, which move loads between nets
+# without touching the loads' cells
+global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin
+legalize
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+set route_arguments [list -output_drc $build_dir/6_2_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 0} {$round < $antenna_iterations} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_route {*}$route_arguments
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0 || [check_antennas] || ![design_is_routed]} {
+  write_db $build_dir/6_2_eco_failed.odb
+  error "eco routing left $violations violations, [check_antennas] antenna nets"
+}
+
+# the database is written before extraction, which drops the router's
+# patches: written after it, the first ECO's database lost its minimum-area
+# patches on Metal2 to Metal4 (8,123 markers on Metal2 in run T1)
 write_db $build_dir/6_2_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/6_2_eco.spef
+read_spef $build_dir/6_2_eco.spef
+lassign [worst_slacks] setup hold_fast hold_slow
+puts [format "after eco: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)" $setup $hold_fast $hold_slow]
 
 # report
 set report $build_dir/6_2_eco.rpt

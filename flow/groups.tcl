@@ -4,7 +4,13 @@
 # would be legalized beyond the code memory, hundreds of microns from its
 # loads. a cell whose every load is a member joins the group first, which
 # takes in the clock tree below the skid buffer's clock gate and the hold
-# buffers ahead of the trc_ registers
+# buffers ahead of the trc_ registers. the tree builder's dummy loads, which
+# drive nothing, follow the cell that drives them: counted as loads, they
+# kept the skid buffer's whole gated tree out of its region (run R2's global
+# route, where that tree's buffers stood up to 280 um south of it)
+proc dummy_load {inst} {
+  string match clkload* [$inst getName]
+}
 proc adopt_into_groups {} {
   set adopted 0
   foreach group [$::block getGroups] {
@@ -27,7 +33,7 @@ proc adopt_into_groups {} {
             set owned 0
           }
           foreach load [$net getITerms] {
-            if {![$load isInputSignal]} {
+            if {![$load isInputSignal] || [dummy_load [$load getInst]]} {
               continue
             }
             incr loads
@@ -41,6 +47,28 @@ proc adopt_into_groups {} {
           $group addInst $inst
           incr adopted
           set changed 1
+        }
+      }
+    }
+    foreach inst [$::block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![dummy_load $inst]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [[$driver getInst] getGroup] ne "NULL"
+              && [[[$driver getInst] getGroup] getName] eq $group_name} {
+            $group addInst $inst
+            incr adopted
+            break
+          }
+        }
+        if {[$inst getGroup] ne "NULL"} {
+          break
         }
       }
     }

@@ -61,10 +61,12 @@ execute_dft_plan
 swap_scan_ports up
 
 # no chain ends on the first stage of a synchronizer, where its scan output
-# would join the crossing, so such a stage swaps places with the nearest
-# flip-flop before it that is none
+# would join the crossing, nor on the bus clock divider, whose clock comes
+# early by design and whose place at a chain's end would put it on a port
+# path in shift mode. such a flip-flop swaps places with the nearest one
+# before it that is none
 proc first_stage {inst} {
-  foreach pattern $::synchronizer_first_stages {
+  foreach pattern [concat $::synchronizer_first_stages [list $::divider_register]] {
     if {[string match $pattern [$inst getName]]} {
       return 1
     }
@@ -103,6 +105,53 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   [$moved findITerm SCD] connect [$port getNet]
   $port connect $after_net
   puts "scan: [$moved getName] moved to the end of the chain at [$port getName], after [$last getName]"
+}
+
+# nor does a chain start on the divider: it swaps places with the flip-flop
+# after it
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set port [$block findBTerm "scan_in\[[expr {$scan_first_port + $i}]\]"]
+  set head_net [$port getNet]
+  set first_loads [scan_loads $head_net]
+  if {[llength $first_loads] != 1} {
+    error "[$port getName] drives [llength $first_loads] scan inputs"
+  }
+  set first [[lindex $first_loads 0] getInst]
+  if {[$first getName] ne $divider_register} {
+    continue
+  }
+  set first_net [[$first findITerm Q] getNet]
+  set second_loads [scan_loads $first_net]
+  if {[llength $second_loads] != 1} {
+    error "chain at [$port getName] holds the divider alone"
+  }
+  set second [[lindex $second_loads 0] getInst]
+  set second_net [[$second findITerm Q] getNet]
+  set after_loads [scan_loads $second_net]
+  set after_ports {}
+  foreach bterm [$second_net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+      lappend after_ports $bterm
+    }
+  }
+  [$second findITerm SCD] connect $head_net
+  [$first findITerm SCD] connect $second_net
+  foreach iterm $after_loads {
+    $iterm connect $first_net
+  }
+  foreach bterm $after_ports {
+    $bterm connect $first_net
+  }
+  puts "scan: [$second getName] moved to the start of the chain at [$port getName], before [$first getName]"
 }
 
 # the tie cells that held the unused scan outputs low

@@ -80,6 +80,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# the bus clock divider is clocked early on purpose
+[[timing.offset]]
+name = ["u_clk_div.divide_reg"]
+reason = "the divider's output is the bus clock, so its own clock is taken off the tree about 2 ns early, by as much as its clock-to-output, the test multiplexer and the bus tree take, and the bus registers land level with the core registers; in shift mode it is a scan flip-flop on the scan enable's port path like every other, and keeps that early clock"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/das_top_func.sdc"]
@@ -141,6 +146,14 @@ scheme = "synchroniser"
 from = ["u_fifo.*"]
 to = ["u_fifo.u_sync_write_pointer.*", "u_fifo.u_sync_read_pointer.*"]
 reason = "Gray-coded fifo pointers, one bit changes per update, each into a two-stage synchronizer"
+
+# scan outputs of the sample clock's chains
+[[crossing]]
+scheme = "other"
+from = ["u_fifo.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain's scan output carries data only in shift mode, where every chain shifts on the test clock; in func mode it is the output of the chain's last flip-flop, which the tester does not sample, so the sample clock's chains reach their scan outputs unsynchronized"
 
 # sample fifo words
 [[crossing]]
