@@ -20,7 +20,7 @@ $(top_dir)/6_route.odb: $(top_dir)/6_route.sum | $(top_dir)/5_1_shift.odb
 	$(call run_stage,6_route,$(top_env) $(openroad_run) flow/route_top.tcl)
 
 # repair of the misses left after routing, on the routed database
-$(top_dir)/6_2_eco.sum: $(top_dir)/6_route.sum flow/eco_top.tcl FORCE
+$(top_dir)/6_2_eco.sum: $(top_dir)/6_route.sum flow/eco_top.tcl flow/scale_spef.py FORCE
 	$(write_sum)
 
 $(top_dir)/6_2_eco.odb: $(top_dir)/6_2_eco.sum | $(top_dir)/6_route.odb

@@ -16,8 +16,9 @@ set site_width 0.48
 set core_margin_x 7.68
 set core_margin_y 7.56
 set band_height 500
-# fixed at RTL freeze, empty while the outline follows the netlist
-set core_size {}
+# fixed at RTL freeze from the frozen netlist at 56.0% utilization: a die of
+# 1266.72 x 956.34 um, 1,211,415 um2
+set core_size {1251.36 941.22}
 set macro_halo 20.0
 set macro_gap 60.48
 set north_macros {*raw0* *bank0*}

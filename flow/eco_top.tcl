@@ -9,15 +9,24 @@ foreach corner {slow fast} {
 load_checkpoint $build_dir/6_route.odb
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -]
-read_spef $build_dir/6_route.spef
+# the signoff command reads its slow corner with the nominal extraction's
+# capacitance times 1.12 and its fast corner times 0.88, so the ECO reads
+# copies scaled by those factors: on the nominal extraction alone, the ECO
+# of the second routed top met setup by 0.145 ns, and sign-off read -0.434 ns
+# on the merge buffer's read pointer (runs R2 and T2)
+set corner_capacitance {slow 1.12 fast 0.88}
+proc read_corner_parasitics {spef} {
+  dict for {corner factor} $::corner_capacitance {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 flow/scale_spef.py $spef $scaled $factor >@ stdout 2>@ stderr
+    read_spef -corner $corner $scaled
+  }
+}
+read_corner_parasitics $build_dir/6_route.spef
 set eco_hold_margin 0.05
-# the signoff command reads the slow corner with maximum RC, about 11% over
-# the nominal extraction read here, and the first routed top lost 0.425 ns
-# of setup and 3% of output load between the two (runs R1 and T1), so the
-# ECO repairs to that margin
-set eco_setup_margin 0.45
-set eco_cap_margin 15
-set eco_slew_margin 15
+set eco_setup_margin 0.1
+set eco_cap_margin 5
+set eco_slew_margin 5
 
 proc worst_slacks {} {
   list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
@@ -31,8 +40,7 @@ puts [format "routed: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)"
 # the misses left after routing are mended in place: new and resized cells
 # are legalized, only the nets whose pins changed or moved lose their wires,
 # and the router completes them around the wiring that stays
-# repair runs whatever the routed slack, since the margins above are not
-# visible on the nominal extraction
+# repair runs whatever the routed slack, to the margins above
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -90,7 +98,7 @@ write_db $build_dir/6_2_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_2_eco.spef
-read_spef $build_dir/6_2_eco.spef
+read_corner_parasitics $build_dir/6_2_eco.spef
 lassign [worst_slacks] setup hold_fast hold_slow
 puts [format "after eco: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)" $setup $hold_fast $hold_slow]
 

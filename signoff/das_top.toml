@@ -152,8 +152,8 @@ reason = "Gray-coded fifo pointers, one bit changes per update, each into a two-
 scheme = "other"
 from = ["u_fifo.*"]
 to = ["scan_out*"]
-modes = ["func"]
-reason = "a chain's scan output carries data only in shift mode, where every chain shifts on the test clock; in func mode it is the output of the chain's last flip-flop, which the tester does not sample, so the sample clock's chains reach their scan outputs unsynchronized"
+modes = ["func", "shift"]
+reason = "a chain's scan output is sampled by the tester only while the chain shifts, on the tester's clock; with the scan enable low, in func mode and at capture in shift mode, it is the output of the chain's last flip-flop, which nothing samples, so the sample clock's chains reach their scan outputs unsynchronized"
 
 # sample fifo words
 [[crossing]]
