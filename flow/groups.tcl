@@ -11,6 +11,26 @@
 proc dummy_load {inst} {
   string match clkload* [$inst getName]
 }
+# only cells that stand near the region join it: a repeater that repair
+# placed along a long wire into the region would otherwise be pulled to its
+# load and leave the whole wire on its driver (run T3: beat_data[35]_reg/Q
+# drove 318 fF over 700 um to a repeater taken into the skid buffer's region)
+set adopt_distance 50.0
+proc near_region {inst group} {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    return 1
+  }
+  lassign [$inst getLocation] x y
+  set reach [ord::microns_to_dbu $::adopt_distance]
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+        && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
 proc adopt_into_groups {} {
   set adopted 0
   foreach group [$::block getGroups] {
@@ -43,7 +63,7 @@ proc adopt_into_groups {} {
             }
           }
         }
-        if {$owned && $loads > 0} {
+        if {$owned && $loads > 0 && [near_region $inst $group]} {
           $group addInst $inst
           incr adopted
           set changed 1
