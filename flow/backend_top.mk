@@ -24,17 +24,24 @@ $(top_dir)/6_2_eco.sum: $(top_dir)/6_route.sum flow/eco_top.tcl flow/scale_spef.
 	$(write_sum)
 
 $(top_dir)/6_2_eco.odb: $(top_dir)/6_2_eco.sum | $(top_dir)/6_route.odb
-	$(call run_stage,6_2_eco,$(top_env) $(openroad_run) flow/eco_top.tcl)
+	$(call run_stage,6_2_eco,$(top_env) ECO_IN=6_route ECO_OUT=6_2_eco $(openroad_run) flow/eco_top.tcl)
+
+# a second round on the first round's rerouted extraction
+$(top_dir)/6_3_eco.sum: $(top_dir)/6_2_eco.sum FORCE
+	$(write_sum)
+
+$(top_dir)/6_3_eco.odb: $(top_dir)/6_3_eco.sum | $(top_dir)/6_2_eco.odb
+	$(call run_stage,6_3_eco,$(top_env) ECO_IN=6_2_eco ECO_OUT=6_3_eco $(openroad_run) flow/eco_top.tcl)
 
 # the stream comes last, so the other final files are in place once it is.
 # the channel's layout is merged into it and counts by content, without a
 # rule that could start the channel's back end from here
-$(top_dir)/6_final.sum: $(top_dir)/6_2_eco.sum flow/finish_top.tcl FORCE
+$(top_dir)/6_final.sum: $(top_dir)/6_3_eco.sum flow/finish_top.tcl FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) $(channel_dir)/6_final.gds | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(top_dir)/6_final.gds: $(top_dir)/6_final.sum | $(top_dir)/6_2_eco.odb
+$(top_dir)/6_final.gds: $(top_dir)/6_final.sum | $(top_dir)/6_3_eco.odb
 	$(call run_stage,6_final,$(top_env) CHANNEL_GDS=$(channel_dir)/6_final.gds $(openroad_run) flow/finish_top.tcl)
 
 $(top_dir)/6_final.odb $(top_dir)/6_final.def $(top_dir)/6_final.v $(top_dir)/6_final.spef: $(top_dir)/6_final.gds ;
@@ -42,7 +49,7 @@ $(top_dir)/6_final.odb $(top_dir)/6_final.def $(top_dir)/6_final.v $(top_dir)/6_
 .PHONY: das_top-cts das_top-route das_top-eco das_top-final das_top-backend-clean
 das_top-cts: $(top_dir)/5_cts.odb
 das_top-route: $(top_dir)/6_route.odb
-das_top-eco: $(top_dir)/6_2_eco.odb
+das_top-eco: $(top_dir)/6_3_eco.odb
 das_top-final: $(top_dir)/6_final.gds
 
 das_top-backend-clean:

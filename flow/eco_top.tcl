@@ -6,7 +6,13 @@ set_thread_count $backend_threads
 foreach corner {slow fast} {
   read_liberty -corner $corner ${channel_views}_$corner.lib
 }
-load_checkpoint $build_dir/6_route.odb
+# two rounds: the first repairs on the routed top, the second on the first's
+# rerouted extraction. in run R4 the first round's repair ended at +0.082 ns
+# on estimates for the nets that it touched, and their rerouted extraction
+# read -0.005 ns
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+load_checkpoint $build_dir/$eco_in.odb
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -]
 # the signoff command reads its slow corner with the nominal extraction's
@@ -22,7 +28,7 @@ proc read_corner_parasitics {spef} {
     read_spef -corner $corner $scaled
   }
 }
-read_corner_parasitics $build_dir/6_route.spef
+read_corner_parasitics $build_dir/$eco_in.spef
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
 set eco_cap_margin 5
@@ -76,7 +82,7 @@ dict for {name net} $touched {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-set route_arguments [list -output_drc $build_dir/6_2_eco_drc.rpt -verbose 1]
+set route_arguments [list -output_drc $build_dir/${eco_out}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 0} {$round < $antenna_iterations} {incr round} {
   if {![check_antennas]} {
@@ -87,23 +93,23 @@ for {set round 0} {$round < $antenna_iterations} {incr round} {
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0 || [check_antennas] || ![design_is_routed]} {
-  write_db $build_dir/6_2_eco_failed.odb
+  write_db $build_dir/${eco_out}_failed.odb
   error "eco routing left $violations violations, [check_antennas] antenna nets"
 }
 
 # the database is written before extraction, which drops the router's
 # patches: written after it, the first ECO's database lost its minimum-area
 # patches on Metal2 to Metal4 (8,123 markers on Metal2 in run T1)
-write_db $build_dir/6_2_eco.odb
+write_db $build_dir/$eco_out.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/6_2_eco.spef
-read_corner_parasitics $build_dir/6_2_eco.spef
+write_spef $build_dir/$eco_out.spef
+read_corner_parasitics $build_dir/$eco_out.spef
 lassign [worst_slacks] setup hold_fast hold_slow
 puts [format "after eco: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slow)" $setup $hold_fast $hold_slow]
 
 # report
-set report $build_dir/6_2_eco.rpt
+set report $build_dir/$eco_out.rpt
 report_checks -path_delay max -scenes slow -format slack_only > $report
 report_checks -path_delay min -scenes fast -format slack_only >> $report
 report_checks -path_delay min -scenes slow -format slack_only >> $report

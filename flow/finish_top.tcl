@@ -5,7 +5,7 @@ set_thread_count $backend_threads
 foreach corner {slow fast} {
   read_liberty -corner $corner ${channel_views}_$corner.lib
 }
-load_checkpoint $build_dir/6_2_eco.odb
+load_checkpoint $build_dir/6_3_eco.odb
 
 # fill
 filler_placement $fill_cells
