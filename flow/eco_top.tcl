@@ -31,6 +31,13 @@ proc read_corner_parasitics {spef} {
 read_corner_parasitics $build_dir/$eco_in.spef
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
+# the second round repairs to a smaller margin, below the reset pins' slack
+# into the channels after the first (+0.082 ns in run R4): the repair cannot
+# rebuild the reset tree's net from the first round's routes, and stopped on
+# it with RSZ-0074
+if {$eco_in ne "6_route"} {
+  set eco_setup_margin 0.05
+}
 set eco_cap_margin 5
 set eco_slew_margin 5
 
