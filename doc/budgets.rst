@@ -278,3 +278,36 @@ The first flat timing with extracted parasitics read the routed top of commit e4
      - 2.710 / 0.245
 
 In ``shift`` the worst slack of these groups was at least 14.5 ns for setup, with the same hold figures. The skew between the registers on either side of a group stayed between -0.18 and +0.19 ns at the slow corner. These figures rest on the flow's nominal extraction of the top and are estimates until the signoff command's extraction of the top replaces it. The run is recorded in the runs table as F1.
+
+The flat timing was repeated as F2 on the signoff command's own extractions of both levels: the top of sign-off run T4 (its slow and fast parasitics, capacitance times 1.12 and 0.88) and the channel of S5, all four instances, both modes and both corners. It passed, and no figure asks for a third budget version. The table gives each instance's worst slack over its port groups in ``func``, in ns, and the group that set it.
+
+.. list-table:: Flat timing F2, worst port-group slack by instance
+   :header-rows: 1
+
+   * - Instance
+     - Setup, slow
+     - Hold, fast
+     - Worst group without scan, setup slow
+     - Skew at the slow corner
+   * - ``u_ch0``
+     - 1.817 (``scan_``)
+     - 0.128 (``lag_``)
+     - 5.097 (``cfg_``)
+     - -0.150 to +0.098
+   * - ``u_ch1``
+     - 1.949 (``scan_``)
+     - 0.130 (``lag_``)
+     - 4.813 (``cfg_``)
+     - -0.170 to +0.156
+   * - ``u_ch2``
+     - 2.322 (``scan_``)
+     - 0.198 (``lag_``)
+     - 4.813 (``code_``)
+     - -0.264 to +0.234
+   * - ``u_ch3``
+     - 2.664 (``scan_``)
+     - 0.196 (``lag_``)
+     - 5.098 (``code_``)
+     - -0.262 to +0.233
+
+In ``shift`` the worst group setup slack was 14.175 ns (slow) and the hold figures were those of ``func``. Over every path of the flat design the worst slack was +0.173 ns for setup (slow, ``beat_data[55]_reg``) and +0.062 ns for hold (fast). The skew between the registers on either side of a group stayed between -0.264 and +0.234 ns at the slow corner.

@@ -127,3 +127,58 @@ One row a run that decided something. Each has a short record beside this table.
      - not run
      - four instances
      - das_top_routed.rst
+   * - S5
+     - das_channel
+     - 153fa6e
+     - whole sign-off with the outline fixed, SIGNOFF PASS (29 checks)
+     - +0.286
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - die 1.211 mm2 (1266.72 x 956.34 um)
+     - das_top_signoff_2.rst
+   * - R2, T2
+     - das_top
+     - 153fa6e
+     - GDS and whole sign-off, SIGNOFF FAIL (setup, capacitance, crossings)
+     - -0.434
+     - -0.58
+     - +0.054
+     - 0
+     - 0
+     - die 6.632 mm2
+     - das_top_signoff_2.rst
+   * - R3, T3
+     - das_top
+     - 153fa6e
+     - GDS and whole sign-off, SIGNOFF FAIL (one 318 fF output)
+     - +0.072
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - die 6.632 mm2
+     - das_top_signoff_2.rst
+   * - R4, T4
+     - das_top
+     - 153fa6e
+     - GDS and whole sign-off, SIGNOFF PASS (30 checks)
+     - +0.076
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - die 6.632 mm2
+     - das_top_signoff_2.rst
+   * - F2
+     - both
+     - 153fa6e
+     - flat timing, T4 and S5 extractions, PASS
+     - +0.173
+     - 0
+     - +0.062
+     - routed
+     - 0
+     - four instances
+     - budgets document, section Record

@@ -12,3 +12,17 @@ das_channel,setup_slack_ns,0.285919
 das_channel,synth_cells,18017
 das_channel,timed_endpoints,8590
 das_channel,wire_length_um,805067
+das_top,bench_trace_rate_hz,9765.62
+das_top,cell_area_um2,656909
+das_top,core_area_um2,6.60601e+06
+das_top,die_area_um2,6.63196e+06
+das_top,excepted_endpoints,3846
+das_top,exceptions,14
+das_top,hold_slack_ns,0.062293
+das_top,max_delays_ns,48.695
+das_top,period_ns,8.695
+das_top,power_mw,106.092
+das_top,setup_slack_ns,0.075511
+das_top,synth_cells,22230
+das_top,timed_endpoints,28328
+das_top,wire_length_um,2.4773e+06

@@ -13,18 +13,18 @@ Figures come from the runs named, recorded in `runs/`, at the commit given in th
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | bench `workload`, RTL |
-| channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.286 ns routed | S2 |
-| channel, hold at fast corner | slack not negative | +0.053 ns routed | S2 |
-| top, setup at slow corner | slack not negative | -0.271 ns (4 endpoints, skid buffer ready path) | T1 |
-| top, hold at fast corner | slack not negative | +0.059 ns | T1 |
-| top, routing | no overflow, no violation | 0 overflow, 0 router violations; 8,123 Metal2 minimum-area violations in the signoff check | R1, T1 |
-| flat timing, four instances | meets in every mode and corner | meets: worst port-group setup +1.94 ns, hold +0.113 ns (estimate: top on nominal RC) | F1 |
+| channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.286 ns routed | S5 |
+| channel, hold at fast corner | slack not negative | +0.053 ns routed | S5 |
+| top, setup at slow corner | slack not negative | +0.076 ns routed | T4 |
+| top, hold at fast corner | slack not negative | +0.062 ns routed | T4 |
+| top, routing | no overflow, no violation | 0 overflow, 0 router violations; routing and drc checks pass | R4, T4 |
+| flat timing, four instances | meets in every mode and corner | meets: worst port-group setup +1.817 ns, hold +0.128 ns; every path +0.173 / +0.062 ns | F2 |
 | channel cells | about 17,000 (estimate) | 17,504 at `TWIDDLE_WIDTH` 12 | synthesis, S2 |
 | top's own cells | about 11,000 (estimate) | 21,280 | synthesis, P2 |
 | whole design | about 79,000 cells, 17 SRAMs | 91,296 cells, 17 SRAMs | synthesis, S2 and P2 |
-| channel utilization | 56% | 55.99% on the globally placed database | S1, S2 |
-| static drop | channel 2.0%, top 1.0% | channel 0.071% (estimate, fed at every TopMetal1 strap); top passes its ir check | S2, T1 |
-| sign-off | SIGNOFF PASS at both levels | channel: SIGNOFF PASS (budgets kept after flat timing); top: SIGNOFF FAIL, 23 checks passed | S4, T1 |
+| channel utilization | 56% | 56.0% at the first placement; outline fixed at RTL freeze, die 1266.72 x 956.34 um | S1, S5 |
+| static drop | channel 2.0%, top 1.0% | channel 0.071%, top 0.156% (estimates: ideal supplies at every top-metal pin shape) | S5, T4 |
+| sign-off | SIGNOFF PASS at both levels | channel: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks | S5, T4 |
 
 `TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541 at the first synthesis (17,504 now), the nearest to the estimate. The top's own logic is about twice its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports (about 7,070). The top's count is within the ceiling of the specification's limits (22,000).
 
@@ -35,17 +35,19 @@ Closed:
 - The reference model (`model/`) and the generated cases (`tests/cases/`).
 - The self-checking top-level testbench: 10 runs, all passing on RTL, with mutants caught at both levels in `signoff` (channel 90.0% of all, 80.0% of control, S2).
 - Constraints by level and mode, first channel port budgets, signoff configurations.
-- The flow (Yosys and OpenROAD Tcl, one script per stage, checkpoints in `build/`): the channel through routing, fill, GDS and its abstract views; the top through global routing with no overflow.
-- The project's own checks: floorplan, scan shift through every chain, four-state reset simulation, flat timing (run on placed databases with estimated parasitics only).
+- The flow (Yosys and OpenROAD Tcl, one script per stage, checkpoints in `build/`): both levels through scan, clock trees, routing, two ECO rounds at the top on the sign-off corners' capacitance, fill, GDS, the channel's abstract views and the hand-off views (`make handoff`).
+- Sign-off: `signoff` gives SIGNOFF PASS on the channel (S5, 29 checks) and on the top (T4, 30 checks), whose figures stand in `runs/signoff.csv`.
+- Flat timing of all four channel instances on the signoff command's extractions of both levels, in both modes and corners (F2, PASS); the second channel budgets keep the first (budgets document, section Record).
+- The project's own checks on the final databases: scan shift through every chain of both levels, four-state reset simulation, flat timing, hand-off views; all passed on S5 and T4.
 
-RTL freeze: the RTL of commit 153fa6e is frozen, and coverage runs in CI. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit 153fa6e is frozen, and coverage runs in CI. Later RTL changes need a reason from a report, a review or a failing test. The channel outline is fixed at the frozen netlist's 56.0% utilization: core 1251.36 x 941.22 um, die 1266.72 x 956.34 um (1,211,415 um²).
 
 Open:
-- The top is not signed off (T1, SIGNOFF FAIL): setup -0.271 ns on the skid buffer's ready path, port skew of the `trc_` registers (1.48 ns late at the slow corner, the skid buffer's gated tree is not balanced), one 309 fF output, scan chains ending on sample FIFO words (`crossings`), and Metal2 to Metal4 minimum-area violations in the database written by the ECO stage. Each stands in `signoff/pending`.
-- The second channel budgets keep the first (flat timing F1 met in every group with margin); F1 read the top on the flow's nominal extraction, and is to be repeated on the signoff command's extraction.
-- `make signoff` is written but has not yet run through on a clean checkout; the hand-off views are built by `make handoff` and not committed.
-- Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan: 16 single-domain chains cannot hold 4,866 flip-flops at 300.
-- The top's back-end scripts repeat parts of the channel's (route, finish, reports), which the duplicates tool lists.
+- `make signoff` has not run through as one command on a clean checkout of the last commit. A fresh clone with an empty build folder ran it at an earlier commit: the channel gave SIGNOFF PASS and the top was built through routing, and the run stopped at the ECO stage that later commits changed. At the last flow commit a fresh clone rebuilt the top (`make das_top-final`) with routed, ECO and final databases, netlist and DEF byte for byte equal to those that T4 signed off; the signoff runs and the own checks of this section ran on the working checkout's build.
+- Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan: 16 single-domain chains cannot hold 4,866 flip-flops at 300 (`signoff/pending`).
+- The top's back-end scripts repeat parts of the channel's (route, finish, reports, the antenna repair loop), which the duplicates tool lists.
+- The top's setup margin at sign-off is small (+0.076 ns, the merge buffer's read multiplexer into `beat_data`), and the flat design's worst path is +0.173 ns.
+- The hand-off views are built by `make handoff` and not committed.
 
 Open items of `signoff` stand in `signoff/pending`.
 
@@ -66,4 +68,4 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 
 ## Where the figures come from
 
-The RTL of every figure above is that of commit 153fa6e, which later commits leave unchanged. S2 to S4 are the channel built by the flow of commit 7d62d83 (S3 recorded `runs/signoff.csv`, S4 repeated it), R1 and T1 the top built by the flow of commit e4d14c8 with the channel views of S2, and F1 flat timing of R1 and S4. The bench figures are those of `make ci` on the commit that holds this file.
+The RTL of every figure above is that of commit 153fa6e, which later commits leave unchanged. S5 is the channel built by the flow of commit d231c6d with its outline fixed (the same figures as S2 to S4, flow of commit 7d62d83); R4 and T4 are the top built by the flow of commit 05cfd25 with the channel views of S5, and F2 flat timing of T4 and S5. Earlier top runs (R1 to R3, T1 to T3) are recorded in `runs/`. The bench figures are those of `make ci` on the commit that holds this file.
