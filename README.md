@@ -39,11 +39,11 @@ Closed:
 - Sign-off: `signoff` gives SIGNOFF PASS on the channel (S5, 29 checks) and on the top (T4, 30 checks), whose figures stand in `runs/signoff.csv`.
 - Flat timing of all four channel instances on the signoff command's extractions of both levels, in both modes and corners (F2, PASS); the second channel budgets keep the first (budgets document, section Record).
 - The project's own checks on the final databases: scan shift through every chain of both levels, four-state reset simulation, flat timing, hand-off views; all passed on S5 and T4.
+- `make signoff` on a clone of commit f2746ab ended in `make signoff: every level SIGNOFF PASS, own checks passed` (`SIGNOFF PASS das_channel: 29 passed`, `SIGNOFF PASS das_top: 31 passed`, record included). Its build folder began empty on a fresh clone of commit 21c4f71 and every stage whose inputs changed since was rebuilt by content; the top's routed, ECO and final databases, netlist and DEF it built are byte for byte those of R4.
 
 RTL freeze: the RTL of commit 153fa6e is frozen, and coverage runs in CI. Later RTL changes need a reason from a report, a review or a failing test. The channel outline is fixed at the frozen netlist's 56.0% utilization: core 1251.36 x 941.22 um, die 1266.72 x 956.34 um (1,211,415 um²).
 
 Open:
-- `make signoff` has not run through as one command on a clean checkout of the last commit. A fresh clone with an empty build folder ran it at an earlier commit: the channel gave SIGNOFF PASS and the top was built through routing, and the run stopped at the ECO stage that later commits changed. At the last flow commit a fresh clone rebuilt the top (`make das_top-final`) with routed, ECO and final databases, netlist and DEF byte for byte equal to those that T4 signed off; the signoff runs and the own checks of this section ran on the working checkout's build.
 - Scan chains of the top's own logic hold up to 331 flip-flops, against about 300 in the plan: 16 single-domain chains cannot hold 4,866 flip-flops at 300 (`signoff/pending`).
 - The top's back-end scripts repeat parts of the channel's (route, finish, reports, the antenna repair loop), which the duplicates tool lists.
 - The top's setup margin at sign-off is small (+0.076 ns, the merge buffer's read multiplexer into `beat_data`), and the flat design's worst path is +0.173 ns.
