@@ -24,3 +24,8 @@ ir_drop_pct = 2.0              # channel share of the 3% static drop
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# partition outline, fixed at RTL freeze at 56% utilization: die 1266.72 x 956.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 1211500
