@@ -59,12 +59,13 @@ module das_trace_merge (
   logic             advance;
   logic             full;
   logic [4:0]       write_pointer;
-  logic [4:0]       read_pointer;
+  logic [DEPTH-1:0] read_select;
   logic [5:0]       count;
   wire  [DEPTH-1:0] entry_clk;
   wire  [64:0]      entries [DEPTH];
   logic             head_last;
   logic [63:0]      head_data;
+  wire  [64:0]      head_tree [2*DEPTH-1];
 
   // channel port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,7 +169,7 @@ module das_trace_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 5'd0;
-      read_pointer  <= 5'd0;
+      read_select   <= DEPTH'(1);
       count         <= 6'd0;
       beat_valid    <= 1'b0;
       beat_last     <= 1'b0;
@@ -177,7 +178,7 @@ module das_trace_merge (
         write_pointer <= write_pointer + 5'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count + 6'(write) - 6'(pop);
       if (pop) begin
@@ -213,8 +214,18 @@ module das_trace_merge (
     assign entries[i] = entry;
   end
 
-  assign {head_last, head_data} = entries[read_pointer];
+  // the read pointer is one-hot, so that each of its bits selects one entry
+  // and the head needs no fanout tree of a binary pointer across all entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_select
+    assign head_tree[DEPTH-1+i] = entries[i] & {65{read_select[i]}};
+  end
 
+  // written as a balanced tree, because mapping keeps a chain of ors as it stands
+  for (genvar n = 0; n < DEPTH - 1; n++) begin : g_head
+    assign head_tree[n] = head_tree[2*n+1] | head_tree[2*n+2];
+  end
+
+  assign {head_last, head_data} = head_tree[0];
 
   // checks wait until the reset has held for two edges, since registers power up at random
   logic [1:0] reset_seen = 2'd0;
