@@ -176,9 +176,9 @@ das_top ports
      - test controls, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48 each
+     - 50 each
      -
-     - scan chains; bits [8k+7:8k] are the chains of channel k, bits [47:32] the top's own
+     - scan chains; bits [8k+7:8k] are the chains of channel k, bits [49:32] the top's own
 
 das_channel ports
 -----------------

@@ -320,7 +320,7 @@ The drops of the two levels add, because a channel's grid is fed from the top's 
 Scan
 ----
 
-Scan chains are inserted after synthesis. The channel has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, declared in its RTL so that its abstract and RTL agree. The top's 48 scan inputs and outputs carry channel k's chains on bits [8k+7:8k] and the top's own 16 chains on bits [47:32]. The top's chains are shared among ``clk_core``, ``clk_axi`` and ``clk_smp`` in proportion to each domain's flip-flops.
+Scan chains are inserted after synthesis. The channel has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, declared in its RTL so that its abstract and RTL agree. The top's 50 scan inputs and outputs carry channel k's chains on bits [8k+7:8k] and the top's own 18 chains on bits [49:32]. The top's chains are shared among ``clk_core``, ``clk_axi`` and ``clk_smp`` in proportion to each domain's flip-flops. The plan first gave the top 16 chains against an estimate of 11,000 top cells; the scan-inserted top has 4,866 flip-flops, which 16 single-domain chains could hold only at 331 a chain, so the top has 18 (14 on ``clk_core``, 2 on ``clk_axi``, 2 on ``clk_smp``), none longer than 300.
 
 As the Interface specification states (section Modes), each chain lies in one clock domain and holds at most about 300 flip-flops. No chain ends on the first stage of a synchronizer, where the scan path would join a clock-domain crossing. Eight chains of 300 hold 2,400 flip-flops, a seventh of a channel's planned cells. The outline allows for a sixth (about 2,830), which would need about 355 a chain. The channel's flip-flop count is therefore checked against the chains at the first scan-inserted netlist.
 

@@ -60,9 +60,12 @@ set macro_strap_width 2.2
 set macro_strap_pitch 30.24
 
 # scan
-# the top's own chains on scan_in[47:32] and scan_out[47:32], the channels'
-# chains straight through on the lower bits
-set scan_chains 16
+# the top's own chains on scan_in[49:32] and scan_out[49:32], the channels'
+# chains straight through on the lower bits. 18 chains, each in one clock
+# domain, keep every chain within 300 flip-flops at the 4,866 flip-flops of the
+# scan-inserted top (14 on clk_core, 2 each on clk_axi and clk_smp); 16 chains
+# needed 331 a chain
+set scan_chains 18
 set scan_first_port 32
 set scan_max_length 300
 set synchronizer_first_stages {*u_sync_*.stage* *u_rst_*.stage_reg}

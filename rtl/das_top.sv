@@ -36,8 +36,8 @@ module das_top (
 
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [47:0] scan_in,
-  output logic [47:0] scan_out
+  input  logic [49:0] scan_in,
+  output logic [49:0] scan_out
 );
 
   wire              clk_divided;
@@ -477,6 +477,6 @@ module das_top (
   );
 
   // the top's own chains are inserted after synthesis
-  assign scan_out[47:32] = 16'd0;
+  assign scan_out[49:32] = 18'd0;
 
 endmodule

@@ -22,7 +22,7 @@ if {$top eq "das_channel"} {
   set widest_plain_channel 25.0
   set north_pin_patterns {trc_*}
   set supply_pin_layer TopMetal2
-  set chain_count 16
+  set chain_count 18
   set first_top_chain 32
   set channel_chains 8
   set synchronizer_first_stages {*u_sync_*.stage* *u_rst_*.stage_reg}

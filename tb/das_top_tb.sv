@@ -41,8 +41,8 @@ module das_top_tb;
   logic        irq;
   logic        test_mode;
   logic        scan_en;
-  logic [47:0] scan_in;
-  logic [47:0] scan_out;
+  logic [49:0] scan_in;
+  logic [49:0] scan_out;
 
   das_top dut (
     .clk_core      (clk_core),

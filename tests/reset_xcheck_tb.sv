@@ -38,8 +38,8 @@ module reset_xcheck_tb;
   logic        irq;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [47:0] scan_in = '0;
-  logic [47:0] scan_out;
+  logic [49:0] scan_in = '0;
+  logic [49:0] scan_out;
 
   das_top dut (.*);
 
@@ -67,7 +67,7 @@ module reset_xcheck_tb;
                         "s_axi_rresp", "s_axi_rvalid", "axi_phase", "trc_valid", "trc_last", "irq", "scan_out"};
 
   function automatic string unknown_outputs();
-    logic [47:0] values [12];
+    logic [49:0] values [12];
     string found = "";
     values = '{s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
                s_axi_rresp, s_axi_rvalid, axi_phase, trc_valid, trc_last, irq, scan_out};
