@@ -86,6 +86,7 @@ module das_top_tb;
   logic [3:0] channel_mask = 4'b0000;
   bit         drops_allowed = 1'b0;
   bit         reflector_run = 1'b0;
+  bit         past_case_file = 1'b0;
   real        watchdog_ns = 4.0e6;
 
   // case data
@@ -175,6 +176,8 @@ module das_top_tb;
   bit     write_active = 1'b0;
   bit     read_active = 1'b0;
   int     axi_timeout_cycles = 6000;
+  longint write_done_cycle = 0;
+  longint release_cycle = 0;
   logic [11:0] irq_enable_value = 12'h000;
 
   // a transfer that ends at a drive edge leaves that edge to the next one
@@ -234,6 +237,7 @@ module das_top_tb;
         if (s_axi_bvalid && s_axi_bready && address_taken && data_taken) begin
           if (s_axi_bresp !== 2'b00) report_error($sformatf("write to %h: bresp %0d", address, s_axi_bresp));
           done = 1'b1;
+          write_done_cycle = core_cycle;
         end
         response_waiting = s_axi_bvalid && !s_axi_bready;
         response_seen = s_axi_bresp;
@@ -391,6 +395,8 @@ module das_top_tb;
   int     stream_wait = 0;
   bit     stream_bursts = 1'b0;
   int     burst_position = 0;
+  localparam int BURST_GROUP = 15;
+  int     burst_gaps [BURST_GROUP] = '{1, 1, 1, 1, 1, 1, 1, 6, 1, 6, 2, 6, 3, 6, 0};
   int     smp_high_edges = 0;
   int     accepted = 0;
   int     offers_dropped = 0;
@@ -416,13 +422,16 @@ module das_top_tb;
     if (stream_wait > 0) stream_wait--;
     if (stream_on && stream_wait == 0 && accepted < stream_end) begin
       smp_valid <= 1'b1;
-      smp_data <= samples[accepted];
+      smp_data <= samples[accepted % SAMPLES_MAX];
       stream_wait = stream_gap;
 
-      // eight samples on consecutive edges, then a pause, at the same mean rate
+      // a group of fifteen at the same mean rate: eight on consecutive edges, then
+      // single samples one to three edges after a pause, which the write side sees
+      // with exactly one word in flight; fifteen is odd, so the groups move through
+      // every pointer value
       if (stream_bursts) begin
-        burst_position = (burst_position + 1) % 8;
-        stream_wait = (burst_position == 0) ? 8 * stream_gap - 7 : 1;
+        stream_wait = (burst_position == BURST_GROUP - 1) ? BURST_GROUP * stream_gap - 37 : burst_gaps[burst_position];
+        burst_position = (burst_position + 1) % BURST_GROUP;
       end
     end else begin
       smp_valid <= 1'b0;
@@ -519,7 +528,7 @@ module das_top_tb;
     trace_sequence = j;
     trace_slot = j - 2;
     if (trace_slot < 0 || trace_slot >= traces_in_file[k]) begin
-      report_error($sformatf("channel %0d trace %0d has no expected data", k, j));
+      if (!(past_case_file && trace_slot >= 0)) report_error($sformatf("channel %0d trace %0d has no expected data", k, j));
       trace_slot = -1;
     end
     trace_good = (trace_slot >= 0);
@@ -597,6 +606,9 @@ module das_top_tb;
         report_error($sformatf("channel %0d trace %0d: code miss bit %0b, expected %0b", k, j, flags[2], expected[2]));
         trace_good = 1'b0;
       end
+    end
+    if (trace_slot < 0 && past_case_file && (flags[0] || flags[2])) begin
+      report_error($sformatf("channel %0d trace %0d: flags %03b past the case file, where no trace saturates or misses a code word", k, j, flags));
     end
     if (flags[1] && !drops_allowed) begin
       report_error($sformatf("channel %0d trace %0d carries the late mark, with a sink above the least acceptance rate", k, j));
@@ -996,10 +1008,13 @@ module das_top_tb;
     check_irq("after W1C");
   endtask
 
+  // channel 0 runs on to sequence number 8, past the case file, where its trace
+  // is checked by the position of its peak alone
   task automatic run_reflector();
     reflector_run = 1'b1;
+    past_case_file = 1'b1;
     start_run("reflector", 4'b1111, 12'h000);
-    run_stream(first_sample(3, 3) + 1);
+    run_stream(first_sample(0, 8) + 1);
     drain();
     check_trace_set();
     check_counters();
@@ -1068,6 +1083,23 @@ module das_top_tb;
     @(posedge clk_smp);
     #5.0;
     rst_core_n = 1'b1;
+    release_cycle = core_cycle;
+
+    // the code write that waits: the core leaves reset at the second edge with the pin
+    // high and the memory's registers two edges later, so u_code can take the write at
+    // the sixth edge and its answer is seen at the seventh at the earliest
+    if (!write_active) report_error("reset_core: no code write waits over the release");
+    fork
+      begin
+        longint earlier;
+        earlier = write_done_cycle;
+        wait (write_done_cycle != earlier);
+        if (write_done_cycle - release_cycle + 1 < 7) begin
+          report_error($sformatf("reset_core: the waiting code write is answered at clk_core edge %0d after the release",
+                                 write_done_cycle - release_cycle + 1));
+        end
+      end
+    join_none
 
     // an access in the first bus cycle after the release
     axi_read(addr_code(probe, 0), value, done);
@@ -1087,6 +1119,124 @@ module das_top_tb;
     check_trace_set();
     check_counters();
     if (traces_cut != 1) report_error($sformatf("reset_core: %0d traces cut by the reset, expected 1", traces_cut));
+    test_mode_reset();
+  endtask
+
+  // test mode: resets straight from the pins, clk_axi replaced by clk_core, clock gates open
+  task automatic switch_test_mode(logic value);
+    // clk_core and the divided clock are both low at this edge, so clk_axi does not glitch
+    do begin
+      @(negedge clk_core);
+    end while (axi_edge !== 1'b1);
+    test_mode = value;
+  endtask
+
+  // in test mode the slave runs on clk_core, so the bus is driven and read at the
+  // falling edges like a tester does, clear of the rising edges of both clocks
+  task automatic test_mode_write(logic [12:0] address, logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    bit done;
+    logic address_ready;
+    logic data_ready;
+    logic response_valid;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    done = 1'b0;
+    @(negedge clk_core);
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    for (int cycle = 0; cycle < 32 && !done; cycle++) begin
+      address_ready = s_axi_awready;
+      data_ready = s_axi_wready;
+      response_valid = s_axi_bvalid;
+      @(negedge clk_core);
+      if (response_valid && !(address_taken && data_taken)) report_error($sformatf("test mode: bvalid before the write to %h was taken", address));
+      if (response_valid && address_taken && data_taken) done = 1'b1;
+      if (s_axi_awvalid && address_ready) begin
+        address_taken = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (s_axi_wvalid && data_ready) begin
+        data_taken = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    if (!done) report_error($sformatf("test mode: write to %h not answered within 32 core cycles", address));
+  endtask
+
+  task automatic test_mode_expect(logic [12:0] address, logic [31:0] expected, string name);
+    bit address_taken;
+    bit done;
+    logic address_ready;
+    logic response_valid;
+    logic [31:0] response_data;
+    address_taken = 1'b0;
+    done = 1'b0;
+    @(negedge clk_core);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    for (int cycle = 0; cycle < 32 && !done; cycle++) begin
+      address_ready = s_axi_arready;
+      response_valid = s_axi_rvalid;
+      response_data = s_axi_rdata;
+      @(negedge clk_core);
+      if (response_valid && !address_taken) report_error($sformatf("test mode: rvalid before the read of %s was taken", name));
+      if (response_valid && address_taken) begin
+        done = 1'b1;
+        if (response_data !== expected) report_error($sformatf("test mode: %s reads %h, expected %h", name, response_data, expected));
+      end
+      if (s_axi_arvalid && address_ready) begin
+        address_taken = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    if (!done) report_error($sformatf("test mode: read of %s not answered within 32 core cycles", name));
+  endtask
+
+  // rst_core_n in test mode while channel 0 computes, then a fresh start from sample 0
+  task automatic test_mode_reset();
+    axi_monitor_on = 1'b0;
+    switch_test_mode(1'b1);
+    test_mode_expect(ADDR_ID, ID_VALUE, "ID");
+    test_mode_write(addr_freq(3), ~config_words[7]);
+    test_mode_expect(addr_freq(3), ~config_words[7], "FREQ of channel 3");
+    test_mode_write(addr_freq(3), config_words[7]);
+    test_mode_expect(addr_freq(3), config_words[7], "FREQ of channel 3, restored");
+
+    stream_end = first_sample(0, 3) + 64;
+    stream_on = 1'b1;
+    wait (accepted >= stream_end);
+    stream_on = 1'b0;
+    repeat (200) @(posedge clk_core);
+    @(negedge clk_smp);
+    rst_core_n = 1'b0;
+    $display("rst_core_n asserted in test mode at %0.3f ns, channel 0 computing trace 3", $realtime);
+    repeat (8) @(posedge clk_core);
+    #1.0;
+    rst_core_n = 1'b1;
+
+    // the synchronizers are bypassed, so the write side takes samples at once; the
+    // stream waits for three edges to keep to the functional rule that the bench counts by
+    repeat (4) @(posedge clk_smp);
+    stream_end = first_sample(3, 2) + 1;
+    stream_on = 1'b1;
+    wait (accepted >= stream_end);
+    drain();
+    check_trace_set();
+    switch_test_mode(1'b0);
+    axi_monitor_on = 1'b1;
+    check_counters();
   endtask
 
   task automatic run_reset_axi();
