@@ -17,47 +17,47 @@ set_case_analysis 1 [get_ports test_mode]
 
 # drivers and top-level wire loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.241 [get_ports {code_req code_addr*}]
-set_load 0.168 [get_ports status_*]
-set_load 0.113 [get_ports {lag_data* lag_valid lag_last}]
-set_load 0.232 [get_ports scan_out*]
+set_load 0.135 [get_ports {code_req code_addr*}]
+set_load 0.125 [get_ports status_*]
+set_load 0.175 [get_ports {lag_data* lag_valid lag_last}]
+set_load 0.140 [get_ports scan_out*]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # code spectrum
 set code_outputs [get_ports {code_req code_addr*}]
-set_output_delay {*}$core -max 19.75 $code_outputs
+set_output_delay {*}$core -max 19.90 $code_outputs
 set_output_delay {*}$core -min 0.0 $code_outputs
 set code_inputs [get_ports {code_data* code_valid}]
-set_input_delay {*}$core -max 20.38 $code_inputs
+set_input_delay {*}$core -max 20.67 $code_inputs
 set_input_delay {*}$core -min 0.0 $code_inputs
 
 # samples
 set sample_inputs [get_ports sample_*]
-set_input_delay {*}$core -max 20.15 $sample_inputs
+set_input_delay {*}$core -max 20.41 $sample_inputs
 set_input_delay {*}$core -min 0.0 $sample_inputs
 
 # configuration and status
-set_input_delay {*}$core -max 20.15 [get_ports cfg_*]
+set_input_delay {*}$core -max 20.59 [get_ports cfg_*]
 set_input_delay {*}$core -min 0.0 [get_ports cfg_*]
-set_output_delay {*}$core -max 19.72 [get_ports status_*]
+set_output_delay {*}$core -max 19.92 [get_ports status_*]
 set_output_delay {*}$core -min 0.0 [get_ports status_*]
 
 # reset, straight from the top's pin in test mode
-set_input_delay {*}$core -max 20.15 [get_ports rst_core_n]
+set_input_delay {*}$core -max 19.69 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
 
 # lags
 set lag_outputs [get_ports {lag_data* lag_valid lag_last}]
-set_output_delay {*}$core -max 19.72 $lag_outputs
+set_output_delay {*}$core -max 20.13 $lag_outputs
 set_output_delay {*}$core -min 0.0 $lag_outputs
-set_input_delay {*}$core -max 20.08 [get_ports lag_ready]
+set_input_delay {*}$core -max 20.38 [get_ports lag_ready]
 set_input_delay {*}$core -min 0.0 [get_ports lag_ready]
 
 # scan chains
 set scan_inputs [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core -max 20.58 $scan_inputs
+set_input_delay {*}$core -max 29.86 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 20.09 [get_ports scan_out*]
+set_output_delay {*}$core -max 27.96 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

@@ -1,7 +1,7 @@
 Channel port budgets
 ====================
 
-Every port of ``das_channel`` is registered inside the channel next to its pin, and the top registers the other end, so each top-level wire has a whole ``clk_core`` cycle to itself. One budget per port group serves all four instances, the mirrored ones included. The budgets below are the first version. They rest on an Elmore estimate of the longest top-level wire of each group and on slow-corner Liberty figures, so every number on this page is an estimate until flat timing with extracted parasitics replaces it. They are written into ``constraints/das_channel_func.sdc`` and ``constraints/das_channel_shift.sdc``.
+Every port of ``das_channel`` is registered inside the channel next to its pin, and the top registers the other end, so each top-level wire has a whole ``clk_core`` cycle to itself. One budget per port group serves all four instances, the mirrored ones included. The first version below rests on an Elmore estimate of the longest top-level wire of each group and on slow-corner Liberty figures. The second version, which is in force, applies the same rule to the figures of flat timing with extracted parasitics (section Record). It is written into ``constraints/das_channel_func.sdc`` and ``constraints/das_channel_shift.sdc``, and the same values are the port limits of the channel's signoff configuration, one entry per group and mode.
 
 Wire model
 ----------
@@ -215,99 +215,320 @@ No functional group needs a repeater. The longest, the code data at 1.7 mm, is 4
 Record
 ------
 
-The first flat timing with extracted parasitics read the routed top of commit e4d14c8 (the flow's own extraction, one nominal RC corner, for both corners) and the channel of the signoff run S4 (the signoff command's slow and fast extractions), in ``func`` and ``shift`` at the slow and fast corners. Every group of every instance met with margin, so the second version keeps every budget. The reset group was the one candidate for a change, because the channel view asks 4.84 ns of setup at ``rst_core_n`` and the top missed it by 0.08 ns after its clock tree. Flat timing gives that pin 5.5 ns of setup slack in each instance, so the miss is the view's and not the wire's, and the top met it after routing. The table gives each instance's worst slack in ``func``, setup at the slow corner and hold at the fast corner, in ns.
+The first flat timing with extracted parasitics (F1) read the routed top of commit e4d14c8 with the flow's own nominal extraction and met with margin in every group. It was repeated as F2 on the signoff command's own extractions of both levels: the top of sign-off run T4 (its slow and fast parasitics, capacitance times 1.12 and 0.88) and the channel of S5, all four instances, both modes and both corners. F2 passed. Its worst path over the flat design was +0.173 ns for setup (slow, ``beat_data[55]_reg``) and +0.062 ns for hold (fast), and the skew between the registers on either side of a group stayed between -0.264 and +0.234 ns at the slow corner.
 
-.. list-table:: Budget record
+The second version is derived from F2. The flat timing script reports, for every channel pin of every instance, the top side of the pin against the clock arrival at that instance's reference register, which is the register nearest its mean clock arrival and the one the channel's own constraints count from. The late arrival is used for setup and the early one for hold. For an input the figure is the latest arrival A at the pin, and for an output it is the earliest required time R at the pin. The arrival is read at the first cell inside the channel, so it includes the few picoseconds of the channel's own stub, which the channel's timing then counts twice. The wire figure runs from the launching register's output to the pin, or from the pin to the capturing register's input, with the top's repeaters included. The load is the capacitance that the channel's output buffer drives in the flat design.
+
+The budget rule is applied with A in place of t_cq + T_b + T_n and with the measured load C in place of c s + C_b. For an output, O = P - u - R takes the place of T_n - R_d (c s + C_b) + t_su. S is still shared equally:
+
+.. code-block:: text
+
+   input delay  = (P - u - t_su + A) / 2
+   output delay = (P - u - t_cq - T_b - R_d C + O) / 2
+
+Each group takes the worst instance, which is the largest A or the smallest R at the slow corner, and the largest load rounded up to 5 fF. The fast corner gives smaller figures in every group. One set serves all four instances, with no override for any of them.
+
+.. list-table:: Budget versions (ns, load in fF)
    :header-rows: 1
 
    * - Group
-     - First (ns)
-     - Second (ns)
-     - ``u_ch0`` setup / hold
-     - ``u_ch1`` setup / hold
-     - ``u_ch2`` setup / hold
-     - ``u_ch3`` setup / hold
-   * - ``code_``
-     - 4.09 out, 4.72 in
-     - unchanged
-     - 5.321 / 0.273
-     - 5.338 / 0.335
-     - 4.971 / 0.328
-     - 5.217 / 0.382
+     - Ports
+     - ``func`` first
+     - ``func`` second
+     - ``shift`` first
+     - ``shift`` second
+     - Load first
+     - Load second
+   * - ``code_`` out
+     - ``code_req``, ``code_addr``
+     - 4.09
+     - 4.25
+     - 19.75
+     - 19.90
+     - 241
+     - 135
+   * - ``code_`` in
+     - ``code_data``, ``code_valid``
+     - 4.72
+     - 5.02
+     - 20.38
+     - 20.67
+     -
+     -
    * - ``sample_``
+     - ``sample_data``, ``sample_valid``, ``sample_first``
      - 4.49
-     - unchanged
-     - 5.654 / 0.264
-     - 5.850 / 0.366
-     - 6.002 / 0.319
-     - 5.974 / 0.413
+     - 4.75
+     - 20.15
+     - 20.41
+     -
+     -
    * - ``cfg_``
+     - ``cfg_enable``, ``cfg_scale_fwd``, ``cfg_scale_inv``
      - 4.49
-     - unchanged
-     - 5.313 / 0.393
-     - 5.009 / 0.329
-     - 5.532 / 0.376
-     - 5.847 / 0.300
+     - 4.94
+     - 20.15
+     - 20.59
+     -
+     -
    * - reset
+     - ``rst_core_n``
      - 4.49
-     - unchanged
-     - 5.581 / 0.670
-     - 5.535 / 0.665
-     - 5.674 / 0.583
-     - 5.581 / 0.620
+     - 4.93
+     - 20.15
+     - 19.69
+     -
+     -
    * - ``status_``
+     - ``status_readout``, ``status_sequence``, ``status_saturated``, ``status_late``, ``status_code_miss``
      - 4.07
-     - unchanged
-     - 6.498 / 0.227
-     - 6.563 / 0.184
-     - 6.480 / 0.265
-     - 6.354 / 0.273
-   * - ``lag_``
-     - 4.07 out, 4.43 in
-     - unchanged
-     - 6.543 / 0.113
-     - 6.376 / 0.133
-     - 5.917 / 0.203
-     - 6.413 / 0.214
-   * - scan
-     - 4.93 in, 4.43 out
-     - unchanged
-     - 1.942 / 0.423
-     - 2.066 / 0.358
-     - 2.402 / 0.314
-     - 2.710 / 0.245
+     - 4.26
+     - 19.72
+     - 19.92
+     - 168
+     - 125
+   * - ``lag_`` out
+     - ``lag_data``, ``lag_valid``, ``lag_last``
+     - 4.07
+     - 4.48
+     - 19.72
+     - 20.13
+     - 113
+     - 175
+   * - ``lag_`` in
+     - ``lag_ready``
+     - 4.43
+     - 4.73
+     - 20.08
+     - 20.38
+     -
+     -
+   * - scan in
+     - ``scan_in``, ``scan_en`` (``shift`` only)
+     - 4.93
+     - 6.46
+     - 20.58
+     - 29.86
+     -
+     -
+   * - scan out
+     - ``scan_out``
+     - 4.43
+     - 6.04
+     - 20.09
+     - 27.96
+     - 232
+     - 140
 
-In ``shift`` the worst slack of these groups was at least 14.5 ns for setup, with the same hold figures. The skew between the registers on either side of a group stayed between -0.18 and +0.19 ns at the slow corner. These figures rest on the flow's nominal extraction of the top and are estimates until the signoff command's extraction of the top replaces it. The run is recorded in the runs table as F1.
+Every -min delay stays 0 in both versions. Flat timing gives no input an arrival earlier than 0.161 ns after the early reference arrival (``sample_`` of ``u_ch2``, fast corner), and no output a hold requirement later than -0.036 ns (``lag_`` of ``u_ch0``, fast corner). A -min of 0 with the 0.05 ns hold uncertainty is therefore the stricter bound in every group. The reset has no hold check at either level.
 
-The flat timing was repeated as F2 on the signoff command's own extractions of both levels: the top of sign-off run T4 (its slow and fast parasitics, capacitance times 1.12 and 0.88) and the channel of S5, all four instances, both modes and both corners. It passed, and no figure asks for a third budget version. The table gives each instance's worst slack over its port groups in ``func``, in ns, and the group that set it.
+The measured figures behind each change are below, from the slow corner of F2, with the instance that set them. The wire is that instance's worst, against the first version's T_n. Every functional group got later at the pin than the Elmore estimate, mostly because the top's own clock skew to the channel and the top's repeaters are now in the figure, so every functional budget rose and the channel's share fell. The scan figures carry the top's own scan port delay (3.48 ns in ``func``), which the first version left out. The ``shift`` reset is the one group that fell, because it comes straight from the top's pin in test mode and reaches the channel before the reference register's clock.
 
-.. list-table:: Flat timing F2, worst port-group slack by instance
+.. list-table:: Measured figures (F2, slow corner, ns and fF)
    :header-rows: 1
 
-   * - Instance
-     - Setup, slow
-     - Hold, fast
-     - Worst group without scan, setup slow
-     - Skew at the slow corner
-   * - ``u_ch0``
-     - 1.817 (``scan_``)
-     - 0.128 (``lag_``)
-     - 5.097 (``cfg_``)
-     - -0.150 to +0.098
-   * - ``u_ch1``
-     - 1.949 (``scan_``)
-     - 0.130 (``lag_``)
-     - 4.813 (``cfg_``)
-     - -0.170 to +0.156
-   * - ``u_ch2``
-     - 2.322 (``scan_``)
-     - 0.198 (``lag_``)
-     - 4.813 (``code_``)
-     - -0.264 to +0.234
-   * - ``u_ch3``
-     - 2.664 (``scan_``)
-     - 0.196 (``lag_``)
-     - 5.098 (``code_``)
-     - -0.262 to +0.233
+   * - Group
+     - Set by
+     - ``func`` A or R
+     - ``shift`` A or R
+     - Wire (T_n first)
+     - Load
+   * - ``code_`` out
+     - ``u_ch1``
+     - R 7.649, O 0.796
+     - R 38.954, O 0.796
+     - 0.473 (0.51)
+     - 133.8
+   * - ``code_`` in
+     - ``u_ch2``
+     - A 1.940
+     - A 1.940
+     - 1.160 (0.76)
+     -
+   * - ``sample_``
+     - ``u_ch1``
+     - A 1.414
+     - A 1.414
+     - 0.794 (0.30)
+     -
+   * - ``cfg_``
+     - ``u_ch1``
+     - A 1.789
+     - A 1.789
+     - 1.013 (0.30)
+     -
+   * - reset
+     - ``u_ch1``
+     - A 1.757
+     - A -0.027
+     - 1.392, ``shift`` 2.946 (0.30)
+     -
+   * - ``status_``
+     - ``u_ch3``
+     - R 7.633, O 0.812
+     - R 38.938, O 0.812
+     - 0.604 (0.30)
+     - 121.0
+   * - ``lag_`` out
+     - ``u_ch2``
+     - R 7.150, O 1.295
+     - R 38.455, O 1.295
+     - 0.991 (0.18)
+     - 171.2
+   * - ``lag_`` in
+     - ``u_ch2``
+     - A 1.363
+     - A 1.363
+     - 0.600 (0.18)
+     -
+   * - scan in
+     - ``u_ch0``
+     - A 4.832
+     - A 20.324
+     - 1.350, ``shift`` 4.339 (1.17)
+     -
+   * - scan out
+     - ``u_ch0``, load ``u_ch2``
+     - R 4.075, O 4.370
+     - R 22.844, O 16.906
+     - 1.177 (1.17)
+     - 137.9
 
-In ``shift`` the worst group setup slack was 14.175 ns (slow) and the hold figures were those of ``func``. Over every path of the flat design the worst slack was +0.173 ns for setup (slow, ``beat_data[55]_reg``) and +0.062 ns for hold (fast). The skew between the registers on either side of a group stayed between -0.264 and +0.234 ns at the slow corner.
+The table below gives each instance's worst flat slack in ``func`` on the first budgets, setup at the slow corner and hold at the fast corner, in ns. F2 reports a prefix group over both directions, so ``code_``, ``lag_`` and scan each have one figure. In ``shift`` the worst group setup slack was 14.175 ns and the hold figures were those of ``func``. The columns for the final databases come from the flat timing run on the databases rebuilt with the second version (F3).
+
+.. list-table:: Worst flat slack by instance (setup / hold, ns)
+   :header-rows: 1
+
+   * - Group
+     - ``u_ch0`` F2
+     - ``u_ch1`` F2
+     - ``u_ch2`` F2
+     - ``u_ch3`` F2
+     - ``u_ch0`` final
+     - ``u_ch1`` final
+     - ``u_ch2`` final
+     - ``u_ch3`` final
+   * - ``code_``
+     - 5.218 / 0.264
+     - 5.306 / 0.326
+     - 4.813 / 0.308
+     - 5.098 / 0.351
+     - see run F3
+     - see run F3
+     - see run F3
+     - see run F3
+   * - ``sample_``
+     - 5.671 / 0.236
+     - 5.665 / 0.344
+     - 5.950 / 0.310
+     - 5.895 / 0.427
+     - see run F3
+     - see run F3
+     - see run F3
+     - see run F3
+   * - ``cfg_``
+     - 5.097 / 0.377
+     - 4.813 / 0.327
+     - 5.476 / 0.378
+     - 5.779 / 0.304
+     - see run F3
+     - see run F3
+     - see run F3
+     - see run F3
+   * - reset
+     - 5.509 / 0.663
+     - 5.432 / 0.667
+     - 5.599 / 0.595
+     - 5.519 / 0.628
+     - see run F3
+     - see run F3
+     - see run F3
+     - see run F3
+   * - ``status_``
+     - 6.463 / 0.235
+     - 6.611 / 0.178
+     - 6.437 / 0.254
+     - 6.357 / 0.253
+     - see run F3
+     - see run F3
+     - see run F3
+     - see run F3
+   * - ``lag_``
+     - 6.544 / 0.128
+     - 6.347 / 0.130
+     - 6.002 / 0.198
+     - 6.341 / 0.196
+     - see run F3
+     - see run F3
+     - see run F3
+     - see run F3
+   * - scan
+     - 1.817 / 0.384
+     - 1.949 / 0.336
+     - 2.322 / 0.287
+     - 2.664 / 0.240
+     - see run F3
+     - see run F3
+     - see run F3
+     - see run F3
+
+The channel of S5 was timed against both versions on its own, with the signoff command's extraction of S5, before the rebuild. The table gives the worst slack of each group, setup at the slow corner and hold at the fast corner, in ns. Every group meets the second version. The functional scan ports keep the least room (0.107 ns at ``scan_out``, 0.612 ns at ``scan_in``), because the top's scan port delay moved most of the cycle to the top's side, so the channel must not lengthen its scan paths in the rebuild.
+
+.. list-table:: Channel of S5 on its own (setup slow / hold fast, ns)
+   :header-rows: 1
+
+   * - Group
+     - ``func`` first
+     - ``func`` second
+     - ``shift`` first
+     - ``shift`` second
+   * - ``code_`` out
+     - 1.999 / 0.589
+     - 2.326 / 0.438
+     - 17.644 / 0.589
+     - 17.981 / 0.438
+   * - ``code_`` in
+     - 2.057 / 0.106
+     - 1.757 / 0.106
+     - 17.702 / 0.106
+     - 17.412 / 0.106
+   * - ``sample_``
+     - 2.431 / 0.096
+     - 2.171 / 0.096
+     - 18.076 / 0.096
+     - 17.816 / 0.096
+   * - ``cfg_``
+     - 2.458 / 0.092
+     - 2.008 / 0.092
+     - 18.103 / 0.092
+     - 17.663 / 0.092
+   * - reset
+     - 2.730 / 0.155
+     - 2.290 / 0.155
+     - 12.814 / 0.155
+     - 13.274 / 0.155
+   * - ``status_``
+     - 2.780 / 0.376
+     - 2.787 / 0.315
+     - 18.435 / 0.376
+     - 18.432 / 0.315
+   * - ``lag_`` out
+     - 3.155 / 0.287
+     - 2.460 / 0.376
+     - 18.810 / 0.287
+     - 18.115 / 0.376
+   * - ``lag_`` in
+     - 3.223 / 0.065
+     - 2.923 / 0.065
+     - 18.878 / 0.065
+     - 18.578 / 0.065
+   * - scan in
+     - 2.142 / 0.053
+     - 0.612 / 0.053
+     - 14.143 / 0.053
+     - 4.863 / 0.053
+   * - scan out
+     - 1.297 / 0.555
+     - 0.107 / 0.424
+     - 16.942 / 0.555
+     - 9.492 / 0.424

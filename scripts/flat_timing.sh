@@ -91,6 +91,7 @@ printf "%s\n" "func slow" "func fast" "shift slow" "shift fast" | xargs -P "$job
 verdict=PASS
 for session in func_slow func_fast shift_slow shift_fast; do
   sed -n '/^flat timing, mode/,/^worst hold/p' "$out/$session.log"
+  sed -n '/^top side of each channel pin/,/^$/p' "$out/$session.log"
   grep "^FAIL\|^flat timing .*: " "$out/$session.log"
   status=$(cat "$out/$session.status" 2>/dev/null || echo missing)
   if [ "$status" != 0 ] || ! grep -q "^flat timing .*: PASS" "$out/$session.log"; then

@@ -39,7 +39,8 @@ set sdc [need FLAT_SDC]
 # timing views of the corner, the kit's fast memories are characterised at -55 C
 set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+foreach master $memories {
   lappend liberty(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
   lappend liberty(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
@@ -273,6 +274,176 @@ foreach {slack kind} [list $setup setup $hold hold] {
     lappend problems "design $kind slack [show $slack] ns"
   }
 }
+
+# the register nearest the mean clock arrival of an instance, which is the one the channel's own constraints count from
+proc reference_register {instance latencies} {
+  set times {}
+  dict for {pin corners} $latencies {
+    if {[string match $instance/* [get_full_name $pin]]} {
+      dict set times $pin [lindex [dict values $corners] 0]
+    }
+  }
+  if {[dict size $times] == 0} {
+    return ""
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set best ""
+  dict for {pin time} [lsort -stride 2 -index 0 $times] {
+    if {$best eq "" || abs($time - $mean) < $distance} {
+      set best $pin
+      set distance [expr {abs($time - $mean)}]
+    }
+  }
+  return $best
+}
+
+proc pin_times {pin quantity side} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin ${quantity}_${side}_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+# required time of the worst path through a pin, from its arrival and slack, for each edge
+proc pin_required {pin side} {
+  set times {}
+  set sign [expr {$side eq "max" ? 1 : -1}]
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_${side}_$edge]
+    set slack [get_property $pin slack_${side}_$edge]
+    if {[string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend times [expr {$arrival + $sign * $slack}]
+    }
+  }
+  return $times
+}
+
+proc pick {values side} {
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$values]
+}
+
+proc inside_driver {pin instance} {
+  set iterator [$pin connected_pin_iterator]
+  set found ""
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver] && [$other is_leaf] && [string match $instance/* [get_full_name $other]]} {
+      set found $other
+    }
+  }
+  $iterator finish
+  return $found
+}
+
+# top-side figures at each channel pin, for the port budgets
+set latencies {}
+if {[info commands ::clock_arrival::latencies] ne ""} {
+  set all_latencies [::clock_arrival::latencies $memories]
+  if {[dict exists $all_latencies clk_core]} {
+    set latencies [dict get $all_latencies clk_core]
+  }
+}
+puts ""
+puts "top side of each channel pin, ns, from the clock arrival at the instance's reference register (late for setup, early for hold)"
+puts "inputs: setup is the latest arrival at the pin, hold the earliest"
+puts "outputs: setup is the earliest required time at the pin, hold the latest hold requirement"
+puts "wire is the launching register's output to the pin, or the pin to the capturing register's input, repeaters included"
+puts "load is the capacitance that the channel's output buffer drives"
+suppress_msg 1010
+puts [format "%-8s %-12s %-3s %6s %10s %10s %8s %8s  %s" instance group dir pins setup_ns hold_ns wire_ns load_ff reference]
+set scene [sta::cmd_scene]
+foreach instance $instances {
+  if {[llength [get_cells -quiet $instance]] != 1} {
+    continue
+  }
+  set reference [reference_register $instance $latencies]
+  if {$reference eq ""} {
+    set late 0.0
+    set early 0.0
+    set reference_name "ideal clock"
+  } else {
+    set late [get_property $reference arrival_max_rise]
+    set early [get_property $reference arrival_min_rise]
+    set reference_name "[get_full_name $reference] [format %.3f/%.3f $early $late]"
+  }
+  foreach group $groups {
+    foreach direction {input output} {
+      set pins [get_pins -quiet -filter "direction == $direction" $instance/$group]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set setup {}
+      set hold {}
+      set wires {}
+      set loads {}
+      foreach pin $pins {
+        # read the worst path through the pin at once, because a later arrival query frees it
+        set launch ""
+        set capture ""
+        foreach path_end [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+          set path [$path_end path]
+          set capture [sta::time_sta_ui [$path arrival]]
+          set launch [sta::time_sta_ui [[$path start_path] arrival]]
+        }
+        if {$direction eq "input"} {
+          set arrivals {}
+          set earliest {}
+          foreach load [far_loads $pin $instance] {
+            lappend arrivals {*}[pin_times $load arrival max]
+            lappend earliest {*}[pin_times $load arrival min]
+          }
+          set arrival [pick $arrivals max]
+          if {$arrival ne ""} {
+            lappend setup [expr {$arrival - $late}]
+            if {$launch ne ""} {
+              lappend wires [expr {$arrival - $launch}]
+            }
+          }
+          if {[set arrival [pick $earliest min]] ne ""} {
+            lappend hold [expr {$arrival - $early}]
+          }
+        } else {
+          set driver [inside_driver $pin $instance]
+          if {$driver eq ""} {
+            continue
+          }
+          if {[set required [pick [pin_required $driver max] min]] ne ""} {
+            lappend setup [expr {$required - $early}]
+          }
+          if {[set required [pick [pin_required $driver min] max]] ne ""} {
+            lappend hold [expr {$required - $late}]
+          }
+          set arrival [pick [pin_times $driver arrival max] max]
+          if {$capture ne "" && $arrival ne ""} {
+            lappend wires [expr {$capture - $arrival}]
+          }
+          if {![catch {[$driver net] capacitance $scene max} capacitance]} {
+            lappend loads [expr {$capacitance * 1e15}]
+          }
+        }
+      }
+      set setup_side [expr {$direction eq "input" ? "max" : "min"}]
+      set hold_side [expr {$direction eq "input" ? "min" : "max"}]
+      set columns {}
+      foreach {values side} [list $setup $setup_side $hold $hold_side $wires max] {
+        set value [pick $values $side]
+        lappend columns [expr {$value eq "" ? "-" : [format %.3f $value]}]
+      }
+      set load [pick $loads max]
+      lappend columns [expr {$load eq "" ? "-" : [format %.1f $load]}]
+      puts [format "%-8s %-12s %-3s %6d %10s %10s %8s %8s  %s" $instance [string trimright $group *] [string range $direction 0 2] [llength $pins] {*}$columns $reference_name]
+    }
+  }
+}
+unsuppress_msg 1010
+puts ""
 
 # worst paths for the record
 if {$setup < 0 || $hold < 0} {

@@ -6,47 +6,104 @@ synth = "build/das_channel/1_synth.v"
 odb = "build/das_channel/6_final.odb"
 gds = "build/das_channel/6_final.gds"
 
-# port budgets, first version, derived in the channel port budgets document
+# port budgets, second version, derived in the channel port budgets document
+# functional mode
 [[timing.port]]
 name = "code_*"
-input_ns = [0.0, 4.72]
-output_ns = [0.0, 4.09]
+modes = ["func"]
+input_ns = [0.0, 5.02]
+output_ns = [0.0, 4.25]
 driver = "sg13g2_buf_4"
-load_ff = 241
+load_ff = 135
 
 [[timing.port]]
 name = "sample_*"
-input_ns = [0.0, 4.49]
+modes = ["func"]
+input_ns = [0.0, 4.75]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 4.49]
+modes = ["func"]
+input_ns = [0.0, 4.94]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [0.0, 4.49]
+modes = ["func"]
+input_ns = [0.0, 4.93]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "status_*"
-output_ns = [0.0, 4.07]
-load_ff = 168
+modes = ["func"]
+output_ns = [0.0, 4.26]
+load_ff = 125
 
 [[timing.port]]
 name = "lag_*"
-input_ns = [0.0, 4.43]
-output_ns = [0.0, 4.07]
+modes = ["func"]
+input_ns = [0.0, 4.73]
+output_ns = [0.0, 4.48]
 driver = "sg13g2_buf_4"
-load_ff = 113
+load_ff = 175
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 4.93]
-output_ns = [0.0, 4.43]
+modes = ["func"]
+input_ns = [0.0, 6.46]
+output_ns = [0.0, 6.04]
 driver = "sg13g2_buf_4"
-load_ff = 232
+load_ff = 140
+
+# scan shift
+[[timing.port]]
+name = "code_*"
+modes = ["shift"]
+input_ns = [0.0, 20.67]
+output_ns = [0.0, 19.90]
+driver = "sg13g2_buf_4"
+load_ff = 135
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 20.41]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 20.59]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_ns = [0.0, 19.69]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "status_*"
+modes = ["shift"]
+output_ns = [0.0, 19.92]
+load_ff = 125
+
+[[timing.port]]
+name = "lag_*"
+modes = ["shift"]
+input_ns = [0.0, 20.38]
+output_ns = [0.0, 20.13]
+driver = "sg13g2_buf_4"
+load_ff = 175
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 29.86]
+output_ns = [0.0, 27.96]
+driver = "sg13g2_buf_4"
+load_ff = 140
 
 # clock and test mode
 [[timing.port]]
