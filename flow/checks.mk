@@ -60,3 +60,10 @@ flat-timing-bad:
 	if [ $$status -ne 0 ] && grep -q "^FAIL FLAT_CHANNEL_SPEF: .*absent.spef is missing" $(checks_dir)/flat_bad.log; then \
 	  echo "flat timing rejected the missing channel parasitics, as it must"; \
 	else echo "flat timing did not reject the missing channel parasitics"; exit 1; fi
+
+# the kit's antenna deck, made stricter at run time, on the final top layout:
+# the channel abstract carries no antenna area, so neither the flow's check
+# nor the signoff command sees a gate whose only protection joins above it
+.PHONY: antenna-strict
+antenna-strict: build/das_top/6_final.gds
+	$(PYTHON) scripts/antenna_strict.py --gds build/das_top/6_final.gds --top das_top --out $(checks_dir)/antenna_strict

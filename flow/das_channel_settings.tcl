@@ -10,6 +10,7 @@ set sram_masters {
 set planned_cells 17000
 
 # floorplan
+set floorplan_script flow/floorplan_channel.tcl
 set target_utilization 0.56
 set row_height 3.78
 set site_width 0.48
@@ -40,6 +41,7 @@ set signal_layers {Metal1 Metal5}
 set supply_layer TopMetal1
 
 # power grid
+set pdn_strap_script flow/pdn_channel.tcl
 set rail_width 0.44
 set strap_width_m5 1.2
 set strap_pitch_m5 75.6
@@ -55,7 +57,10 @@ set scan_max_length 300
 
 # placement
 set place_density 0.70
+set setup_margin 0.1
+set placed_abstract 1
 set image_width 400
+set image_options {}
 
 # back end, at six threads
 set backend_threads 6
@@ -68,15 +73,22 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set clock_branch_distance 50
+set clock_tree_options {}
+set clock_branch_script flow/clock_branches_channel.tcl
 set memory_clock_buffer sg13g2_buf_8
 set memory_clock_lead 0.5
 set hold_margin 0.1
+set clock_report_inputs {sample_valid}
 
 # routing
 # Metal1 serves pin access only
 set route_layers {Metal2 Metal5}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_start_slack -0.1
+set global_route_after_repair incremental
+# the abstract carries no antenna area, so the level above sees no gate
+# behind an input pin and leaves its wire unprotected
+set antenna_diodes inputs
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

@@ -21,13 +21,14 @@ set view_libraries {
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
-set channel_views build/das_top/views/das_channel_estimate
-if {[info exists ::env(CHANNEL_VIEWS)]} {
-  set channel_views $::env(CHANNEL_VIEWS)
+set partition_views build/das_top/views/das_channel_estimate
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
 }
 
 # floorplan
-set partition_lefs [list $channel_views.lef]
+set floorplan_script flow/floorplan_top.tcl
+set partition_lefs [list $partition_views.lef]
 set row_height 3.78
 set site_width 0.48
 set core_margin_y 3.78
@@ -48,6 +49,7 @@ set signal_layers {Metal1 Metal5}
 set supply_layer TopMetal2
 
 # power grid
+set pdn_strap_script flow/pdn_top.tcl
 set rail_width 0.44
 set strap_width_m5 1.2
 set strap_pitch_m5 75.6
@@ -68,6 +70,7 @@ set macro_strap_pitch 30.24
 set scan_chains 18
 set scan_first_port 32
 set scan_max_length 300
+set scan_script flow/scan_top.tcl
 set synchronizer_first_stages {*u_sync_*.stage* *u_rst_*.stage_reg}
 
 # placement
@@ -77,8 +80,10 @@ set place_density 0.60
 set max_wire_length 600
 # the NCO tables' paths read about 0.6 ns slower on global routes than here
 set setup_margin 0.7
+set placed_abstract 0
 # narrower pictures leave the cells out
 set image_width 1200
+set image_options {-display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}}
 
 # global routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -94,6 +99,10 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set clock_branch_distance 50
+# the channel pins are macro sinks, so the builder adds the insertion delay
+# of the channel views to them and delays the top's registers to match
+set clock_tree_options {-macro_clustering_size 4 -apply_ndr none}
+set clock_branch_script flow/clock_branches_top.tcl
 set divider_register u_clk_div.divide_reg
 # the skid buffer's clock gates, whose registers are brought level with the rest
 set balanced_gates {u_skid.u_gate_output.u_cell u_skid.u_gate_spill.u_cell}
@@ -107,13 +116,23 @@ set code_clock_lead 0.5
 set hold_margin 0.1
 
 # routing
+set route_layers {Metal1 Metal5}
 # the passages beside the code memory overflowed on Metal2 and Metal4 once
 # the tree and the hold buffers were in, at the placement's adjustments
 set route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.05 Metal5 0.1}
+set route_start_slack -0.5
+# a fresh global route after timing repair: the incremental one, with the
+# hold buffers of the whole top to place, ran for 14 minutes without an end,
+# while the whole top routes in under one
+set global_route_after_repair full
+# the channel abstract carries no antenna area, so the router sees neither
+# the gates behind its inputs nor the drivers behind its outputs, and leaves
+# those wires unprotected: a diode goes beside each channel input and beside
+# each gate that a channel output drives
+set antenna_diodes partition_pins
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
-set route_start_slack -0.5
 
 # fill, no decap cells because they break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

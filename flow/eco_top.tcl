@@ -3,9 +3,7 @@ source flow/load.tcl
 source flow/groups.tcl
 set_thread_count $backend_threads
 
-foreach corner {slow fast} {
-  read_liberty -corner $corner ${channel_views}_$corner.lib
-}
+read_partition_timing
 # two rounds: the first repairs on the routed top, the second on the first's
 # rerouted extraction. in run R4 the first round's repair ended at +0.082 ns
 # on estimates for the nets that it touched, and their rerouted extraction
@@ -90,14 +88,7 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental
 
 set route_arguments [list -output_drc $build_dir/${eco_out}_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
-for {set round 0} {$round < $antenna_iterations} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  detailed_route {*}$route_arguments
-}
+detailed_route_with_antennas {*}$route_arguments
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0 || [check_antennas] || ![design_is_routed]} {
   write_db $build_dir/${eco_out}_failed.odb
@@ -117,10 +108,5 @@ puts [format "after eco: setup %.3f ns (slow), hold %.3f ns (fast), %.3f ns (slo
 
 # report
 set report $build_dir/$eco_out.rpt
-report_checks -path_delay max -scenes slow -format slack_only > $report
-report_checks -path_delay min -scenes fast -format slack_only >> $report
-report_checks -path_delay min -scenes slow -format slack_only >> $report
-report_tns >> $report
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_slacks $report
+report_worst_paths $report

@@ -1,7 +1,8 @@
 set clock_tree_built 1
 source flow/load.tcl
-load_checkpoint $build_dir/6_route.odb
 set_thread_count $backend_threads
+read_partition_timing
+load_checkpoint $build_dir/$::env(FINISH_IN).odb
 
 # fill
 filler_placement $fill_cells
@@ -13,7 +14,7 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 
-# gds
+# gds, with the partitions' own layout merged in
 # the technology file names its LEFs relative to the DEF, or the stream
 # loses its vias with only a warning
 set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
@@ -22,11 +23,17 @@ foreach master $sram_masters {
   lappend lefs $sram_dir/lef/$master.lef
   lappend gds_files $sram_dir/gds/$master.gds
 }
+if {[info exists partition_lefs]} {
+  foreach lef $partition_lefs {
+    lappend lefs [file normalize $lef]
+  }
+  lappend gds_files {*}$::env(PARTITION_GDS)
+}
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/sg13g2.lyt --output $build_dir/6_final.lyt \
   --lef-files {*}$lefs --reference-dir $build_dir --map-files $platform_dir/sg13g2.map
 # the technology file would also read every LEF beside the DEF, the
-# channel's own abstracts among them
+# level's own abstracts among them
 set handle [open $build_dir/6_final.lyt]
 set technology [read $handle]
 close $handle
@@ -74,14 +81,9 @@ read_spef $build_dir/6_final.spef
 
 # reports
 set report $build_dir/6_final.rpt
-report_checks -path_delay max -scenes slow -format slack_only > $report
-report_checks -path_delay min -scenes fast -format slack_only >> $report
-report_checks -path_delay min -scenes slow -format slack_only >> $report
-report_tns >> $report
+report_slacks $report
 report_clock_skew -scenes slow >> $report
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_paths $report
 report_design_area >> $report
 
 # layout picture

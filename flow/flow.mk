@@ -25,6 +25,17 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 30 $(@D)/$(1).log; exit $$status; fi
 endef
 
+# a stage's checkpoint from the one before it: $(1) level directory,
+# $(2) checkpoint, $(3) checkpoint before it, $(4) script, $(5) other inputs,
+# $(6) environment
+define stage_rules
+$(1)/$(2).sum: $(1)/$(3).sum $(4) $(5) FORCE
+	$$(write_sum)
+
+$(1)/$(2).odb: $(1)/$(2).sum | $(1)/$(3).odb
+	$$(call run_stage,$(2),$(6) $$(openroad_run) $(4))
+endef
+
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null || echo rtl/*.sv)
 
 openroad_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
@@ -42,23 +53,14 @@ $(channel_dir)/1_synth.sum: flow/synth.tcl flow/das_channel_settings.tcl $(das_c
 $(channel_dir)/1_synth.v: $(channel_dir)/1_synth.sum
 	$(call run_stage,1_synth,$(channel_env) RTL_FILES="$(das_channel_rtl)" $(YOSYS) -q -c flow/synth.tcl)
 
-$(channel_dir)/2_floorplan.sum: $(channel_dir)/1_synth.sum flow/load.tcl flow/floorplan_channel.tcl $(das_channel_sdc) FORCE
+$(channel_dir)/2_floorplan.sum: $(channel_dir)/1_synth.sum flow/level.tcl flow/load.tcl flow/floorplan.tcl flow/floorplan_channel.tcl $(das_channel_sdc) FORCE
 	$(write_sum)
 
 $(channel_dir)/2_floorplan.odb: $(channel_dir)/2_floorplan.sum | $(channel_dir)/1_synth.v
-	$(call run_stage,2_floorplan,$(channel_env) $(openroad_run) flow/floorplan_channel.tcl)
+	$(call run_stage,2_floorplan,$(channel_env) $(openroad_run) flow/floorplan.tcl)
 
-$(channel_dir)/3_pdn.sum: $(channel_dir)/2_floorplan.sum flow/pdn_channel.tcl FORCE
-	$(write_sum)
-
-$(channel_dir)/3_pdn.odb: $(channel_dir)/3_pdn.sum | $(channel_dir)/2_floorplan.odb
-	$(call run_stage,3_pdn,$(channel_env) $(openroad_run) flow/pdn_channel.tcl)
-
-$(channel_dir)/4_place.sum: $(channel_dir)/3_pdn.sum flow/place.tcl flow/scan.tcl FORCE
-	$(write_sum)
-
-$(channel_dir)/4_place.odb: $(channel_dir)/4_place.sum | $(channel_dir)/3_pdn.odb
-	$(call run_stage,4_place,$(channel_env) $(openroad_run) flow/place.tcl)
+$(eval $(call stage_rules,$(channel_dir),3_pdn,2_floorplan,flow/pdn.tcl,flow/pdn_channel.tcl,$(channel_env)))
+$(eval $(call stage_rules,$(channel_dir),4_place,3_pdn,flow/place.tcl,flow/scan.tcl,$(channel_env)))
 
 .PHONY: das_channel-synth das_channel-floorplan das_channel-pdn das_channel-place das_channel-check-floorplan das_channel-clean
 das_channel-synth: $(channel_dir)/1_synth.v
@@ -110,7 +112,7 @@ $(top_views_dir)/channel.sum: $(top_view_targets) FORCE
 	@sha256sum $(top_view_files) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-top_env = LEVEL=das_top BUILD_DIR=$(top_dir) SDC_FILE=$(das_top_sdc) CHANNEL_VIEWS=$(top_channel_views)
+top_env = LEVEL=das_top BUILD_DIR=$(top_dir) SDC_FILE=$(das_top_sdc) PARTITION_VIEWS=$(top_channel_views)
 
 $(top_dir)/1_synth.sum: flow/synth.tcl flow/das_top_settings.tcl $(das_top_rtl) $(wildcard designs/das_top.json) FORCE
 	$(write_sum)
@@ -118,29 +120,15 @@ $(top_dir)/1_synth.sum: flow/synth.tcl flow/das_top_settings.tcl $(das_top_rtl) 
 $(top_dir)/1_synth.v: $(top_dir)/1_synth.sum
 	$(call run_stage,1_synth,$(top_env) RTL_FILES="$(das_top_rtl)" $(YOSYS) -q -c flow/synth.tcl)
 
-$(top_dir)/2_floorplan.sum: $(top_dir)/1_synth.sum $(top_views_dir)/channel.sum flow/load.tcl flow/floorplan_top.tcl $(das_top_sdc) FORCE
+$(top_dir)/2_floorplan.sum: $(top_dir)/1_synth.sum $(top_views_dir)/channel.sum flow/level.tcl flow/load.tcl flow/floorplan.tcl flow/floorplan_top.tcl $(das_top_sdc) FORCE
 	$(write_sum)
 
 $(top_dir)/2_floorplan.odb: $(top_dir)/2_floorplan.sum | $(top_dir)/1_synth.v
-	$(call run_stage,2_floorplan,$(top_env) $(openroad_run) flow/floorplan_top.tcl)
+	$(call run_stage,2_floorplan,$(top_env) $(openroad_run) flow/floorplan.tcl)
 
-$(top_dir)/3_pdn.sum: $(top_dir)/2_floorplan.sum flow/pdn_top.tcl FORCE
-	$(write_sum)
-
-$(top_dir)/3_pdn.odb: $(top_dir)/3_pdn.sum | $(top_dir)/2_floorplan.odb
-	$(call run_stage,3_pdn,$(top_env) $(openroad_run) flow/pdn_top.tcl)
-
-$(top_dir)/4_place.sum: $(top_dir)/3_pdn.sum flow/place_top.tcl flow/scan_top.tcl FORCE
-	$(write_sum)
-
-$(top_dir)/4_place.odb: $(top_dir)/4_place.sum | $(top_dir)/3_pdn.odb
-	$(call run_stage,4_place,$(top_env) $(openroad_run) flow/place_top.tcl)
-
-$(top_dir)/4_groute.sum: $(top_dir)/4_place.sum flow/groute_top.tcl FORCE
-	$(write_sum)
-
-$(top_dir)/4_groute.odb: $(top_dir)/4_groute.sum | $(top_dir)/4_place.odb
-	$(call run_stage,4_groute,$(top_env) $(openroad_run) flow/groute_top.tcl)
+$(eval $(call stage_rules,$(top_dir),3_pdn,2_floorplan,flow/pdn.tcl,flow/pdn_top.tcl,$(top_env)))
+$(eval $(call stage_rules,$(top_dir),4_place,3_pdn,flow/place.tcl,flow/scan.tcl flow/scan_top.tcl,$(top_env)))
+$(eval $(call stage_rules,$(top_dir),4_groute,4_place,flow/groute_top.tcl,,$(top_env)))
 
 .PHONY: das_top-views das_top-synth das_top-floorplan das_top-pdn das_top-place das_top-groute das_top-check-floorplan das_top-check-floorplan-bad das_top-early das_top-clean
 das_top-views: $(top_views_dir)/channel.sum

@@ -1,8 +1,6 @@
 source flow/load.tcl
 
-foreach corner {slow fast} {
-  read_liberty -corner $corner ${channel_views}_$corner.lib
-}
+read_partition_timing
 load_checkpoint $build_dir/4_place.odb
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $routing_adjustments {

@@ -1,22 +1,5 @@
-set level $::env(LEVEL)
-set build_dir $::env(BUILD_DIR)
-source flow/${level}_settings.tcl
+source flow/level.tcl
 set_thread_count $threads
-
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-
-# physical views
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
-}
-if {[info exists partition_lefs]} {
-  foreach lef $partition_lefs {
-    read_lef $lef
-  }
-}
 
 # timing views, the kit's fast memories are characterised at -55 C
 define_corners slow fast
@@ -44,4 +27,41 @@ proc load_checkpoint {file} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
   source $::platform_dir/setRC.tcl
   set ::block [ord::get_db_block]
+}
+
+# timing views of the hardened partitions, read ahead of a database that
+# holds them, in the stages that time paths through them
+proc read_partition_timing {} {
+  if {![info exists ::partition_views]} {
+    return
+  }
+  foreach corner {slow fast} {
+    read_liberty -corner $corner ${::partition_views}_$corner.lib
+  }
+}
+
+# stage reports
+proc report_slacks {report} {
+  report_checks -path_delay max -scenes slow -format slack_only > $report
+  report_checks -path_delay min -scenes fast -format slack_only >> $report
+  report_checks -path_delay min -scenes slow -format slack_only >> $report
+  report_tns >> $report
+}
+proc report_worst_paths {report} {
+  report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# detailed route, and antenna repair on the routed wires, each repair
+# costing a reroute
+proc detailed_route_with_antennas {args} {
+  detailed_route {*}$args
+  for {set round 0} {$round < $::antenna_iterations} {incr round} {
+    if {![check_antennas]} {
+      break
+    }
+    repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+    detailed_route {*}$args
+  }
 }

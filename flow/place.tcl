@@ -1,4 +1,5 @@
 source flow/load.tcl
+read_partition_timing
 load_checkpoint $build_dir/3_pdn.odb
 set_routing_layers -signal [join $signal_layers -]
 
@@ -17,12 +18,36 @@ write_db $build_dir/4_1_global.odb
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports
-repair_design
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 set_case_analysis 0 [get_ports scan_en]
 
+# the buffers at the north pins join the group north of the code memory
+if {[info exists north_pins]} {
+  set group [$block findGroup north_pins]
+  foreach bterm [$block getBTerms] {
+    foreach pattern $north_pins {
+      if {[string match $pattern [$bterm getName]]} {
+        foreach iterm [[$bterm getNet] getITerms] {
+          $group addInst [$iterm getInst]
+        }
+      }
+    }
+  }
+}
+
 # the fanout limit of 8 in the kit's Liberty turns every wide net into a
-# buffer tree, which the mapper never saw, so setup is repaired once here
-repair_timing -setup -setup_margin 0.1
+# buffer tree, which the mapper never saw, so setup is repaired once here.
+# with placement groups, timing is repaired on the legal placement, which
+# moves each group's cells into its region first
+if {[llength [$block getGroups]] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
@@ -37,12 +62,12 @@ if {![check_setup -unconstrained_endpoints]} {
 }
 
 # every macro fixed inside the core, on the manufacturing grid, apart from
-# the others
-set core [$block getCoreArea]
+# the others. hardened partitions may reach past the core to the die's edges
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
     continue
   }
   set box [$inst getBBox]
@@ -50,8 +75,14 @@ foreach inst [$block getInsts] {
   if {![$inst isFixed]} {
     error "macro $name is not fixed"
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "macro $name lies outside the core"
+  set bound core
+  set limit [$block getCoreArea]
+  if {[info exists blackboxes] && [$master getName] in $blackboxes} {
+    set bound die
+    set limit [$block getDieArea]
+  }
+  if {[$box xMin] < [$limit xMin] || [$box yMin] < [$limit yMin] || [$box xMax] > [$limit xMax] || [$box yMax] > [$limit yMax]} {
+    error "macro $name lies outside the $bound"
   }
   lassign [$inst getOrigin] x y
   if {$x % $grid != 0 || $y % $grid != 0} {
@@ -70,12 +101,20 @@ foreach inst [$block getInsts] {
 write_db $build_dir/4_place.odb
 
 # abstract for the level above, until the routed view replaces it
-write_abstract_lef -bloat_occupied_layers $build_dir/4_place.lef
+if {$placed_abstract} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/4_place.lef
+}
 
-# reports at the slow corner
+# reports at the slow corner, paths at the partition pins timed by the
+# views named in the report
 estimate_parasitics -placement
 set report $build_dir/4_place.rpt
-report_checks -path_delay max -scenes slow -format slack_only > $report
+set handle [open $report w]
+if {[info exists partition_views]} {
+  puts $handle "partition views: $partition_views"
+}
+close $handle
+report_checks -path_delay max -scenes slow -format slack_only >> $report
 report_tns >> $report
 utl::redirectStringBegin
 report_design_area
@@ -85,7 +124,17 @@ puts $handle $area
 close $handle
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report
+if {[info exists blackboxes]} {
+  set partition_cells {}
+  foreach master $blackboxes {
+    lappend partition_cells {*}[get_cells -filter "ref_name == $master"]
+  }
+  set partition_inputs [get_pins -of_objects $partition_cells -filter "direction == input"]
+  set partition_outputs [get_pins -of_objects $partition_cells -filter "direction == output"]
+  report_checks -path_delay max -scenes slow -to $partition_inputs -group_path_count 5 -format end >> $report
+  report_checks -path_delay max -scenes slow -through $partition_outputs -group_path_count 5 -format end >> $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # layout picture
-save_image -width $image_width $build_dir/4_place.png
+save_image -width $image_width {*}$image_options $build_dir/4_place.png

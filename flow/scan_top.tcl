@@ -50,13 +50,7 @@ proc swap_scan_ports {direction} {
 }
 swap_scan_ports down
 
-set_dft_config -max_length $chain_length -clock_mixing no_mix \
-  -scan_enable_name_pattern scan_en \
-  -scan_in_name_pattern "scan_in\[{}\]" \
-  -scan_out_name_pattern "scan_out\[{}\]"
-report_dft_config
-report_dft_plan -verbose
-execute_dft_plan
+insert_scan_chains -max_length $chain_length
 
 swap_scan_ports up
 

@@ -12,9 +12,7 @@ source flow/load.tcl
 source flow/groups.tcl
 set_thread_count $backend_threads
 
-foreach corner {slow fast} {
-  read_liberty -corner $corner ${channel_views}_$corner.lib
-}
+read_partition_timing
 load_checkpoint $build_dir/5_cts.odb
 
 # a delay cell a round, until every output port holds the flow's hold margin

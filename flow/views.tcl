@@ -1,18 +1,6 @@
-set level $::env(LEVEL)
-set build_dir $::env(BUILD_DIR)
-set view $::env(VIEW)
-source flow/${level}_settings.tcl
+source flow/level.tcl
 set_thread_count $backend_threads
-
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-
-# physical views
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
-}
+set view $::env(VIEW)
 
 # abstract
 if {$view eq "lef"} {
@@ -33,6 +21,9 @@ lassign [dict get $corner_libraries $view] cell_corner memory_corner
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
 foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$memory_corner.lib
+}
+if {[info exists partition_views]} {
+  read_liberty ${partition_views}_$view.lib
 }
 read_db $build_dir/6_final.odb
 

@@ -1,45 +1,3 @@
-source flow/load.tcl
-source flow/groups.tcl
-set_thread_count $backend_threads
-
-foreach corner {slow fast} {
-  read_liberty -corner $corner ${channel_views}_$corner.lib
-}
-load_checkpoint $build_dir/4_place.odb
-set_routing_layers -signal [join $signal_layers -]
-
-# code memory and bus clock divider off the tree
-set clock_net [[$block findBTerm $clock_port] getNet]
-set code_pins {}
-set divider_pins {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] in $sram_masters} {
-    lappend code_pins $iterm
-  } elseif {[$inst getName] eq $divider_register} {
-    lappend divider_pins $iterm
-  }
-}
-set test_clock_pin [[$block findInst [lindex $test_clock_input 0]] findITerm [lindex $test_clock_input 1]]
-if {[$test_clock_pin getNet] ne $clock_net} {
-  error "[join $test_clock_input /] is not on $clock_port"
-}
-foreach iterm [concat $code_pins $divider_pins [list $test_clock_pin]] {
-  $iterm disconnect
-}
-puts "taken off the tree: [llength $code_pins] code memory and [llength $divider_pins] divider clock pins, [join $test_clock_input /]"
-
-# register and channel tree
-# the channel pins are macro sinks, so the builder adds the insertion delay
-# of the channel views to them and delays the top's registers to match
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
-  -macro_clustering_size 4 \
-  -distance_between_buffers $clock_buffer_distance \
-  -branching_point_buffers_distance $clock_branch_distance \
-  -apply_ndr none -repair_clock_nets
-legalize
 # early branches
 # each is a trunk buffer beside the clock pin, which drives the column up to
 # a buffer beside its sinks, with delay stages ahead of the trunk buffer
@@ -74,7 +32,7 @@ proc add_delay_stages {first_buffer count name {source_net ""} {location ""}} {
   legalize
   return $first_buffer
 }
-lassign [early_branch $code_pins code] code_buffer code_sta_pins
+lassign [early_branch $memory_clock_pins code] code_buffer code_sta_pins
 lassign [early_branch $divider_pins divider] divider_buffer divider_sta_pins
 
 # test clock
@@ -90,26 +48,9 @@ for {set stage 0} {$stage < $test_clock_stages} {incr stage} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_test_delay -net_name clk_test_delay
 }
 legalize
-# port budgets follow the tree from here on
-set clock_tree_built 1
-utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
-if {[regexp {WARNING STA-[0-9]+} [utl::teeStringEnd]]} {
-  error "$::env(SDC_FILE) does not read cleanly after the tree"
-}
 
-# the scan enable is left free here, so that repair fixes hold on the shift
-# paths too
-unset_case_analysis [get_ports scan_en]
+read_constraints_after_tree
 
-# compared by late arrival, which the slow corner sets
-proc mean_late_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 proc top_registers {clock} {
   set pins {}
   foreach pin [all_registers -clock_pins -clock $clock] {
@@ -322,30 +263,4 @@ while 1 {
 if {$lead < $code_clock_lead - 0.15} {
   error [format "code memory clock leads the registers by %.3f ns, short of %.3f ns" $lead $code_clock_lead]
 }
-
-# setup and hold at both corners
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-legalize
-check_placement -verbose
-
-write_db $build_dir/5_cts.odb
-
-# reports
-estimate_parasitics -placement
-set report $build_dir/5_cts.rpt
-report_checks -path_delay max -scenes slow -format slack_only > $report
-report_checks -path_delay min -scenes fast -format slack_only >> $report
-report_checks -path_delay min -scenes slow -format slack_only >> $report
-report_tns >> $report
-set handle [open $report a]
-puts $handle [format "\nbus registers early by %.3f ns, code memory clock lead %.3f ns at the slow corner\n" $early $lead]
-close $handle
-report_clock_latency -scenes slow >> $report
-report_clock_latency -scenes fast >> $report
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
+set clock_branch_summary [format "bus registers early by %.3f ns, code memory clock lead %.3f ns at the slow corner" $early $lead]
