@@ -6,7 +6,6 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
-include flow/backend_top.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff handoff
 
@@ -43,20 +42,24 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # the sign-off: every level rebuilt to GDS from the committed files, the
-# signoff command whole at each level, the channel first since the top's
-# levels check reads its verdict, then the project's own checks on the final
-# databases and the hand-off views. every step runs, and the target fails if
-# any of them did
+# signoff command whole at each level, then the project's own checks on the
+# final databases and the hand-off views. the channel's run goes on while the
+# top is built, and the top's run waits for it, since its levels check reads
+# the channel's verdict. every step runs, and the target fails if any of them
+# did. SIGNOFF_FLAGS passes --record or --release to both runs
 SIGNOFF_OUT := build/signoff
+SIGNOFF_CHANNEL_CORES ?= 6
+SIGNOFF_FLAGS ?=
 final_scan_dbs := SCAN_CHANNEL_DB=$(channel_dir)/6_final.odb SCAN_TOP_DB=$(top_dir)/6_final.odb
 signoff:
-	@failed=""; \
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	$(MAKE) das_channel-views || failed="$$failed das_channel-views"; \
-	$(SIGNOFF) run signoff/das_channel.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/das_channel \
-	  > $(SIGNOFF_OUT)-das_channel.log 2>&1; tail -n 1 $(SIGNOFF_OUT)-das_channel.log; \
-	tail -n 1 $(SIGNOFF_OUT)-das_channel.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/das_channel"; \
+	$(SIGNOFF) run signoff/das_channel.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CHANNEL_CORES) --out $(SIGNOFF_OUT)/das_channel \
+	  > $(SIGNOFF_OUT)-das_channel.log 2>&1 & channel_run=$$!; \
 	$(MAKE) das_top-final || failed="$$failed das_top-final"; \
-	$(SIGNOFF) run signoff/das_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/das_top \
+	wait $$channel_run; tail -n 1 $(SIGNOFF_OUT)-das_channel.log; \
+	tail -n 1 $(SIGNOFF_OUT)-das_channel.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/das_channel"; \
+	$(SIGNOFF) run signoff/das_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/das_top \
 	  > $(SIGNOFF_OUT)-das_top.log 2>&1; tail -n 1 $(SIGNOFF_OUT)-das_top.log; \
 	tail -n 1 $(SIGNOFF_OUT)-das_top.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/das_top"; \
 	for check in flat-timing scan-check-das_channel scan-check-das_top xcheck handoff; do \
@@ -65,17 +68,41 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level SIGNOFF PASS, own checks passed"
 
-# hand-off views for chip integration: GDS, LEF, Liberty by corner, netlist,
-# SPEF and SDC by mode, copied from the final databases of each level
+# hand-off views for chip integration, from the final databases and the
+# signoff command's extraction of one make signoff: GDS, LEF, Liberty by
+# corner, netlist, SPEF by corner, SDC by mode, the flat timing reports of the
+# four instances, and a manifest with each file's size and SHA-256. the
+# project's SDC reads the signoff command's procedures, so each mode also
+# comes as the command's resolved constraints at each corner
 handoff_dir := build/handoff
-handoff: $(channel_views) $(channel_dir)/6_final.gds $(top_dir)/6_final.gds
+handoff_corners := slow typ fast
+handoff: $(channel_views) $(channel_dir)/6_final.gds $(top_dir)/6_final.gds $(top_handoff_views)
 	rm -rf $(handoff_dir)
-	mkdir -p $(handoff_dir)/das_channel $(handoff_dir)/das_top
-	cp $(channel_views) $(handoff_dir)/das_channel/
+	mkdir -p $(handoff_dir)/das_channel $(handoff_dir)/das_top $(handoff_dir)/flat_timing
 	for level in das_channel das_top; do \
-	  cp build/$$level/6_final.gds $(handoff_dir)/$$level/$$level.gds; \
-	  cp build/$$level/6_final.v $(handoff_dir)/$$level/$$level.v; \
-	  cp build/$$level/6_final.spef $(handoff_dir)/$$level/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(handoff_dir)/$$level/; \
+	  cp build/$$level/$$level.lef build/$$level/6_final.gds build/$$level/6_final.v $(handoff_dir)/$$level/ || exit 1; \
+	  mv $(handoff_dir)/$$level/6_final.gds $(handoff_dir)/$$level/$$level.gds; \
+	  mv $(handoff_dir)/$$level/6_final.v $(handoff_dir)/$$level/$$level.v; \
+	  for corner in $(handoff_corners); do \
+	    cp build/$$level/$${level}_$$corner.lib $(handoff_dir)/$$level/ || exit 1; \
+	    spef=($(SIGNOFF_OUT)/$$level/parasitics/$${corner}_*.spef); \
+	    [ -f "$${spef[0]}" ] || { echo "no $$corner parasitics in $(SIGNOFF_OUT)/$$level"; exit 1; }; \
+	    cp $${spef[0]} $(handoff_dir)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    cp constraints/$${level}_$$mode.sdc $(handoff_dir)/$$level/; \
+	    for corner in $(handoff_corners); do \
+	      sdc=($(SIGNOFF_OUT)/$$level/timing/$$mode/$${corner}_*/effective.sdc); \
+	      [ -f "$${sdc[0]}" ] || { echo "no $$mode $$corner constraints in $(SIGNOFF_OUT)/$$level"; exit 1; }; \
+	      cp $${sdc[0]} $(handoff_dir)/$$level/$${level}_$${mode}_$$corner.sdc; \
+	    done; \
+	  done; \
 	done
-	ls -l $(handoff_dir)/*
+	for session in func_slow func_fast shift_slow shift_fast; do \
+	  grep -q "^flat timing .*: PASS" $(checks_dir)/flat/$$session.log || { echo "no passing flat timing $$session in $(checks_dir)/flat"; exit 1; }; \
+	  cp $(checks_dir)/flat/$$session.log $(handoff_dir)/flat_timing/$$session.rpt; \
+	done
+	cd $(handoff_dir) && find . -type f ! -name manifest.txt | sort | while read -r file; do \
+	  printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$${file#./}"; \
+	done > manifest.txt
+	cat $(handoff_dir)/manifest.txt

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work began, and the fixed plan was reviewed again. Each row below is a fault shown by a concrete failing case, with the fix now in the Design specification or the Interface specification. DR-1 to DR-11 come from the first review and SR-1 to SR-5 from the second. Runs are those of the top testbench, and "planned" marks a run or check that does not exist yet.
+The architecture was reviewed against the requirements before design work began, and the fixed plan was reviewed again. Each row below is a fault shown by a concrete failing case, with the fix now in the Design specification or the Interface specification. DR-1 to DR-11 come from the first review and SR-1 to SR-5 from the second. Lower-case names are runs of the top testbench, and P2, R4, S1 to S5 and T4 are the runs recorded in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The architecture was reviewed against the requirements before design work began,
      - serious
      - With ``u_code`` at the centre of the column, about 350 north-south wires had to pass it on about 290 free Metal2 and Metal4 tracks, and global routing overflows.
      - ``u_code`` moves to the north end of the column with its pins facing south. Only the 67 ``trc_`` wires pass it.
-     - floorplan check and top global route with no overflow near ``u_code`` (planned)
+     - P2: ``u_code`` at the north end with 348 of 348 connected pins on its south edge, and global routing with no overflow (2,455 before the ``trc_`` logic was kept north of ``u_code``); 100 nets pass beside it, each with a pin north of it. R4 and T4: routed with no overflow and no router violation, routing check passed
    * - DR-3
      - serious
      - Each side of the sample FIFO saw only its own reset. With both pointers at 5, ``rst_smp_n`` alone left the read side seeing 11 entries in an 8-deep FIFO, and stale words shifted every later segment start.
@@ -51,7 +51,7 @@ The architecture was reviewed against the requirements before design work began,
      - minor
      - A 20 um plain channel is 47.62 Metal3 pitches, so with the lower copy on track the upper copy's pins are 0.26 um off the top's tracks.
      - The plain channel is 18.90 um, five rows and 45 pitches.
-     - floorplan check, every channel pin on a top track (planned)
+     - top floorplan check (``make das_top-check-floorplan``, not run in CI) on P2: 884 of 884 channel pins on the top's tracks, both plain channels 18.90 um; its negative case, the north copies 1.1 um higher, is rejected
    * - DR-9
      - minor
      - With ``trc_ready`` registered before use, a beat taken at one edge was offered again at the next and taken twice.
@@ -76,7 +76,7 @@ The architecture was reviewed against the requirements before design work began,
      - minor
      - The DR-10 fix still asserted asynchronously at memory pins and between ``clk_axi`` and ``clk_core``, because a reset synchronizer asserts asynchronously.
      - Two flip-flops without asynchronous clear after each synchronizer reset the memory control and data registers, the logic feeding them, and the ``clk_axi`` registers read by ``clk_core`` logic.
-     - reset_core, reset_axi; timing of those paths at the channel (first whole sign-off run); at the top (planned)
+     - reset_core, reset_axi; setup and hold of those paths in every mode and corner at the channel (S1, last in S5) and at the top (T4)
    * - SR-3
      - serious
      - A core reset alone cleared the clock divider, cutting a ``clk_axi`` pulse short and stopping the AXI4-Lite clock for as long as the reset lasted.
@@ -91,6 +91,6 @@ The architecture was reviewed against the requirements before design work began,
      - minor
      - Scan capture paths between ``clk_axi`` and ``clk_core`` registers were never checked for hold, since the constraints of ``shift`` held ``scan_en`` at 1.
      - The constraints of ``shift`` set ``test_mode`` to 1 and leave ``scan_en`` free, so capture paths are timed at every corner.
-     - sign-off timing of ``shift`` at the channel (first whole sign-off run); at the top (planned until its layout is routed)
+     - sign-off timing of ``shift`` at every corner with ``scan_en`` free, at the channel (S1, last in S5) and at the top (T4: hold +0.208, +0.147 and +0.062 ns at the slow, typical and fast corners)
 
 Later work that changes the architecture is reviewed in the same way and added to this table.
