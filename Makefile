@@ -37,7 +37,7 @@ early: das_channel-place das_top-synth
 	$(SIGNOFF) run signoff/das_top.toml --early build/das_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/das_top-early
 
 # the test command of continuous integration
-CI_STEPS := model-test cases-check function xcheck xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad early
+CI_STEPS := model-test cases-check function xcheck xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -106,3 +106,26 @@ handoff: $(channel_views) $(channel_dir)/6_final.gds $(top_dir)/6_final.gds $(to
 	  printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$${file#./}"; \
 	done > manifest.txt
 	cat $(handoff_dir)/manifest.txt
+
+# two builds' hand-off views, file by file
+HANDOFF_FIRST ?= $(handoff_dir)
+HANDOFF_SECOND ?= build/handoff_second
+.PHONY: handoff-compare handoff-compare-bad
+handoff-compare:
+	scripts/compare_handoff.sh $(HANDOFF_FIRST) $(HANDOFF_SECOND)
+
+# the comparison must set apart a changed time stamp and reject a changed value
+compare_bad_dir := build/ci/handoff_compare
+handoff-compare-bad:
+	@rm -rf $(compare_bad_dir); mkdir -p $(compare_bad_dir)/first $(compare_bad_dir)/second
+	@printf '*DATE "21:47:23 Tuesday December 22, 2026"\n*C 0.0123\n' > $(compare_bad_dir)/first/view.spef
+	@printf '*DATE "22:01:03 Tuesday December 22, 2026"\n*C 0.0124\n' > $(compare_bad_dir)/second/view.spef
+	@for side in first second; do \
+	  (cd $(compare_bad_dir)/$$side && printf '%s %12d %s\n' "$$(sha256sum view.spef | cut -d' ' -f1)" "$$(stat -c %s view.spef)" view.spef > manifest.txt); \
+	done
+	@scripts/compare_handoff.sh $(compare_bad_dir)/first $(compare_bad_dir)/second > $(compare_bad_dir)/compare.log 2>&1; \
+	status=$$?; cat $(compare_bad_dir)/compare.log; \
+	if [ $$status -ne 0 ] && grep -q "^DIFFERS view.spef: 4 lines differ" $(compare_bad_dir)/compare.log; then \
+	  echo "hand-off comparison rejected the changed value, as it must"; \
+	else echo "hand-off comparison did not reject the changed value"; exit 1; fi
+

@@ -24,6 +24,16 @@ for file in $files; do
     same=$((same + 1))
     continue
   fi
+  if [[ $file == *.gds ]]; then
+    if result=$("$(dirname "$0")/gds_dates.py" "$first/$file" "$second/$file"); then
+      echo "STAMP $file: $result"
+      stamped=$((stamped + 1))
+    else
+      echo "DIFFERS $file: $result"
+      differ=$((differ + 1))
+    fi
+    continue
+  fi
   if ! grep -Iq . "$first/$file"; then
     echo "DIFFERS $file: binary, $(cmp "$first/$file" "$second/$file" | head -1)"
     differ=$((differ + 1))
