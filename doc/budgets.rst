@@ -394,7 +394,9 @@ The measured figures behind each change are below, from the slow corner of F2, w
      - 1.177 (1.17)
      - 137.9
 
-The table below gives each instance's worst flat slack in ``func`` on the first budgets, setup at the slow corner and hold at the fast corner, in ns. F2 reports a prefix group over both directions, so ``code_``, ``lag_`` and scan each have one figure. In ``shift`` the worst group setup slack was 14.175 ns and the hold figures were those of ``func``. The columns for the final databases come from the flat timing run on the databases rebuilt with the second version (F3).
+F3 is the flat timing run on the final databases of the clean rebuild M1 (commit d88d248), in which both levels were rebuilt with the second version. It read the final netlists and the signoff command's extractions of sign-off runs S6 (channel) and T5 (top), all four instances, both modes and both corners, and passed. Its worst path over the flat design was +0.197 ns for setup (slow, ``u_merge.g_entry[31].u_gate.u_cell/GATE``) and +0.043 ns for hold (fast, ``u_ch1/u_bank0.u_macro/B_DIN[4]``), and the skew between the registers on either side of a group stayed between -0.278 and +0.300 ns at the slow corner.
+
+The table below gives each instance's worst flat slack in ``func``, setup at the slow corner and hold at the fast corner, in ns, on the first budgets (F2) and on the final databases with the second budgets (F3). Both runs report a prefix group over both directions, so ``code_``, ``lag_`` and scan each have one figure. In ``shift`` the worst group setup slack was 14.175 ns in F2 and 14.470 ns in F3 (``u_ch0`` scan). The ``shift`` hold figures were those of ``func`` in F2, and in F3 they differ only in the scan group, by at most 4 ps, with no hold check on the reset.
 
 .. list-table:: Worst flat slack by instance (setup / hold, ns)
    :header-rows: 1
@@ -404,73 +406,73 @@ The table below gives each instance's worst flat slack in ``func`` on the first 
      - ``u_ch1`` F2
      - ``u_ch2`` F2
      - ``u_ch3`` F2
-     - ``u_ch0`` final
-     - ``u_ch1`` final
-     - ``u_ch2`` final
-     - ``u_ch3`` final
+     - ``u_ch0`` F3
+     - ``u_ch1`` F3
+     - ``u_ch2`` F3
+     - ``u_ch3`` F3
    * - ``code_``
      - 5.218 / 0.264
      - 5.306 / 0.326
      - 4.813 / 0.308
      - 5.098 / 0.351
-     - see run F3
-     - see run F3
-     - see run F3
-     - see run F3
+     - 5.226 / 0.223
+     - 5.339 / 0.301
+     - 4.844 / 0.300
+     - 5.083 / 0.341
    * - ``sample_``
      - 5.671 / 0.236
      - 5.665 / 0.344
      - 5.950 / 0.310
      - 5.895 / 0.427
-     - see run F3
-     - see run F3
-     - see run F3
-     - see run F3
+     - 5.673 / 0.292
+     - 5.684 / 0.279
+     - 5.882 / 0.359
+     - 5.779 / 0.347
    * - ``cfg_``
      - 5.097 / 0.377
      - 4.813 / 0.327
      - 5.476 / 0.378
      - 5.779 / 0.304
-     - see run F3
-     - see run F3
-     - see run F3
-     - see run F3
+     - 5.537 / 0.299
+     - 5.453 / 0.314
+     - 5.946 / 0.410
+     - 5.742 / 0.295
    * - reset
      - 5.509 / 0.663
      - 5.432 / 0.667
      - 5.599 / 0.595
      - 5.519 / 0.628
-     - see run F3
-     - see run F3
-     - see run F3
-     - see run F3
+     - 4.530 / 0.855
+     - 4.499 / 0.842
+     - 4.341 / 0.888
+     - 4.514 / 0.886
    * - ``status_``
      - 6.463 / 0.235
      - 6.611 / 0.178
      - 6.437 / 0.254
      - 6.357 / 0.253
-     - see run F3
-     - see run F3
-     - see run F3
-     - see run F3
+     - 6.469 / 0.180
+     - 6.622 / 0.168
+     - 6.157 / 0.284
+     - 6.313 / 0.273
    * - ``lag_``
      - 6.544 / 0.128
      - 6.347 / 0.130
      - 6.002 / 0.198
      - 6.341 / 0.196
-     - see run F3
-     - see run F3
-     - see run F3
-     - see run F3
+     - 5.937 / 0.115
+     - 6.059 / 0.112
+     - 5.466 / 0.102
+     - 5.616 / 0.123
    * - scan
      - 1.817 / 0.384
      - 1.949 / 0.336
      - 2.322 / 0.287
      - 2.664 / 0.240
-     - see run F3
-     - see run F3
-     - see run F3
-     - see run F3
+     - 1.653 / 0.410
+     - 1.864 / 0.378
+     - 2.020 / 0.354
+     - 2.157 / 0.246
 
 The channel of S5 was timed against both versions on its own, with the signoff command's extraction of S5, before the rebuild. The table gives the worst slack of each group, setup at the slow corner and hold at the fast corner, in ns. Every group meets the second version. The functional scan ports keep the least room (0.107 ns at ``scan_out``, 0.612 ns at ``scan_in``), because the top's scan port delay moved most of the cycle to the top's side, so the channel must not lengthen its scan paths in the rebuild.
 

@@ -3,7 +3,7 @@ Integration notes
 
 ``das_top`` is a rectangular hard block of 3,433.44 x 1,931.58 um in IHP SG13G2. It holds four copies of the hardened channel ``das_channel`` at its corners and its own logic and the code-spectrum memory ``u_code`` in a 900 um column between them. Samples, AXI4-Lite, clocks, resets and test pins are on the south edge, and the trace stream leaves on the north edge. The block is fed through horizontal TopMetal2 straps over its whole area. The channel can also be reused on its own through its abstract and timing views.
 
-Figures below name the run that made them (Runs). S5 is the latest sign-off of the channel, T4 that of the top, and F2 the flat timing of both levels. They will be replaced by the figures of the next rebuild.
+Figures below name the run that made them (Runs). They come from the clean rebuild M1 of commit d88d248, in which S6 is the sign-off of the channel, T5 that of the top, and F3 the flat timing of both levels on the final databases.
 
 Outline
 -------
@@ -78,7 +78,7 @@ Pins
      - Groups, west to east
    * - south
      - Metal2 and Metal4, alternating
-     - 278 in T4, 282 after the scan ports were widened
+     - 282
      - ``smp_data``, ``smp_valid``, ``clk_smp``, ``rst_smp_n``, ``s_axi_*`` (108, by name), ``rst_axi_n``, ``irq``, ``axi_phase``, ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
    * - north
      - Metal2 and Metal4, alternating
@@ -89,7 +89,7 @@ Pins
      - 0
      -
 
-All signal pins lie within the column, the south pins from x = 1,289.7 um eastward at a pitch of 2.88 um and the north pins from x = 1,299.3 um at 12.48 um. Each pin is 0.2 um wide and 1.0 um deep. The scan ports of T4 were 48 bits wide. They are now 50 bits (``scan_in[49:0]``, ``scan_out[49:0]``), which adds four pins at the east end of the south row. The exact coordinates are those of the LEF and DEF views.
+All signal pins lie within the column, the south pins from x = 1,289.7 um eastward at a pitch of 2.88 um and the north pins from x = 1,299.3 um at 12.48 um. Each pin is 0.2 um wide and 1.0 um deep. The scan ports are 50 bits wide (``scan_in[49:0]``, ``scan_out[49:0]``) and end the south row at its east end. The exact coordinates are those of the LEF and DEF views.
 
 The channel has 221 signal pins, all on its west edge in R0, alternating between Metal3 (111) and Metal5 (110). They are 1.0 um deep and 0.2 um wide, at a pitch of 1.26 um (three tracks), with a gap of eight pitches between groups. The code pins lie nearest the south end, which in every copy is the end at the die's horizontal centre line.
 
@@ -194,19 +194,19 @@ The static drop is measured by the signoff command with ideal supplies on every 
      - Limit
      - Run
    * - ``das_channel``
-     - 19.74 mW
-     - 0.86 mV (0.071%)
-     - 0.83 mV (0.07%)
+     - 19.65 mW
+     - 0.76 mV (0.064%)
+     - 0.81 mV (0.067%)
      - 2.0%
-     - S5
+     - S6
    * - ``das_top``, channels included
-     - 106.09 mW
-     - 1.87 mV (0.156%)
-     - 1.05 mV (0.088%)
+     - 105.49 mW
+     - 2.05 mV (0.171%)
+     - 1.44 mV (0.120%)
      - 1.0%
-     - T4
+     - T5
 
-The figures leave out any drop along the TopMetal2 straps themselves, because the sources lie along their whole length. A chip that feeds the straps only at their ends adds that drop. With the 88 mA of ``VDD`` spread evenly over 25 straps of 12.45 ohm each, it is about 5.5 mV (0.46%) at the middle of a strap (estimate), which with T4's figure still fits the top's 1.0%. The chip must check its own grid up to the TopMetal2 pins against its own limit, since the block's levels already take the whole 3%.
+The figures leave out any drop along the TopMetal2 straps themselves, because the sources lie along their whole length. A chip that feeds the straps only at their ends adds that drop. With the 88 mA of ``VDD`` spread evenly over 25 straps of 12.45 ohm each, it is about 5.5 mV (0.46%) at the middle of a strap (estimate), which with T5's figure still fits the top's 1.0%. The chip must check its own grid up to the TopMetal2 pins against its own limit, since the block's levels already take the whole 3%.
 
 Clocks
 ------
@@ -239,7 +239,7 @@ Clocks
 
 ``clk_axi`` is phase-locked to ``clk_core`` and has no pin. The output ``axi_phase`` marks the core cycle that ends on a rising ``clk_axi`` edge, and a bus master on ``clk_core`` aligns its transfers to it as the Interface specification describes (section Clocks and resets). The AXI4-Lite budgets count against ``clk_axi``.
 
-``clk_core`` presents about 0.24 pF at the slow corner (T4), and every figure assumes a ``sg13g2_buf_4`` driving each clock and input pin.
+``clk_core`` presents about 0.22 pF at the slow corner (the top's slow Liberty view of M1), and every figure assumes a ``sg13g2_buf_4`` driving each clock and input pin.
 
 Port budgets count from the mean clock arrival at the registers behind the ports, so the level above must clock its own registers to match that arrival. The signoff command holds every register on a port path within the larger of 3% of the period and 0.5 ns of that mean, at every corner.
 
@@ -250,39 +250,29 @@ Port budgets count from the mean clock arrival at the registers behind the ports
      - Slow
      - Typical
      - Fast
-     - Port skew, slow
-     - Limit
      - Run
    * - ``das_top`` ``clk_core``
-     - 2.953
-     - 1.863
-     - 1.267
-     - 0.231
-     - 0.5
-     - T4
+     - 2.936
+     - 1.856
+     - 1.266
+     - T5
    * - ``das_top`` ``clk_axi``
-     - 2.525
-     - 1.560
-     - 1.024
-     - 0.145
-     - 0.52
-     - T4
+     - 2.840
+     - 1.761
+     - 1.170
+     - T5
    * - ``das_top`` ``clk_smp``
-     - 1.146
-     - 0.731
-     - 0.495
-     - 0.092
-     - 0.75
-     - T4
+     - 1.173
+     - 0.747
+     - 0.503
+     - T5
    * - ``das_channel`` ``clk_core``
-     - 1.726
-     - 1.099
-     - 0.749
-     - 0.068
-     - 0.5
-     - S5
+     - 1.706
+     - 1.088
+     - 0.742
+     - S6
 
-In ``shift`` the limit is 1.2 ns, and the top's ``clk_core`` port registers spread 0.712 ns at the slow corner (T4). The channel's Liberty views give its insertion delay from an undriven clock pin, 1.00 to 1.55 ns at the slow corner, 0.64 to 0.99 ns typical and 0.44 to 0.70 ns fast (rising edge), so a timer at the level above adds the driver's delay to them.
+The limit is 0.5 ns for ``clk_core``, 0.52 ns for ``clk_axi`` and 0.75 ns for ``clk_smp`` in ``func``, and 1.2 ns in ``shift``. The largest distance of a port register from its mean is 0.353 ns at the top (T5, ``scale_inverse[36]_reg`` on ``clk_core`` in ``shift``, slow corner) and 0.172 ns in the channel (S6, slow corner). In ``shift`` the top's ``clk_core`` mean is 2.919 ns at the slow corner. The channel's Liberty views give its insertion delay from an undriven clock pin, 1.00 to 1.56 ns at the slow corner, 0.64 to 1.01 ns typical and 0.44 to 0.71 ns fast (rising edge), so a timer at the level above adds the driver's delay to them.
 
 Resets
 ------
@@ -326,32 +316,48 @@ Test
 .. list-table:: Scan chains
    :header-rows: 1
 
-   * - Ports
+   * - Level
+     - Bits
      - Chains
      - Clock domain
-     - Length
-   * - ``das_channel`` ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Length (flip-flops)
+   * - ``das_channel``
+     - [7:0]
      - 8
      - ``clk_core``
-     - 201 flip-flops each, 1,608 in all (scan shift check on S5)
-   * - ``das_top`` bits [8k+7:8k]
+     - 201 each
+   * - ``das_top``
+     - [8k+7:8k]
      - channel k's 8 chains, passed straight through
      - ``clk_core``
-     - as the channel
-   * - ``das_top`` bits [49:32]
-     - 14 of the top's own
-     - ``clk_core``
-     - at most 300
-   * - ``das_top`` bits [49:32]
-     - 2 of the top's own
-     - ``clk_axi`` (``clk_core`` in test mode)
-     - at most 300
-   * - ``das_top`` bits [49:32]
-     - 2 of the top's own
+     - 201 each
+   * - ``das_top``
+     - [33:32]
+     - 2
      - ``clk_smp``
-     - at most 300
+     - 266 and 265
+   * - ``das_top``
+     - [38:34]
+     - 5
+     - ``clk_core``
+     - 288 each
+   * - ``das_top``
+     - [39]
+     - 1
+     - ``clk_core``
+     - 287
+   * - ``das_top``
+     - [41:40]
+     - 2
+     - ``clk_axi`` (``clk_core`` in test mode)
+     - 166 and 165
+   * - ``das_top``
+     - [49:42]
+     - 8
+     - ``clk_core``
+     - 288 each
 
-The top's own logic has 4,866 scan flip-flops (R4), 4,004 on ``clk_core``, 331 on ``clk_axi`` and 531 on ``clk_smp``. Which of bits [49:32] carries which domain, and the length of each chain, are those that the scan shift check prints on the final database (``make scan-check-das_top``). No chain starts or ends on the clock divider, and none ends on the first stage of a synchronizer. The longest chain sets the shift time, at most 300 cycles of 40 ns a load.
+The lengths are those traced and shifted by the scan shift check on the final databases of M1 (``make scan-check-das_channel``, ``make scan-check-das_top``), which found no scan flip-flop off a chain and no mismatch. The channel holds 1,608 scan flip-flops and the top's own logic 4,893, of which 4,031 are on ``clk_core``, 331 on ``clk_axi`` and 531 on ``clk_smp``. Each of the top's 18 own chains holds one domain only. No chain starts or ends on the clock divider, and none ends on the first stage of a synchronizer. The longest chain sets the shift time at 288 cycles of 40 ns a load.
 
 Port budgets
 ------------
@@ -400,59 +406,57 @@ The top's port budgets are the specification's limits, counted from the mean clo
 
 The specification names no budget for ``axi_phase`` and ``irq``, which are held to the share of the bus outputs. The ``trc_`` outputs come from registers at the north pins, and ``trc_ready`` reaches only the skid buffer there.
 
-The channel's port budgets are derived in Channel port budgets. One set serves all four instances, mirrored ones included, with no per-instance override, and each budget counts from the mean clock arrival at the channel's registers. The budgets are being set a second time from the flat timing of the rebuilt design. The values in force are those of the latest version in the budget record (Channel port budgets, section Record), which the channel's constraints (``constraints/das_channel_func.sdc`` and ``constraints/das_channel_shift.sdc``, with the output loads) and its signoff configuration carry.
+The channel's port budgets are derived in Channel port budgets. One set serves all four instances, mirrored ones included, with no per-instance override, and each budget counts from the mean clock arrival at the channel's registers. The second version, set from flat timing with extracted parasitics, is in force (Channel port budgets, section Record). The channel's constraints (``constraints/das_channel_func.sdc`` and ``constraints/das_channel_shift.sdc``, with the output loads) and its signoff configuration carry it, and F3 met it on every group of all four instances.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from their final databases and the signoff command's extraction into ``build/handoff/das_channel`` and ``build/handoff/das_top``, and the passing flat timing reports into ``build/handoff/flat_timing``. It lists every file with its SHA-256 and size in ``build/handoff/manifest.txt``. Each file is named after its level and, where there is one, its corner or mode (``das_top_slow.spef``, ``das_channel_shift.sdc``).
+``make handoff`` collects the views of both levels into ``build/handoff/das_channel`` and ``build/handoff/das_top`` and the passing flat timing reports into ``build/handoff/flat_timing``. It stops if the signoff command's parasitics or resolved constraints of a corner are missing, or if a flat timing session did not pass. It lists every file with its SHA-256 and size in ``build/handoff/manifest.txt``. Both level folders hold the same set of files, named as below with ``LEVEL`` standing for ``das_channel`` or ``das_top``, ``CORNER`` for ``slow``, ``typ`` or ``fast`` and ``MODE`` for ``func`` or ``shift``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``das_channel``
-     - ``das_top``
-     - Rests on
+     - File
+     - Source
    * - GDS
-     - yes
-     - yes, with the channel and the kit's memory layouts inside
-     - the final database, streamed with the kit's memory GDS
+     - ``LEVEL.gds``
+     - the final database, streamed with the kit's memory GDS (the top's holds the channel and the memory layouts)
    * - LEF abstract
-     - yes
-     - yes
+     - ``LEVEL.lef``
      - the final database, as an abstract
-   * - Liberty, slow, typ and fast
-     - yes
-     - yes
-     - the final database, as an abstract (the top's view holds the channel's views)
+   * - Liberty
+     - ``LEVEL_CORNER.lib``
+     - the final database, as an abstract of the boundary timing (the top's view holds the channel's views)
    * - Verilog netlist
-     - yes
-     - yes, with ``das_channel`` and the memories as cells
-     - the final database
-   * - SPEF, ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
-     - yes
-     - yes, the top's own nets
-     - the signoff command's extraction
-   * - SDC, ``func`` and ``shift``
-     - yes
-     - yes
-     - the committed constraints
+     - ``LEVEL.v``
+     - the final database, with the channel and the memories as cells at the top
+   * - SPEF
+     - ``LEVEL_CORNER.spef``
+     - the signoff command's extraction of the level (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``), the top's own nets at the top
+   * - SDC, committed
+     - ``LEVEL_MODE.sdc``
+     - the constraints in ``constraints/``
+   * - SDC, resolved
+     - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints as the signoff command applied them in that mode and corner
    * - Flat timing reports
-     - in ``flat_timing``, one a mode and corner
-     - in ``flat_timing``, one a mode and corner
-     - both levels' netlists and SPEF, every port group of all four instances, ``func`` and ``shift`` at the slow and fast corners (F2)
+     - ``flat_timing/MODE_CORNER.rpt``, ``slow`` and ``fast`` only
+     - both levels' final netlists and parasitics, every port group of all four instances (F3)
+   * - Manifest
+     - ``manifest.txt``
+     - SHA-256 and size of every other file
+
+The committed SDC reads the signoff command's helper ``at_mean_arrival`` to count each port delay from the mean clock arrival at its registers. The resolved SDC has every port delay written out against the clock pin of the register nearest that mean (``-reference_pin``) and needs no helper. It holds for its own mode and corner only, because that register can differ between corners.
 
 Every figure that rests on one of the following is an estimate:
 
-* The Liberty views are abstracts of the boundary timing, and the top's view contains the channel's abstract. T4 times the channels through these views, and the flat timing F2 replaces them with the channel's netlist and parasitics for the port paths. F2 covers the slow and fast corners, not the typical one.
+* The Liberty views are abstracts of the boundary timing, and the top's view contains the channel's abstract. T5 times the channels through these views, and the flat timing F3 replaces them with the channel's netlist and parasitics. F3 covers the slow and fast corners, not the typical one.
 * The kit's extraction rules are nominal. The signoff command takes the slow and fast parasitics as the nominal capacitance times 1.12 and 0.88, and the channel's Liberty views are written on the flow's own extraction with the same scaling.
 * The kit has Liberty views of all three memories at the slow, typical and fast corners, so no figure rests on a typical-only memory model. The fast memory views are characterized at 1.32 V and -55 C, against -40 C for the cells.
 * DRC and LVS treat the kit's memories as black boxes, and at the top also the channel, which is checked at its own level.
 * The channel's LEF has no antenna gate area on its inputs, so an antenna check at the level above does not see them.
 * Power and static drop rest on the workload run's activity, without cell delays and so without glitch power, at 1.20 V, with ideal supplies on the top-metal pins.
-
-The SDC files read the signoff command's helper ``at_mean_arrival`` to count each port delay from the mean clock arrival at its registers. A timer without it must reference the delays to that arrival (``-reference_pin`` on a port register's clock pin) in its own way.
 
 .. list-table:: Sign-off figures of the views
    :header-rows: 1
@@ -462,22 +466,22 @@ The SDC files read the signoff command's helper ``at_mean_arrival`` to count eac
      - ``das_top``
      - Flat, four instances
    * - worst setup slack, slow corner, ``func``
-     - +0.286 ns (S5)
-     - +0.076 ns (T4)
-     - +0.173 ns (F2)
+     - +0.065 ns (S6)
+     - +0.096 ns (T5)
+     - +0.197 ns (F3)
    * - worst hold slack, fast corner
-     - +0.053 ns (S5)
-     - +0.062 ns (T4)
-     - +0.062 ns (F2)
+     - +0.047 ns (S6)
+     - +0.067 ns (T5)
+     - +0.043 ns (F3)
    * - worst port-group slack, setup and hold
      -
      -
-     - +1.817 ns and +0.128 ns (F2)
+     - +1.653 ns and +0.102 ns (F3)
    * - power on the workload
-     - 19.74 mW (S5)
-     - 106.09 mW (T4)
+     - 19.65 mW (S6)
+     - 105.49 mW (T5)
      -
    * - verdict
-     - SIGNOFF PASS, 29 checks (S5)
-     - SIGNOFF PASS, 30 checks (T4)
-     - PASS (F2)
+     - SIGNOFF PASS, 29 checks (S6)
+     - SIGNOFF PASS, 30 checks (T5)
+     - PASS (F3)

@@ -182,3 +182,58 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - four instances
      - budgets document, section Record
+   * - A1
+     - das_top
+     - 153fa6e
+     - stricter antenna deck on the R4 layout, two nets over 200
+     - not timed
+     -
+     -
+     - routed
+     - 4 gate shapes, ratios 201.9 and 205.8
+     - die 6.632 mm2
+     - closure.rst
+   * - R5
+     - both
+     - 153fa6e
+     - GDS with the merged back-end scripts, byte for byte R4 and S5
+     - +0.076 (as T4)
+     - 0
+     - +0.062 (as T4)
+     - 0
+     - 0 by the router
+     - die 6.632 mm2
+     - closure.rst
+   * - M1, S6
+     - das_channel
+     - 9f2690f
+     - clean rebuild by make signoff, SIGNOFF PASS (29 checks), second budgets
+     - +0.065
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - die 1.211 mm2, 59.2% after the tree
+     - closure.rst
+   * - M1, T5
+     - das_top
+     - 9f2690f
+     - clean rebuild by make signoff, SIGNOFF PASS (30 checks)
+     - +0.096
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - die 6.632 mm2
+     - closure.rst
+   * - F3
+     - both
+     - 9f2690f
+     - flat timing on the final databases of M1, PASS
+     - +0.197
+     - 0
+     - +0.043
+     - routed
+     - 0
+     - four instances
+     - budgets document, section Record

@@ -1,28 +1,28 @@
 name,figure,value
 das_channel,bench_trace_rate_hz,9765.62
-das_channel,cell_area_um2,305781
+das_channel,cell_area_um2,305614
 das_channel,core_area_um2,1.17781e+06
 das_channel,die_area_um2,1.21142e+06
 das_channel,excepted_endpoints,0
 das_channel,exceptions,2
-das_channel,hold_slack_ns,0.053324
+das_channel,hold_slack_ns,0.046677
 das_channel,period_ns,8.695
-das_channel,power_mw,19.7364
-das_channel,setup_slack_ns,0.285919
+das_channel,power_mw,19.65
+das_channel,setup_slack_ns,0.065053
 das_channel,synth_cells,18017
 das_channel,timed_endpoints,8590
-das_channel,wire_length_um,805067
+das_channel,wire_length_um,804670
 das_top,bench_trace_rate_hz,9765.62
-das_top,cell_area_um2,656909
+das_top,cell_area_um2,648145
 das_top,core_area_um2,6.60601e+06
 das_top,die_area_um2,6.63196e+06
-das_top,excepted_endpoints,3846
+das_top,excepted_endpoints,3896
 das_top,exceptions,14
-das_top,hold_slack_ns,0.062293
+das_top,hold_slack_ns,0.067312
 das_top,max_delays_ns,48.695
 das_top,period_ns,8.695
-das_top,power_mw,106.092
-das_top,setup_slack_ns,0.075511
-das_top,synth_cells,22230
-das_top,timed_endpoints,28328
-das_top,wire_length_um,2.4773e+06
+das_top,power_mw,105.492
+das_top,setup_slack_ns,0.096435
+das_top,synth_cells,20536
+das_top,timed_endpoints,28519
+das_top,wire_length_um,2.57389e+06
