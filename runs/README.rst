@@ -237,3 +237,14 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - four instances
      - budgets document, section Record
+   * - A2
+     - das_top
+     - 9f2690f
+     - stricter antenna deck on the M1 layout, three nets over 200
+     - not timed
+     -
+     -
+     - routed
+     - 6 gate shapes, ratios 200.8 to 209.7
+     - die 6.632 mm2
+     - closure.rst

@@ -38,12 +38,11 @@ Closed:
 - The flow (Yosys and OpenROAD Tcl, one script per stage for both levels, checkpoints in `build/` redone by content): scan, clock trees, routing with antenna diodes at the partition edge, two ECO rounds at the top on the sign-off corners' capacitance, fill, GDS, abstract and timing views of both levels.
 - Sign-off: `signoff` gives SIGNOFF PASS on the channel (S6, 29 checks) and on the top (T5, 30 checks), whose figures stand in `runs/signoff.csv`.
 - The project's own checks on the final databases, all passing in M1: scan shift through every chain of both levels, four-state reset simulation, flat timing of all four instances in both modes at the slow and fast corners (F3), and the hand-off views.
-- `signoff/pending` is empty.
 
 RTL freeze: RTL changes after freeze carry the report that asked for them in their commit (the merge buffer's read pointer, from the top's setup report of T4; the top's scan ports, from the chain length). The channel outline is fixed: core 1251.36 x 941.22 um, die 1266.72 x 956.34 um (1,211,415 um²).
 
 Open:
-- The stricter antenna deck (`make antenna-strict`, not part of `make signoff`) is not run by the signoff command, whose antenna check passes. On T4's layout it found two nets over the ratio of 200 (A1, `runs/closure.rst`); its result on M1's layout is in the same record.
+- The stricter antenna deck (`make antenna-strict`, not part of `make signoff`) reads three nets over the ratio of 200 on M1's layout, at most 209.7, two at input gates of `u_code` and one in the top's logic (A2, `runs/closure.rst`). The signoff command's antenna check and the flow's pass them, since both credit a driver that joins the net only above the gate's layer, so they stand in `signoff/pending` as a 'tool:' row. The two nets at hold buffers that the deck found on T4's layout (A1) were fixed in the flow.
 - The top's setup margin at sign-off is +0.096 ns, on the core reset into the channels, and the channel's is +0.065 ns at a scan output in `func`.
 - The flow's own ECO stage reports a hold miss of -0.127 ns on a scan input path that it times against the functional constraints with the scan enable free; the signoff command, which times that path in `shift`, passes it.
 
@@ -65,4 +64,4 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 
 ## Release 1.0
 
-Release 1.0 is the RTL, constraints, flow and sign-off configuration of this repository, with the hand-off views that `make signoff` builds into `build/handoff/` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF by corner and SDC by mode for both levels, and the flat timing reports of the four instances; `doc/integration.rst` describes them). It is rebuilt from a fresh clone with `make signoff`, which took 1 h 25 min in M1 on 15 cores (the channel to its views 17 min, the top to GDS about 50 min while the channel's sign-off ran, the top's sign-off about 20 min, then the own checks and the views). No item stands in `signoff/pending`.
+Release 1.0 is the RTL, constraints, flow and sign-off configuration of this repository, with the hand-off views that `make signoff` builds into `build/handoff/` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF by corner and SDC by mode for both levels, and the flat timing reports of the four instances; `doc/integration.rst` describes them). It is rebuilt from a fresh clone with `make signoff`, which took 1 h 25 min in M1 on 15 cores (the channel to its views 17 min, the top to GDS about 50 min while the channel's sign-off ran, the top's sign-off about 20 min, then the own checks and the views). One item stands in `signoff/pending`: the three nets of the stricter antenna deck, a 'tool:' row.
