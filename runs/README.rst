@@ -248,3 +248,14 @@ One row a run that decided something. Each has a short record beside this table.
      - 6 gate shapes, ratios 200.8 to 209.7
      - die 6.632 mm2
      - closure.rst
+   * - M2, S7, T6
+     - both
+     - 9f2690f
+     - release run of v1.0 (commit 190e981), SIGNOFF PASS at both levels (30 and 31 checks), hand-off views equal to M1's
+     - +0.065 / +0.096
+     - 0
+     - +0.047 / +0.067
+     - 0
+     - 0
+     - as M1
+     - closure.rst

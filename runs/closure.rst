@@ -134,3 +134,43 @@ A2: the stricter antenna deck on the M1 layout
    antenna, stricter deck: FAIL
 
 The two hold-buffer nets of A1 are gone: every gate behind a channel input and every gate that a channel output drives now has a diode beside it. The three nets left are of the kind that A1 found at ``hold19408``: their gates lie on nets between cells of one level, the memory's pins carry antenna figures in its LEF, and both the flow's ``check_antennas`` and the signoff command's antenna check pass them because they credit a driver or diode that joins the net only above the layer being judged. The flow cannot tell these nets before detailed routing. They stand in ``signoff/pending`` as a 'tool:' row with their ratios; each is below 220, the largest ratio that the kit's note on this deck allows to stand. The check is not part of ``make signoff``.
+
+The release bars
+----------------
+
+``signoff run --release`` at both levels, on M1's build folder with the configuration of commit 190e981 (the same RTL, constraints and flow as d88d248; the record of M1's figures and the pending list as they now stand), at four jobs each:
+
+.. code-block:: text
+
+   SIGNOFF PASS das_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS das_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs included the record check against ``runs/signoff.csv``. The 'tool:' row of ``signoff/pending`` carries a key of the project's own, which the command does not judge, so it left the release bars open to nothing. The command's own notes name what it left out: the kit's extra DRC rules and the density check at a release of over 10,000 cells, equivalence with the scan enable at 0 and without the scan outputs, and the inside of the kit's memories and of the channel at the top, which the channel's run covers.
+
+M2: the release run
+-------------------
+
+``make signoff`` on a fresh clone of commit 190e981, tagged ``v1.0``, with an empty build folder, from 02:43 to 04:19 (1 h 36 min, beside the release-bar runs and a CI run):
+
+.. code-block:: text
+
+   SIGNOFF PASS das_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS das_top: 31 passed; not applicable: frozen, rebuilt, faults
+   flat timing: PASS
+   scan shift check: PASS
+   scan shift check: PASS
+   make signoff: every level SIGNOFF PASS, own checks passed
+
+Both runs passed the record check against M1's figures. Every stage database of both levels that M2 built (routed, both ECO rounds and final, netlists and DEF) is byte for byte M1's. The hand-off views of the two clean builds were compared with ``make handoff-compare`` (``scripts/compare_handoff.sh``):
+
+.. code-block:: text
+
+   STAMP das_channel/das_channel.gds: 341 date records differ (BGNLIB, BGNSTR), nothing else
+   STAMP das_channel/das_channel_fast.spef: 2 lines differ, each only in a date or time:
+     line 3c3
+     < *DATE "01:00:23 Wednesday December 23, 2026"
+     > *DATE "02:56:21 Wednesday December 23, 2026"
+   STAMP das_top/das_top.gds: 407 date records differ (BGNLIB, BGNSTR), nothing else
+   hand-off views: 30 identical, 8 differ only in time stamps, 0 differ
+
+The eight files that differ are the two GDS files, in the dates of the library and of each cell record, and the six SPEF files, in their ``*DATE`` line (line 3). The LEF, Liberty, netlists, SDC and flat timing reports are identical.

@@ -64,4 +64,4 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 
 ## Release 1.0
 
-Release 1.0 is the RTL, constraints, flow and sign-off configuration of this repository, with the hand-off views that `make signoff` builds into `build/handoff/` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF by corner and SDC by mode for both levels, and the flat timing reports of the four instances; `doc/integration.rst` describes them). It is rebuilt from a fresh clone with `make signoff`, which took 1 h 25 min in M1 on 15 cores (the channel to its views 17 min, the top to GDS about 50 min while the channel's sign-off ran, the top's sign-off about 20 min, then the own checks and the views). One item stands in `signoff/pending`: the three nets of the stricter antenna deck, a 'tool:' row.
+Release 1.0 is the RTL, constraints, flow and sign-off configuration of this repository, with the hand-off views that `make signoff` builds into `build/handoff/` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF by corner and SDC by mode for both levels, and the flat timing reports of the four instances; `doc/integration.rst` describes them). It is tagged `v1.0` on commit 190e981, whose `make signoff` on a fresh clone (M2, `runs/closure.rst`) ended in `make signoff: every level SIGNOFF PASS, own checks passed`, with every database byte for byte M1's and the hand-off views equal to M1's apart from the dates inside the GDS and SPEF files; `signoff run --release` gave SIGNOFF PASS at both levels. It is rebuilt from a fresh clone with `make signoff`, which took 1 h 25 min in M1 on 15 cores (the channel to its views 17 min, the top to GDS about 50 min while the channel's sign-off ran, the top's sign-off about 20 min, then the own checks and the views). One item stands in `signoff/pending`: the three nets of the stricter antenna deck, a 'tool:' row.
