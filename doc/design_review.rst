@@ -94,3 +94,38 @@ The architecture was reviewed against the requirements before design work began,
      - sign-off timing of ``shift`` at every corner with ``scan_en`` free, at the channel (S1, last in S5) and at the top (T4: hold +0.208, +0.147 and +0.062 ns at the slow, typical and fast corners)
 
 Later work that changes the architecture is reviewed in the same way and added to this table.
+
+Release 1.1
+-----------
+
+The sample overflow report of release 1.1 changes the architecture, so it was reviewed in the same way, against the requirements, the released Interface specification and the sample FIFO. Each row below is a fault shown by a concrete failing case, with the fix now in the Interface specification and the patch. ``+test=overflow`` and ``+test=overflow_reset`` are runs of the top testbench of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - serious
+     - A drop is sent as a bare toggle that ``clk_core`` samples. With ``clk_core`` stopped the FIFO fills, and the next two samples offered move the toggle from 0 to 1 and back to 0. When ``clk_core`` runs again its synchronizer sees no change, so two samples are lost and ``STATUS[12]`` stays 0. Drops only happen while ``clk_core`` is slow or stopped, which is exactly where a toggle aliases.
+     - A two-phase handshake. The request changes only while it equals the acknowledge, which returns to ``clk_smp`` through a synchronizer of its own. A drop while a change is in flight sets a pending flip-flop, and the write side sends one more change once the acknowledge is back.
+     - ``+test=overflow``: ``clk_core`` paused across two drops and across three, and a write of 1 to ``STATUS[12]`` just after the first report has arrived, each checking that ``STATUS[12]`` ends set
+   * - ECO-2
+     - serious
+     - The report path is cleared with the FIFO pointers. A drop at a ``clk_smp`` edge changes the request, and ``rst_smp_n`` falls 3 ns later, before the next ``clk_core`` edge. It clears the request, its synchronizer and the edge register, while ``STATUS[12]``, which only ``rst_core_n`` clears, never learns of the drop. In the netlist the asynchronous clears of the edge register and of the synchronizer arrive through different buffers and can set ``STATUS[12]`` with no drop at all.
+     - The whole report path is cleared by the core reset alone, the ``clk_smp`` part by ``rst_core_n`` as the write side sees it. While the write side is in reset its pointers are clear, so the FIFO is not full and no drop is counted.
+     - ``+test=overflow_reset``: ``rst_smp_n`` asserted in the cycle after a drop, checking that ``STATUS[12]`` is set after the release, once with the request left at 1 and once at 0, because a wrong clear to 0 cannot be seen when the drop itself set 0; ``rst_core_n`` alone and ``rst_axi_n`` alone in mid-traffic
+   * - ECO-3
+     - minor
+     - The bit's W1C strobe is a new ``clk_axi`` flip-flop that the scan plan left out, and the ECO steps mapped no new flip-flop to a scan flip-flop, since the kit's scan replacement cannot run once the power grid is in the database.
+     - The patch's synthesis maps every new flip-flop straight to a scan flip-flop, and each is stitched into a chain of its own clock domain, the clear strobe included.
+     - the scan shift check through every chain of the ECO top
+   * - ECO-4
+     - minor
+     - The start of the ``[frozen]`` table was given as the routed database, which in the flow is the route stage's output without release 1.0's own ECO rounds. The placement comparison would also fail on the gates that the sweep removes.
+     - The start is release 1.0's final top database. Removed gates and flip-flops added to the clock tree are listed as exceptions, each with its reason.
+     - the ``frozen`` check of the ECO configuration

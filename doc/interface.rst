@@ -3,6 +3,8 @@ Interface specification
 
 The correlator has two levels. ``das_top`` takes the interleaved I/Q samples of four fibers, derotates each fiber by its own NCO, and feeds four copies of the channel partition ``das_channel``. Each channel correlates overlapping 1,024-sample segments against the code spectrum and returns a trace of 1,024 complex lags for every 512 samples. The top merges the four lag streams into one trace stream and holds the registers and the code-spectrum memory.
 
+This is the specification of release 1.1, which adds a report of samples dropped at the full sample FIFO (``STATUS[12]`` and ``IRQ_ENABLE[12]``) to release 1.0. The channel, every other register bit, every address and every port are unchanged. Where the two releases differ, the row or sentence names the release it belongs to.
+
 All arithmetic below is two's complement. ``>>>`` is an arithmetic shift right. ``sat16(v)`` clamps ``v`` to [-32768, 32767] and ``sat8(v)`` to [-128, 127]. Every rounding in this document is round half up, ``(v + 2^(n-1)) >>> n``.
 
 Clocks and resets
@@ -39,24 +41,63 @@ Each reset is active low and asserted asynchronously. Each is released through a
      - Clears
      - Keeps
      - Ports
+     - Sample overflow report (release 1.1)
    * - ``rst_smp_n``
      - sample FIFO, both pointers and their synchronizers; samples still in the FIFO are lost
      - everything else: sample index, traces in progress, registers, code memory
      - ``smp_valid`` is ignored from the assertion until the release has passed the synchronizer
+     - ``STATUS[12]`` is kept. A report in flight is kept and still sets ``STATUS[12]``. No drop is counted while the write side is in reset.
    * - ``rst_core_n``
      - sample FIFO (both sides), NCO phases, sample index, channels, code server, trace merge, counters and sticky flags
      - configuration registers, code memory contents, ``clk_axi`` and ``axi_phase`` keep running in phase
      - ``trc_valid`` falls at once and a trace in progress is never completed; ``smp_valid`` is ignored; a code-window access waits
+     - ``STATUS[12]`` and the whole report path on both clocks are cleared, so a report in flight is lost. No drop is counted while the write side is in reset.
    * - ``rst_axi_n``
      - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables; with ``CONTROL`` at 0 no channel starts a new trace, and with ``FREQ`` at 0 the NCOs stop turning until the registers are written again
      - sample path, channels, traces in progress (each keeps the schedules it started with), counters and sticky flags, code memory contents
      - the AXI4-Lite ready and valid outputs are 0; ``clk_axi`` keeps running
+     - ``IRQ_ENABLE[12]`` is cleared and ``irq`` falls. ``STATUS[12]`` and a report in flight are kept, and a drop during the reset is still reported.
 
 The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. Either reset alone leaves ``clk_axi`` running in phase.
 
-Each side of the sample FIFO also receives the other side's reset through a synchronizer of its own. While either reset is asserted both pointers and both pointer synchronizers are held clear, so the FIFO leaves any reset empty. The write side accepts a sample at a rising ``clk_smp`` edge only when it is out of reset, that is from the third rising ``clk_smp`` edge at which both ``rst_smp_n`` and ``rst_core_n`` are sampled high. A sample offered at an earlier edge is dropped and is not counted.
+Each side of the sample FIFO also receives the other side's reset through a synchronizer of its own. While either reset is asserted both pointers and both pointer synchronizers are held clear, so the FIFO leaves any reset empty. The write side accepts a sample at a rising ``clk_smp`` edge only when it is out of reset, that is from the third rising ``clk_smp`` edge at which both ``rst_smp_n`` and ``rst_core_n`` are sampled high. A sample offered at an earlier edge is dropped and is not counted, and in release 1.1 it is not reported as a sample overflow either.
 
 After ``rst_core_n`` is released the sample index starts again at 0 with the first sample that the FIFO delivers, every channel starts empty, and the trace stream starts with a header beat.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_axi`` is phase-locked to ``clk_core``, so paths between the two are timed and carry no synchronizer. Every crossing between ``clk_smp`` and ``clk_core`` is listed below. Data cross through a two-stage ``das_sync`` in the receiving domain, and resets through a reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+     - Release
+   * - write pointer (``u_fifo.u_sync_write_pointer``) and read pointer (``u_fifo.u_sync_read_pointer``)
+     - ``clk_smp`` to ``clk_core``, ``clk_core`` to ``clk_smp``
+     - 4-bit Gray code, one bit changes for each push or pop
+     - 1.0
+   * - FIFO words
+     - ``clk_smp`` to ``clk_core``
+     - a word is read only after the write pointer that covers it has passed its synchronizer
+     - 1.0
+   * - each pin reset into the other side of the FIFO (``u_fifo.u_rst_core_smp``, ``u_fifo.u_rst_smp_core``)
+     - ``rst_core_n`` to ``clk_smp``, ``rst_smp_n`` to ``clk_core``
+     - reset synchronizer, asserted asynchronously
+     - 1.0
+   * - overflow request (``u_fifo.u_sync_overflow_request``)
+     - ``clk_smp`` to ``clk_core``
+     - one level of a two-phase handshake, changed only while it equals the returned acknowledge
+     - 1.1
+   * - overflow acknowledge (``u_fifo.u_sync_overflow_acknowledge``)
+     - ``clk_core`` to ``clk_smp``
+     - the other level of the handshake, a copy of the synchronized request
+     - 1.1
+
+The two overflow crossings are cleared by ``rst_core_n`` alone. The ``clk_core`` synchronizer and the acknowledge register take the same reset as the other ``STATUS`` bits, and the request, the pending flag and the ``clk_smp`` synchronizer take ``rst_core_n`` as the write side sees it, through the write side's own synchronizer of that pin.
 
 Modes
 -----
@@ -300,6 +341,27 @@ A channel with ``cfg_enable`` 0 writes no samples and starts no trace. Once enab
 
 A channel is busy from the ``sample_first`` that starts a trace until the last beat of that trace has left it. A ``sample_first`` that arrives while the channel is busy is a late segment start. That segment gets no trace, the sequence number still counts it, and ``status_late`` is set for the trace being computed, so that its trailer carries the mark. The next segment is processed normally.
 
+Sample overflow
+~~~~~~~~~~~~~~~
+
+The sample FIFO holds 8 samples. The write side sees the read pointer through its two-stage synchronizer, so an entry freed by a pop can be written again from the third rising ``clk_smp`` edge after the pop, or the fourth when the pointer changes inside the synchronizer's sampling window. The FIFO cannot fill while ``clk_core`` runs at its rate. A slow or stopped ``clk_core``, or a sample clock above its rate, fills it.
+
+A drop is a rising ``clk_smp`` edge at which the write side is out of reset, ``smp_valid`` is 1 and the FIFO is full as the write side sees it. The sample is not written and is never popped, so the sample index moves one sample against the fiber, and every later trace lands one bin off until ``rst_core_n``. A sample offered while the write side is in reset is not a drop.
+
+Release 1.0 drops such a sample without a flag. Release 1.1 reports every drop in ``STATUS[12]``, one bit for the FIFO and not one a channel. The write side holds a request level that it inverts at a drop only while no report is in flight, that is while the request equals the acknowledge returned from ``clk_core``. The core side sets ``STATUS[12]`` where the synchronized request differs from its acknowledge register, and the acknowledge register then takes the request's value. A drop while a report is in flight sets a pending flag, and the write side sends one more report as soon as the acknowledge has returned. Several drops may therefore give a single report, and ``STATUS[12]`` says only that at least one sample was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``STATUS[12]`` is set at
+   * - a drop with no report in flight
+     - the third rising ``clk_core`` edge after the ``clk_smp`` edge of the drop, or the fourth when the request changes inside the synchronizer's sampling window
+   * - a drop while a report is in flight
+     - the third or fourth rising ``clk_core`` edge after the request changes, which is at the third or fourth rising ``clk_smp`` edge after the ``clk_core`` edge that took the earlier report
+
+Every drop is therefore followed by a rising ``clk_core`` edge at which ``STATUS[12]`` is set, whatever the two clocks do in between, unless ``rst_core_n`` is asserted first. A write of 1 to ``STATUS[12]`` after a report has arrived cannot hide a later drop. While the core side is still in reset after ``rst_core_n``, a report waits at the write side and arrives once the core side is out of reset.
+
 Correlation
 -----------
 
@@ -462,7 +524,7 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
      - ``STATUS``
      - RO, W1C
      - 0
-     - [3:0] saturated, [7:4] late segment, [11:8] code miss, one bit a channel; set by the trailer of a trace that carries the mark
+     - sticky flags, see the table below
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -499,6 +561,34 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
      - kept
      - code word w at 0x1000 + 8w (bins w) and 0x1004 + 8w (bins w + 512)
 
+.. list-table:: ``STATUS`` and ``IRQ_ENABLE`` bits
+   :header-rows: 1
+
+   * - Bits
+     - Flag
+     - ``STATUS`` is set by
+     - Release
+   * - [3:0]
+     - saturated, one bit a channel
+     - the trailer of a trace that carries the mark
+     - 1.0
+   * - [7:4]
+     - late segment, one bit a channel
+     - the trailer of a trace that carries the mark
+     - 1.0
+   * - [11:8]
+     - code miss, one bit a channel
+     - the trailer of a trace that carries the mark
+     - 1.0
+   * - [12]
+     - sample overflow
+     - a report of a drop at the sample FIFO (section Sample overflow)
+     - 1.1; in release 1.0 both bits read 0 and ignore writes
+   * - [31:13]
+     - none
+     - read 0, writes ignored
+     - 1.0 and 1.1
+
 ``STATUS``, ``TRACES``, ``DROPS`` and ``SAMPLE_INDEX`` live on ``clk_core`` and are cleared by ``rst_core_n``, not by ``rst_axi_n``. A ``STATUS`` bit that is set and cleared in the same cycle stays set. A write of 1 to a ``STATUS`` bit clears it once, whatever the phase of ``clk_axi``. ``CONTROL``, ``IRQ_ENABLE``, ``SCALE`` and ``FREQ`` are cleared by ``rst_axi_n`` only, and reach the channels and NCOs within 3 core cycles of the write. A channel takes its ``SCALE`` at the ``sample_first`` that starts a trace, so neither a write nor ``rst_axi_n`` changes a trace in progress.
 
 A code-window access waits for the code server. While ``rst_core_n`` is asserted it waits until the core domain is out of reset, and a write that was already carried out when the reset came may be carried out again, with the same data.
@@ -523,9 +613,23 @@ Outcomes where requests meet
      - dropped, counted in ``DROPS`` and ``STATUS``, marked in the trailer of the trace that was running
    * - saturation
      - clamped value, flag in the trailer and ``STATUS``
-   * - full sample FIFO
+   * - full sample FIFO, release 1.0
      - cannot fill while ``clk_core`` runs at its rate; a sample offered while it is full is dropped without a flag
+   * - full sample FIFO, release 1.1
+     - the sample is dropped and reported in ``STATUS[12]`` (section Sample overflow)
+   * - sample offered while the write side is in reset
+     - dropped, not counted and, in release 1.1, not reported
+   * - drop while a report is in flight (release 1.1)
+     - the pending flag is set, and one further report sets ``STATUS[12]`` after the first has been acknowledged
    * - ``STATUS`` set and W1C in one cycle
-     - the bit stays set
+     - the bit stays set, ``STATUS[12]`` included (release 1.1): a report that reaches ``clk_core`` in the core cycle in which the write of 1 acts leaves it set
+   * - drop, then ``rst_smp_n`` before the report has reached ``clk_core`` (release 1.1)
+     - the report is completed and ``STATUS[12]`` is set; no drop is counted while the write side is in reset
+   * - drop, then ``rst_core_n`` before the report has reached ``clk_core`` (release 1.1)
+     - the report and ``STATUS[12]`` are cleared together, and no drop is counted while the write side is in reset
+   * - drop during ``rst_axi_n`` (release 1.1)
+     - reported as usual; ``IRQ_ENABLE[12]`` is 0 until written again, so ``irq`` stays 0 for it
+   * - drop while ``test_mode`` is 1 (release 1.1)
+     - not specified. The report path consists of scan flip-flops, and ``rst_core_n`` reaches it straight from the pin as it reaches every register in test mode. ``STATUS[12]`` is defined again once ``rst_core_n`` has been asserted with ``test_mode`` at 0
    * - a reset alone in mid-traffic
      - as the reset table above; the first access after it follows the synchronizer rules
