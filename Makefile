@@ -6,6 +6,8 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
+include flow/eco.mk
+include flow/eco_checks.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff handoff
 
@@ -36,72 +38,109 @@ early: das_channel-place das_top-synth
 	$(SIGNOFF) run signoff/das_channel.toml --early build/das_channel/4_place.odb -j $(SIGNOFF_CORES) --out build/ci/das_channel-early
 	$(SIGNOFF) run signoff/das_top.toml --early build/das_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/das_top-early
 
+# release 1.1's bench on the patched rtl, with the configuration's lock and
+# design checks
+.PHONY: das_top_eco-sources eco-function
+das_top_eco-sources: $(eco_dir)/src/patches.txt
+eco-function: das_top_eco-sources
+	$(SIGNOFF) run signoff/das_top_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/das_top_eco-function
+
 # the test command of continuous integration
-CI_STEPS := model-test cases-check function xcheck xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check function eco-function xcheck xcheck-bad xcheck-eco das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# the sign-off: every level rebuilt to GDS from the committed files, the
-# signoff command whole at each level, then the project's own checks on the
-# final databases and the hand-off views. the channel's run goes on while the
-# top is built, and the top's run waits for it, since its levels check reads
-# the channel's verdict. every step runs, and the target fails if any of them
-# did. SIGNOFF_FLAGS passes --record or --release to both runs
+# the sign-off: every level rebuilt to GDS from the committed files, release
+# 1.0's channel and top and then release 1.1's eco top, the signoff command
+# whole at each, then the project's own checks on the final databases and the
+# hand-off views. the channel's run goes on while both tops are built, and the
+# tops' runs wait for it, since their levels check reads the channel's
+# verdict. every step runs, and the target fails if any of them did, but for
+# an own check whose miss stands in signoff/pending, which is named as open.
+# SIGNOFF_FLAGS passes --record or --release to every run. the recipe runs
+# sub-makes, so make -n runs it too
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CHANNEL_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 6
 SIGNOFF_FLAGS ?=
 final_scan_dbs := SCAN_CHANNEL_DB=$(channel_dir)/6_final.odb SCAN_TOP_DB=$(top_dir)/6_final.odb
+eco_scan_dbs := SCAN_CHANNEL_DB=$(channel_dir)/6_final.odb SCAN_TOP_DB=$(eco_dir)/6_final.odb
+signoff_verdict = tail -n 1 $(SIGNOFF_OUT)-$(1).log; tail -n 1 $(SIGNOFF_OUT)-$(1).log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/$(1)"
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	@mkdir -p $(SIGNOFF_OUT); failed=""; open=""; \
 	$(MAKE) das_channel-views || failed="$$failed das_channel-views"; \
 	$(SIGNOFF) run signoff/das_channel.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CHANNEL_CORES) --out $(SIGNOFF_OUT)/das_channel \
 	  > $(SIGNOFF_OUT)-das_channel.log 2>&1 & channel_run=$$!; \
 	$(MAKE) das_top-final || failed="$$failed das_top-final"; \
-	wait $$channel_run; tail -n 1 $(SIGNOFF_OUT)-das_channel.log; \
-	tail -n 1 $(SIGNOFF_OUT)-das_channel.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/das_channel"; \
-	$(SIGNOFF) run signoff/das_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/das_top \
-	  > $(SIGNOFF_OUT)-das_top.log 2>&1; tail -n 1 $(SIGNOFF_OUT)-das_top.log; \
-	tail -n 1 $(SIGNOFF_OUT)-das_top.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/das_top"; \
-	for check in flat-timing scan-check-das_channel scan-check-das_top xcheck handoff; do \
+	$(MAKE) das_top_eco-final || failed="$$failed das_top_eco-final"; \
+	wait $$channel_run; $(call signoff_verdict,das_channel); \
+	$(SIGNOFF) run signoff/das_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/das_top \
+	  > $(SIGNOFF_OUT)-das_top.log 2>&1 & top_run=$$!; \
+	$(SIGNOFF) run signoff/das_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/das_top_eco \
+	  > $(SIGNOFF_OUT)-das_top_eco.log 2>&1 & eco_run=$$!; \
+	$(MAKE) antenna-strict-eco || { grep -q "^top_eco_antenna_stricter_deck " signoff/pending \
+	  && open="$$open antenna-strict-eco" || failed="$$failed antenna-strict-eco"; }; \
+	wait $$top_run; $(call signoff_verdict,das_top); \
+	wait $$eco_run; $(call signoff_verdict,das_top_eco); \
+	for check in flat-timing scan-check-das_channel scan-check-das_top xcheck; do \
 	  $(MAKE) $$check $(final_scan_dbs) || failed="$$failed $$check"; \
 	done; \
+	for check in flat-timing-eco scan-check-das_top-eco xcheck-eco handoff; do \
+	  $(MAKE) $$check $(eco_scan_dbs) || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level SIGNOFF PASS, own checks passed"
+	echo "make signoff: every level SIGNOFF PASS, own checks passed$${open:+, open as listed in signoff/pending:$$open}"
 
 # hand-off views for chip integration, from the final databases and the
 # signoff command's extraction of one make signoff: GDS, LEF, Liberty by
 # corner, netlist, SPEF by corner, SDC by mode, the flat timing reports of the
 # four instances, and a manifest with each file's size and SHA-256. the
 # project's SDC reads the signoff command's procedures, so each mode also
-# comes as the command's resolved constraints at each corner
+# comes as the command's resolved constraints at each corner. release 1.1's
+# top comes from the eco database; HANDOFF_RELEASE=1.0 gives release 1.0's.
+# the channel is release 1.0's in both
+HANDOFF_RELEASE ?= 1.1
+$(eval $(call view_rules,$(eco_dir),das_top,$(eco_env)))
+ifeq ($(HANDOFF_RELEASE),1.0)
+handoff_top_dir := $(top_dir)
+handoff_top_run := $(SIGNOFF_OUT)/das_top
+handoff_flat_dir := $(checks_dir)/flat
+else
+handoff_top_dir := $(eco_dir)
+handoff_top_run := $(SIGNOFF_OUT)/das_top_eco
+handoff_flat_dir := $(checks_dir)/flat_eco
+endif
 handoff_dir := build/handoff
 handoff_corners := slow typ fast
-handoff: $(channel_views) $(channel_dir)/6_final.gds $(top_dir)/6_final.gds $(top_handoff_views)
+handoff: $(channel_views) $(channel_dir)/6_final.gds $(handoff_top_dir)/6_final.gds $(call level_views,$(handoff_top_dir),das_top)
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/das_channel $(handoff_dir)/das_top $(handoff_dir)/flat_timing
 	for level in das_channel das_top; do \
-	  cp build/$$level/$$level.lef build/$$level/6_final.gds build/$$level/6_final.v $(handoff_dir)/$$level/ || exit 1; \
-	  mv $(handoff_dir)/$$level/6_final.gds $(handoff_dir)/$$level/$$level.gds; \
-	  mv $(handoff_dir)/$$level/6_final.v $(handoff_dir)/$$level/$$level.v; \
+	  if [ $$level = das_top ]; then level_dir=$(handoff_top_dir); run=$(handoff_top_run); \
+	  else level_dir=$(channel_dir); run=$(SIGNOFF_OUT)/das_channel; fi; \
+	  cp $$level_dir/$$level.lef $(handoff_dir)/$$level/ || exit 1; \
+	  cp $$level_dir/6_final.gds $(handoff_dir)/$$level/$$level.gds || exit 1; \
+	  cp $$level_dir/6_final.v $(handoff_dir)/$$level/$$level.v || exit 1; \
 	  for corner in $(handoff_corners); do \
-	    cp build/$$level/$${level}_$$corner.lib $(handoff_dir)/$$level/ || exit 1; \
-	    spef=($(SIGNOFF_OUT)/$$level/parasitics/$${corner}_*.spef); \
-	    [ -f "$${spef[0]}" ] || { echo "no $$corner parasitics in $(SIGNOFF_OUT)/$$level"; exit 1; }; \
+	    cp $$level_dir/$${level}_$$corner.lib $(handoff_dir)/$$level/ || exit 1; \
+	    spef=($$run/parasitics/$${corner}_*.spef); \
+	    [ -f "$${spef[0]}" ] || { echo "no $$corner parasitics in $$run"; exit 1; }; \
 	    cp $${spef[0]} $(handoff_dir)/$$level/$${level}_$$corner.spef; \
 	  done; \
 	  for mode in func shift; do \
 	    cp constraints/$${level}_$$mode.sdc $(handoff_dir)/$$level/; \
 	    for corner in $(handoff_corners); do \
-	      sdc=($(SIGNOFF_OUT)/$$level/timing/$$mode/$${corner}_*/effective.sdc); \
-	      [ -f "$${sdc[0]}" ] || { echo "no $$mode $$corner constraints in $(SIGNOFF_OUT)/$$level"; exit 1; }; \
+	      sdc=($$run/timing/$$mode/$${corner}_*/effective.sdc); \
+	      [ -f "$${sdc[0]}" ] || { echo "no $$mode $$corner constraints in $$run"; exit 1; }; \
 	      cp $${sdc[0]} $(handoff_dir)/$$level/$${level}_$${mode}_$$corner.sdc; \
 	    done; \
 	  done; \
 	done
 	for session in func_slow func_fast shift_slow shift_fast; do \
-	  grep -q "^flat timing .*: PASS" $(checks_dir)/flat/$$session.log || { echo "no passing flat timing $$session in $(checks_dir)/flat"; exit 1; }; \
-	  cp $(checks_dir)/flat/$$session.log $(handoff_dir)/flat_timing/$$session.rpt; \
+	  grep -q "^flat timing .*: PASS" $(handoff_flat_dir)/$$session.log || { echo "no passing flat timing $$session in $(handoff_flat_dir)"; exit 1; }; \
+	  cp $(handoff_flat_dir)/$$session.log $(handoff_dir)/flat_timing/$$session.rpt; \
 	done
+	echo "release $(HANDOFF_RELEASE)" > $(handoff_dir)/release.txt
 	cd $(handoff_dir) && find . -type f ! -name manifest.txt | sort | while read -r file; do \
 	  printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$${file#./}"; \
 	done > manifest.txt

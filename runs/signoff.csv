@@ -26,3 +26,17 @@ das_top,setup_slack_ns,0.096435
 das_top,synth_cells,20536
 das_top,timed_endpoints,28519
 das_top,wire_length_um,2.57389e+06
+das_top_eco,bench_trace_rate_hz,9765.62
+das_top_eco,cell_area_um2,649310
+das_top_eco,core_area_um2,6.60601e+06
+das_top_eco,die_area_um2,6.63196e+06
+das_top_eco,excepted_endpoints,3932
+das_top_eco,exceptions,14
+das_top_eco,hold_slack_ns,0.071497
+das_top_eco,max_delays_ns,48.695
+das_top_eco,period_ns,8.695
+das_top_eco,power_mw,105.54
+das_top_eco,setup_slack_ns,0.098161
+das_top_eco,synth_cells,20428
+das_top_eco,timed_endpoints,28589
+das_top_eco,wire_length_um,2.59138e+06

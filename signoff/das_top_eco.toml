@@ -186,3 +186,82 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words and the interface ignores the byte offset"
 
+
+# release 1.1 is an eco on release 1.0's final top database, after that
+# release's own two eco rounds, so that stage's database is the start
+[frozen]
+start = "build/das_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # removed by the sweep: the gates of the old next-state cones of irq_reg and
+  # s_axi_rdata[12]_reg that nothing reads once the new cones drive them, and
+  # the hold buffers and diodes on their nets (the eco stage's eco_swept.txt)
+  "hold17042",
+  "hold17043",
+  "hold17094",
+  "hold17095",
+  "hold17096",
+  "hold18188",
+  "hold18189",
+  "hold18190",
+  "hold18221",
+  "hold18222",
+  "hold18223",
+  "hold18224",
+  "hold18348",
+  "hold18359",
+  "hold18408",
+  "hold18409",
+  "_24469_",
+  "_24473_",
+  "_24474_",
+  "_24475_",
+  "_24476_",
+  "_24477_",
+  "_24478_",
+  "_24479_",
+  "_24480_",
+  "_24481_",
+  "_24482_",
+  "_24483_",
+  "_24484_",
+  "_24485_",
+  "_24486_",
+  "_30762_",
+  "_30763_",
+  "_30764_",
+  "_30765_",
+  "_30766_",
+  "_30767_",
+  "_30768_",
+  "_30769_",
+  # added to the clock tree: the report's ten new flip-flops, each a load of
+  # a leaf net of its own clock that had room for it
+  "status[12]_reg",
+  "status_clear[12]_reg",
+  "u_fifo.overflow_acknowledge_reg",
+  "u_fifo.overflow_acknowledge_smp_reg",
+  "u_fifo.overflow_pending_reg",
+  "u_fifo.overflow_request_core_reg",
+  "u_fifo.overflow_request_reg",
+  "u_fifo.u_sync_overflow_acknowledge.stage_reg",
+  "u_fifo.u_sync_overflow_request.stage_reg",
+  "u_regs.irq_enable[12]_reg",
+]
+reason = "release 1.1 changes the next state of irq_reg and s_axi_rdata[12]_reg and adds ten flip-flops; the gates of the two old cones that the new cones leave unread are removed with their hold buffers and diodes, and the ten new flip-flops hang on existing leaf nets of their clocks, so the placement keeps every other cell and the clock tree keeps every buffer and every other sink"
+
+# the eco's own targets, set from the patch before the eco run: the cone copy
+# is 126 gates and 10 flip-flops, with room for a few repair cells; no
+# unchanged cell moves; the new cells' nets, the nets whose pins changed and
+# the neighbours that the router takes up again
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500
