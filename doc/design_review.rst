@@ -122,10 +122,10 @@ The sample overflow report of release 1.1 changes the architecture, so it was re
    * - ECO-3
      - minor
      - The bit's W1C strobe is a new ``clk_axi`` flip-flop that the scan plan left out, and the ECO steps mapped no new flip-flop to a scan flip-flop, since the kit's scan replacement cannot run once the power grid is in the database.
-     - The patch's synthesis maps every new flip-flop straight to a scan flip-flop, and each is stitched into a chain of its own clock domain, the clear strobe included.
-     - the scan shift check through every chain of the ECO top
+     - The ECO stage creates every new flip-flop directly as the kit's scan flip-flop, in place of the plain one that the release's synthesis script maps, and stitches each into a chain of its own clock domain, the clear strobe included.
+     - the scan shift check through every chain of the ECO top (50 chains, no mismatch, longest 291)
    * - ECO-4
      - minor
      - The start of the ``[frozen]`` table was given as the routed database, which in the flow is the route stage's output without release 1.0's own ECO rounds. The placement comparison would also fail on the gates that the sweep removes.
      - The start is release 1.0's final top database. Removed gates and flip-flops added to the clock tree are listed as exceptions, each with its reason.
-     - the ``frozen`` check of the ECO configuration
+     - the ``frozen`` check of the ECO configuration (T7: 39 removed cells and 10 flip-flops added to the clock tree, each listed)

@@ -3,7 +3,7 @@ Integration notes
 
 ``das_top`` is a rectangular hard block of 3,433.44 x 1,931.58 um in IHP SG13G2. It holds four copies of the hardened channel ``das_channel`` at its corners and its own logic and the code-spectrum memory ``u_code`` in a 900 um column between them. Samples, AXI4-Lite, clocks, resets and test pins are on the south edge, and the trace stream leaves on the north edge. The block is fed through horizontal TopMetal2 straps over its whole area. The channel can also be reused on its own through its abstract and timing views.
 
-Figures below name the run that made them (Runs). They come from the clean rebuild M1 of commit d88d248, in which S6 is the sign-off of the channel, T5 that of the top, and F3 the flat timing of both levels on the final databases.
+Figures below name the run that made them (Runs). They come from the clean rebuild M1 of commit d88d248, in which S6 is the sign-off of the channel, T5 that of the top, and F3 the flat timing of both levels on the final databases. Release 1.1's figures, in its own section at the end, come from T7 and F4 on its ECO top.
 
 Outline
 -------
@@ -485,3 +485,65 @@ Every figure that rests on one of the following is an estimate:
      - SIGNOFF PASS, 29 checks (S6)
      - SIGNOFF PASS, 30 checks (T5)
      - PASS (F3)
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top by an ECO and leaves the channel as it is. The top's outline, ports, pins and their order, its power grid and the place of every cell it shares with release 1.0 are unchanged, as the signoff command's ``frozen`` check confirms (T7). The integrator sees these differences:
+
+* ``STATUS[12]`` and ``IRQ_ENABLE[12]`` exist, and ``irq`` also rises for an enabled sample overflow (Interface specification, section Sample overflow).
+* Five of the top's own chains are longer. The others are as in the table above.
+
+.. list-table:: Scan chains changed in release 1.1
+   :header-rows: 1
+
+   * - Bits
+     - Clock domain
+     - Length, release 1.0
+     - Length, release 1.1
+   * - [32]
+     - ``clk_smp``
+     - 266
+     - 270
+   * - [36]
+     - ``clk_core``
+     - 288
+     - 291
+   * - [38]
+     - ``clk_core``
+     - 288
+     - 289
+   * - [40]
+     - ``clk_axi``
+     - 166
+     - 167
+   * - [41]
+     - ``clk_axi``
+     - 165
+     - 166
+
+The lengths are those of the scan shift check on the ECO top (``make scan-check-das_top-eco``), which traced 50 chains and 11,335 flip-flops with no mismatch. The longest chain, 291 flip-flops, sets the shift time at 291 cycles of 40 ns a load.
+
+``make handoff`` builds release 1.1's views, with the top's views from the ECO database and the channel's from release 1.0's. ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's. The files and what each rests on are as above, and ``release.txt`` names the release.
+
+.. list-table:: Sign-off figures of release 1.1's views
+   :header-rows: 1
+
+   * - Figure
+     - ``das_top``, release 1.1
+     - Flat, four instances
+   * - worst setup slack, slow corner, ``func``
+     - +0.098 ns (T7)
+     - +0.201 ns (F4)
+   * - worst hold slack, fast corner
+     - +0.071 ns (T7)
+     - +0.043 ns (F4)
+   * - worst port-group slack, setup and hold
+     -
+     - +1.648 ns and +0.106 ns (F4)
+   * - power on the workload
+     - 105.54 mW (T7)
+     -
+   * - verdict
+     - SIGNOFF PASS, 32 checks (T7)
+     - PASS (F4)

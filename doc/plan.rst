@@ -409,3 +409,10 @@ Figures measured by the project
 Sign-off does not measure partition utilization, skew at the channel ports across the two levels, flat timing, the code round trip in cycles, chain continuity or the trace period. The project's scripts measure them. Flat timing reads both levels' final netlists and each instance's extracted parasitics, in every mode and corner, and reports each instance's worst slack for each port group.
 
 The workload run of the top testbench prints ``FIGURE trace_rate_hz``, which must be at least 9,765 (the nominal rate is 5 MS/s / 512 = 9,765.6 Hz). It is the number of complete, correctly checked traces of the slowest channel in steady state, divided by the time the sample stream took to deliver the samples they were made from. Output jitter therefore does not move it, and a lost trace lowers it by a whole trace.
+
+Release 1.1
+-----------
+
+Release 1.1 reports samples dropped at the full sample FIFO in ``STATUS[12]`` (Interface specification, section Sample overflow). A drop only happens while ``clk_core`` is slow or stopped, or the front end runs fast, so the report crosses to ``clk_core`` by a two-phase handshake rather than a toggle, which a stopped clock would alias. The write side holds a request level and changes it only while it equals the acknowledge that returns through a ``das_sync`` on ``clk_smp``. A second ``das_sync`` carries the request into ``clk_core``, where a difference from the acknowledge register sets ``STATUS[12]``. A drop while a report is in flight sets a pending flip-flop, which sends one more report once the acknowledge is back. The whole report path is cleared by ``rst_core_n`` alone, so ``rst_smp_n`` cannot take back a report in flight.
+
+The change is a functional ECO on release 1.0's final top database, because the top is released and the channel is untouched. It adds ten flip-flops (four on ``clk_smp``, four on ``clk_core``, two on ``clk_axi``), each a scan flip-flop stitched into a chain of its own domain, and changes the next state of ``irq`` and of bit 12 of the bus read data. The new cells are placed in rows that placement left free in the column, beside the sample FIFO and the register file, with every other cell kept where it stands.

@@ -259,3 +259,69 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - as M1
      - closure.rst
+   * - E1
+     - das_top, release 1.1
+     - 30e4c1e (patch)
+     - ECO stage on release 1.0's final top: 136 cells added, 39 removed, 0 moved, routed clean
+     - +0.098
+     - 0
+     - +0.071
+     - 0
+     - 0 by the router
+     - die 6.632 mm2
+     - eco_overflow.rst
+   * - T7
+     - das_top, release 1.1
+     - 30e4c1e (patch)
+     - whole sign-off of E1, SIGNOFF PASS (32 checks), frozen and goals passed
+     - +0.098
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - die 6.632 mm2
+     - eco_overflow.rst
+   * - A3
+     - das_top, release 1.1
+     - 30e4c1e (patch)
+     - stricter antenna deck on E1's layout, five nets over 200
+     - not timed
+     -
+     -
+     - routed
+     - 10 gate shapes, ratios 200.8 to 209.7
+     - die 6.632 mm2
+     - eco_overflow.rst
+   * - F4
+     - both, release 1.1
+     - 30e4c1e (patch)
+     - flat timing on T7's extraction of the ECO top and S8's of the channel, PASS
+     - +0.201
+     - 0
+     - +0.043
+     - routed
+     - 0
+     - four instances
+     - eco_overflow.rst
+   * - M3, S9, T8, T9
+     - all three
+     - 2c18fd2
+     - make signoff with --release on a fresh clone, release 1.0 up to date from M2's build, the ECO rebuilt byte for byte E1: SIGNOFF PASS (30, 31, 32 checks), own checks passed, the stricter deck open
+     - +0.065 / +0.096 / +0.098
+     - 0
+     - +0.047 / +0.067 / +0.071
+     - 0
+     - 0
+     - as M1 and E1
+     - eco_overflow.rst
+   * - F5, A4
+     - both, release 1.1
+     - 2c18fd2
+     - flat timing of M3's ECO top, PASS, as F4; stricter antenna deck, five nets over 200, as A3
+     - +0.201
+     - 0
+     - +0.043
+     - routed
+     - 10 gate shapes, ratios 200.8 to 209.7
+     - four instances
+     - eco_overflow.rst
