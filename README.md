@@ -50,6 +50,7 @@ Open:
 - The top's setup margin at sign-off is +0.096 ns (release 1.0) and +0.098 ns (release 1.1), on the core reset into the channels, and the channel's is +0.065 ns at a scan output in `func`.
 - Setup repair does not run on the top's routed database: rebuffering stops with RSZ-0074 on the reset tree's nets. Release 1.1 needed none, and a later ECO that needs it will stop the ECO stage.
 - Release 1.0's own ECO stage reports a hold miss of -0.127 ns on a scan input path that it times against the functional constraints with both corners loaded; the signoff command, which times that path in `shift` one corner a session, passes it. Release 1.1's ECO stage times one corner a session in each mode and agrees with sign-off.
+- A second mutant draw on the patched RTL (`--seed 2`) leaves three survivors in release 1.0's logic (21, 92, 100 in `tests/README.rst`) with no test or argument yet.
 - The bench cannot tell from the ports whether a write of 1 to `STATUS[12]` in the same core cycle as a report leaves the bit set, or whether the clear lasts one core cycle or two; both faults, planted by hand, survive it. A drop while `test_mode` is 1 is not specified and not tested.
 
 ## Use
