@@ -8,6 +8,9 @@ include flow/checks.mk
 include flow/backend.mk
 include flow/eco.mk
 include flow/eco_checks.mk
+include flow/spares_channel.mk
+include flow/spares_top.mk
+include flow/spares_checks.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff handoff
 

@@ -2,10 +2,8 @@
 # 1.0's final top database, after flow.mk and backend.mk
 
 eco_dir := build/das_top_eco
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-# a folder of patched RTL, copied over the sources after the patches
-ECO_RTL_DIR ?=
-eco_rtl_inputs := $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES) $(if $(ECO_RTL_DIR),$(wildcard $(ECO_RTL_DIR)/*.sv))
+# each release applies its own list of patches, in order
+ECO_PATCHES := eco/sample_overflow.patch
 
 # release 1.0 is read by content and never built from here, so that no rule
 # of this file can start the release's back end
@@ -27,21 +25,22 @@ define eco_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# patched sources
-$(eco_dir)/src.sum: $(eco_rtl_inputs) FORCE
-	$(write_sum)
+# patched sources: $(1) the release's build folder, $(2) its patches
+define patched_sources
+$(1)/src.sum: $(wildcard rtl/*.sv tb/*.sv) $(2) FORCE
+	$$(write_sum)
 
-$(eco_dir)/src/patches.txt: $(eco_dir)/src.sum
-	rm -rf $(eco_dir)/src
-	mkdir -p $(eco_dir)/src
-	cp -r rtl tb $(eco_dir)/src/
-	for file in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(eco_dir)/src < $$file || exit 1; \
-	  echo $$file >> $(eco_dir)/src/patches.txt.new; \
+$(1)/src/patches.txt: $(1)/src.sum
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r rtl tb $(1)/src/
+	for file in $(2); do \
+	  patch -p1 --no-backup-if-mismatch -d $(1)/src < $$$$file || exit 1; \
+	  echo $$$$file >> $(1)/src/patches.txt.new; \
 	done
-	$(if $(ECO_RTL_DIR),cp $(ECO_RTL_DIR)/*.sv $(eco_dir)/src/rtl/ && echo "rtl from $(ECO_RTL_DIR)" >> $(eco_dir)/src/patches.txt.new)
-	touch $(eco_dir)/src/patches.txt.new
-	mv $(eco_dir)/src/patches.txt.new $@
+	mv $(1)/src/patches.txt.new $$@
+endef
+$(eval $(call patched_sources,$(eco_dir),$(ECO_PATCHES)))
 
 # the release's synthesis script on the patched RTL. the sum reads the
 # patched rtl alone, so that a change to the bench rebuilds no layout
