@@ -54,42 +54,51 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # the sign-off: every level rebuilt to GDS from the committed files, release
-# 1.0's channel and top and then release 1.1's eco top, the signoff command
-# whole at each, then the project's own checks on the final databases and the
-# hand-off views. the channel's run goes on while both tops are built, and the
-# tops' runs wait for it, since their levels check reads the channel's
-# verdict. every step runs, and the target fails if any of them did, but for
-# an own check whose miss stands in signoff/pending, which is named as open.
-# SIGNOFF_FLAGS passes --record or --release to every run. the recipe runs
-# sub-makes, so make -n runs it too
+# 1.0's channel and top, release 1.1's eco top, then release 1.2's channel and
+# top, the signoff command whole at each, then the project's own checks on the
+# final databases and the hand-off views of release 1.2. a channel's run goes
+# on while the next top is built, and a top's run waits for its channel's,
+# since its levels check reads the channel's verdict. every step runs, and the
+# target fails if any of them did, but for an own check whose miss stands in
+# signoff/pending, which is named as open. SIGNOFF_FLAGS passes --record or
+# --release to every run. the recipe runs sub-makes, so make -n runs it too
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CHANNEL_CORES ?= 6
-SIGNOFF_TOP_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 5
 SIGNOFF_FLAGS ?=
 final_scan_dbs := SCAN_CHANNEL_DB=$(channel_dir)/6_final.odb SCAN_TOP_DB=$(top_dir)/6_final.odb
 eco_scan_dbs := SCAN_CHANNEL_DB=$(channel_dir)/6_final.odb SCAN_TOP_DB=$(eco_dir)/6_final.odb
 signoff_verdict = tail -n 1 $(SIGNOFF_OUT)-$(1).log; tail -n 1 $(SIGNOFF_OUT)-$(1).log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/$(1)"
+signoff_start = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)-$(1).log 2>&1
+# an own check whose miss stands in signoff/pending under its key is open
+pending_check = $(MAKE) $(1) || { grep -q "^$(2) " signoff/pending && open="$$open $(1)" || failed="$$failed $(1)"; }
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); failed=""; open=""; \
 	$(MAKE) das_channel-views || failed="$$failed das_channel-views"; \
-	$(SIGNOFF) run signoff/das_channel.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CHANNEL_CORES) --out $(SIGNOFF_OUT)/das_channel \
-	  > $(SIGNOFF_OUT)-das_channel.log 2>&1 & channel_run=$$!; \
+	$(call signoff_start,das_channel,$(SIGNOFF_CHANNEL_CORES)) & channel_run=$$!; \
 	$(MAKE) das_top-final || failed="$$failed das_top-final"; \
 	$(MAKE) das_top_eco-final || failed="$$failed das_top_eco-final"; \
+	$(MAKE) das_channel_spares-views || failed="$$failed das_channel_spares-views"; \
 	wait $$channel_run; $(call signoff_verdict,das_channel); \
-	$(SIGNOFF) run signoff/das_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/das_top \
-	  > $(SIGNOFF_OUT)-das_top.log 2>&1 & top_run=$$!; \
-	$(SIGNOFF) run signoff/das_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/das_top_eco \
-	  > $(SIGNOFF_OUT)-das_top_eco.log 2>&1 & eco_run=$$!; \
-	$(MAKE) antenna-strict-eco || { grep -q "^top_eco_antenna_stricter_deck " signoff/pending \
-	  && open="$$open antenna-strict-eco" || failed="$$failed antenna-strict-eco"; }; \
+	$(call signoff_start,das_channel_spares,$(SIGNOFF_CHANNEL_CORES)) & spares_channel_run=$$!; \
+	$(MAKE) das_top_spares-final || failed="$$failed das_top_spares-final"; \
+	$(call signoff_start,das_top,$(SIGNOFF_TOP_CORES)) & top_run=$$!; \
+	$(call signoff_start,das_top_eco,$(SIGNOFF_TOP_CORES)) & eco_run=$$!; \
+	wait $$spares_channel_run; $(call signoff_verdict,das_channel_spares); \
+	$(call signoff_start,das_top_spares,$(SIGNOFF_TOP_CORES)) & spares_top_run=$$!; \
+	$(call pending_check,antenna-strict-eco,top_eco_antenna_stricter_deck); \
+	$(call pending_check,antenna-strict-spares,spares_antenna_stricter_deck); \
 	wait $$top_run; $(call signoff_verdict,das_top); \
 	wait $$eco_run; $(call signoff_verdict,das_top_eco); \
+	wait $$spares_top_run; $(call signoff_verdict,das_top_spares); \
 	for check in flat-timing scan-check-das_channel scan-check-das_top xcheck; do \
 	  $(MAKE) $$check $(final_scan_dbs) || failed="$$failed $$check"; \
 	done; \
-	for check in flat-timing-eco scan-check-das_top-eco xcheck-eco handoff; do \
+	for check in flat-timing-eco scan-check-das_top-eco xcheck-eco; do \
 	  $(MAKE) $$check $(eco_scan_dbs) || failed="$$failed $$check"; \
+	done; \
+	for check in $(SPARES_CHECKS) handoff; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level SIGNOFF PASS, own checks passed$${open:+, open as listed in signoff/pending:$$open}"
@@ -99,28 +108,40 @@ signoff:
 # corner, netlist, SPEF by corner, SDC by mode, the flat timing reports of the
 # four instances, and a manifest with each file's size and SHA-256. the
 # project's SDC reads the signoff command's procedures, so each mode also
-# comes as the command's resolved constraints at each corner. release 1.1's
-# top comes from the eco database; HANDOFF_RELEASE=1.0 gives release 1.0's.
-# the channel is release 1.0's in both
-HANDOFF_RELEASE ?= 1.1
+# comes as the command's resolved constraints at each corner. release 1.2's
+# views come from its two eco databases, with the list of every spare cell at
+# each level; HANDOFF_RELEASE=1.1 gives release 1.1's (release 1.0's channel
+# and the eco top), HANDOFF_RELEASE=1.0 release 1.0's
+HANDOFF_RELEASE ?= 1.2
 $(eval $(call view_rules,$(eco_dir),das_top,$(eco_env)))
+$(eval $(call view_rules,$(spares_top_dir),das_top,$(spares_top_env)))
+handoff_channel_dir := $(channel_dir)
+handoff_channel_run := $(SIGNOFF_OUT)/das_channel
+handoff_spare_lists :=
 ifeq ($(HANDOFF_RELEASE),1.0)
 handoff_top_dir := $(top_dir)
 handoff_top_run := $(SIGNOFF_OUT)/das_top
 handoff_flat_dir := $(checks_dir)/flat
-else
+else ifeq ($(HANDOFF_RELEASE),1.1)
 handoff_top_dir := $(eco_dir)
 handoff_top_run := $(SIGNOFF_OUT)/das_top_eco
 handoff_flat_dir := $(checks_dir)/flat_eco
+else
+handoff_channel_dir := $(spares_channel_dir)
+handoff_channel_run := $(SIGNOFF_OUT)/das_channel_spares
+handoff_top_dir := $(spares_top_dir)
+handoff_top_run := $(SIGNOFF_OUT)/das_top_spares
+handoff_flat_dir := $(checks_dir)/flat_spares
+handoff_spare_lists := $(spares_channel_dir)/spares.txt $(spares_top_dir)/spares.txt
 endif
 handoff_dir := build/handoff
 handoff_corners := slow typ fast
-handoff: $(channel_views) $(channel_dir)/6_final.gds $(handoff_top_dir)/6_final.gds $(call level_views,$(handoff_top_dir),das_top)
+handoff: $(call level_views,$(handoff_channel_dir),das_channel) $(handoff_channel_dir)/6_final.gds $(handoff_top_dir)/6_final.gds $(call level_views,$(handoff_top_dir),das_top) $(handoff_spare_lists)
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/das_channel $(handoff_dir)/das_top $(handoff_dir)/flat_timing
 	for level in das_channel das_top; do \
 	  if [ $$level = das_top ]; then level_dir=$(handoff_top_dir); run=$(handoff_top_run); \
-	  else level_dir=$(channel_dir); run=$(SIGNOFF_OUT)/das_channel; fi; \
+	  else level_dir=$(handoff_channel_dir); run=$(handoff_channel_run); fi; \
 	  cp $$level_dir/$$level.lef $(handoff_dir)/$$level/ || exit 1; \
 	  cp $$level_dir/6_final.gds $(handoff_dir)/$$level/$$level.gds || exit 1; \
 	  cp $$level_dir/6_final.v $(handoff_dir)/$$level/$$level.v || exit 1; \
@@ -143,6 +164,8 @@ handoff: $(channel_views) $(channel_dir)/6_final.gds $(handoff_top_dir)/6_final.
 	  grep -q "^flat timing .*: PASS" $(handoff_flat_dir)/$$session.log || { echo "no passing flat timing $$session in $(handoff_flat_dir)"; exit 1; }; \
 	  cp $(handoff_flat_dir)/$$session.log $(handoff_dir)/flat_timing/$$session.rpt; \
 	done
+	$(if $(handoff_spare_lists),cp $(spares_channel_dir)/spares.txt $(handoff_dir)/das_channel/das_channel_spares.txt)
+	$(if $(handoff_spare_lists),cp $(spares_top_dir)/spares.txt $(handoff_dir)/das_top/das_top_spares.txt)
 	echo "release $(HANDOFF_RELEASE)" > $(handoff_dir)/release.txt
 	cd $(handoff_dir) && find . -type f ! -name manifest.txt | sort | while read -r file; do \
 	  printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$${file#./}"; \

@@ -3,7 +3,7 @@ Interface specification
 
 The correlator has two levels. ``das_top`` takes the interleaved I/Q samples of four fibers, derotates each fiber by its own NCO, and feeds four copies of the channel partition ``das_channel``. Each channel correlates overlapping 1,024-sample segments against the code spectrum and returns a trace of 1,024 complex lags for every 512 samples. The top merges the four lag streams into one trace stream and holds the registers and the code-spectrum memory.
 
-This is the specification of release 1.1, which adds a report of samples dropped at the full sample FIFO (``STATUS[12]`` and ``IRQ_ENABLE[12]``) to release 1.0. The channel, every other register bit, every address and every port are unchanged. Where the two releases differ, the row or sentence names the release it belongs to.
+This is the specification of release 1.2. Release 1.1 added a report of samples dropped at the full sample FIFO (``STATUS[12]`` and ``IRQ_ENABLE[12]``) to release 1.0, and release 1.2 adds a revision field to ``ID`` (section Identification). The channel's function, every other register bit, every address and every port are unchanged. Where the releases differ, the row or sentence names the release it belongs to.
 
 All arithmetic below is two's complement. ``>>>`` is an arithmetic shift right. ``sat16(v)`` clamps ``v`` to [-32768, 32767] and ``sat8(v)`` to [-128, 127]. Every rounding in this document is round half up, ``(v + 2^(n-1)) >>> n``.
 
@@ -513,8 +513,8 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4441_5301
-     - identification
+     - 0x4441_5330 (1.0 and 1.1: 0x4441_5301)
+     - identification and revision, see section Identification
    * - 0x004
      - ``CONTROL``
      - RW
@@ -592,6 +592,33 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
 ``STATUS``, ``TRACES``, ``DROPS`` and ``SAMPLE_INDEX`` live on ``clk_core`` and are cleared by ``rst_core_n``, not by ``rst_axi_n``. A ``STATUS`` bit that is set and cleared in the same cycle stays set. A write of 1 to a ``STATUS`` bit clears it once, whatever the phase of ``clk_axi``. ``CONTROL``, ``IRQ_ENABLE``, ``SCALE`` and ``FREQ`` are cleared by ``rst_axi_n`` only, and reach the channels and NCOs within 3 core cycles of the write. A channel takes its ``SCALE`` at the ``sample_first`` that starts a trace, so neither a write nor ``rst_axi_n`` changes a trace in progress.
 
 A code-window access waits for the code server. While ``rst_core_n`` is asserted it waits until the core domain is out of reset, and a write that was already carried out when the reset came may be carried out again, with the same data.
+
+Identification
+--------------
+
+``ID`` tells software which layout a chip carries. It reads the same value after every reset and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+     - 1.0 and 1.1
+     - 1.2
+   * - [31:8]
+     - "DAS" in ASCII
+     - 0x444153
+     - 0x444153
+   * - [7:4]
+     - base-layer revision, changed only by a release with new base layers
+     - 0
+     - 3
+   * - [3:0]
+     - metal revision, changed by a release that changes metal and vias only
+     - 1
+     - 0
+
+Releases 1.0 and 1.1 both read 0x4441_5301, so ``ID`` cannot tell them apart. Software can only probe ``IRQ_ENABLE[12]``, which reads back a written 1 in release 1.1 and 0 in release 1.0. Release 1.2 reads 0x4441_5330, and the first metal-only release after it will read 0x4441_5331.
 
 Outcomes where requests meet
 ----------------------------

@@ -416,3 +416,56 @@ Release 1.1
 Release 1.1 reports samples dropped at the full sample FIFO in ``STATUS[12]`` (Interface specification, section Sample overflow). A drop only happens while ``clk_core`` is slow or stopped, or the front end runs fast, so the report crosses to ``clk_core`` by a two-phase handshake rather than a toggle, which a stopped clock would alias. The write side holds a request level and changes it only while it equals the acknowledge that returns through a ``das_sync`` on ``clk_smp``. A second ``das_sync`` carries the request into ``clk_core``, where a difference from the acknowledge register sets ``STATUS[12]``. A drop while a report is in flight sets a pending flip-flop, which sends one more report once the acknowledge is back. The whole report path is cleared by ``rst_core_n`` alone, so ``rst_smp_n`` cannot take back a report in flight.
 
 The change is a functional ECO on release 1.0's final top database, because the top is released and the channel is untouched. It adds ten flip-flops (four on ``clk_smp``, four on ``clk_core``, two on ``clk_axi``), each a scan flip-flop stitched into a chain of its own domain, and changes the next state of ``irq`` and of bit 12 of the bus read data. The new cells are placed in rows that placement left free in the column, beside the sample FIFO and the register file, with every other cell kept where it stands.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells at both levels and a metal-programmable revision field in ``ID`` (Interface specification, section Identification), so that a fix found after tape-out can change metal and vias only, and software can tell which layout a chip carries. No other function changes. Both are base-layer ECOs on the released databases: the channel's on release 1.0's final channel database, and the top's on release 1.1's final ECO top database. The channel's RTL is unchanged.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the gates that a fix is usually made from, all at the kit's smallest drive but the buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Tied inputs
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - 10 low
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 11 low
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1 low
+   * - ``sg13g2_sdfrbpq_1`` (the design's scan flip-flop with asynchronous reset)
+     - 2
+     - 8 low (D, SCD, SCE, CLK), 2 high (RESET_B)
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     -
+
+The thirteen gates and flip-flops have 30 inputs held low and 2 held high. The Liberty fanout limit of 8 also binds tie cells, so a group has four ``tielo`` and one ``tiehi``, 18 cells in all. No spare output drives a net, and the spare flip-flops are in no scan chain and on no clock net until a fix connects them. Every cell name starts with ``spare_`` and gives the group and the kind (``spare_g07_nand2_1_0``), so that an ECO finds them by query.
+
+Groups lie on a regular grid over each level's rows, so that every standard cell is within 200 um, measured as x plus y, of a complete group. On a grid of pitches px and py the farthest point from the nearest grid point is (px + py) / 2 away, so px + py must stay below 400 um, less the group's own extent. The channel core (1,251.36 x 941.22 um) therefore takes 7 x 5 groups at pitches of 178.8 and 188.2 um, at most 183.5 um from any point. At the top only the central column has rows. The 16 rows north of ``u_code`` are more than 200 um from any row south of it, so groups there join the placement group of that region before legalization, because the detailed placer keeps other cells out of it.
+
+The spares are placed in rows that the release left free, with every other cell locked, so no cell moves and none is removed (fill aside). Their supply pins are joined by ``global_connect`` before they are made dont_touch, because dont_touch keeps ``global_connect`` off a cell, and the stage fails if any spare has an open supply pin. The tie nets are the only new routing, but the router also takes up neighbours and clock trunks again, so the target for nets rerouted allows for that.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each bit of ``ID[3:0]`` is a net driven by a tie cell, with a tie cell of the other value placed beside it, and reaches the read-data register ``s_axi_rdata[k]_reg`` through gates that do not depend on its value. A bit then changes by a change of Metal1, Metal2 and their vias alone. A parameter alone is folded by synthesis, so the RTL puts the field behind the wrapper ``das_revision``, which instantiates both tie cells of each bit for synthesis (kept, and dont_touch in the layout) and drives the bit from the one that its parameter selects. Simulation sees the parameter. The ECO stage's cone comparison treats a tie-driven net as a constant, so it takes ``s_axi_rdata[3:0]_reg`` and the wrapper's ties as changed points and copied cells whatever its proof says. Its old netlist is release 1.1's synthesized netlist, so that release 1.1's ten overflow flip-flops are not new again.
+
+Metal-only procedure
+~~~~~~~~~~~~~~~~~~~~
+
+The first metal-only release will follow these steps on release 1.2's final databases. It is described here and has not been run.
+
+#. The RTL change and the new value of ``das_revision``'s parameter go into a patch under ``eco/``, applied after the release 1.2 patch. ``equiv`` then compares the new netlist with the patched RTL's synthesis, in which the bit is driven by the other tie.
+#. The fix is mapped by hand or by script onto spare cells found by query (``spare_*``), nearest first, and each revision bit that changes is moved to the other tie of its pair. No cell is added, moved or removed.
+#. On the final database, with its fill in place: ``global_route -start_incremental``, the spares' pins reconnected, ``odb::dbWire_destroy`` on every touched net, ``global_route -end_incremental`` and ``detailed_route``, then the GDS. Fill cells are base layers and stay as they are.
+#. The release's sign-off configuration keeps ``base_layers`` in its ``[frozen]`` table, which fails on any change to a cell or its place, fill included, and lists the metal layers that may change.
