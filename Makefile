@@ -48,8 +48,13 @@ das_top_eco-sources: $(eco_dir)/src/patches.txt
 eco-function: das_top_eco-sources
 	$(SIGNOFF) run signoff/das_top_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/das_top_eco-function
 
+# release 1.2's bench on its patched rtl, the same checks
+.PHONY: spares-function
+spares-function: das_top_spares-sources
+	$(SIGNOFF) run signoff/das_top_spares.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/das_top_spares-function
+
 # the test command of continuous integration
-CI_STEPS := model-test cases-check function eco-function xcheck xcheck-bad xcheck-eco das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check function eco-function spares-function xcheck xcheck-bad xcheck-eco das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
