@@ -507,12 +507,16 @@ proc claim_sites {inst id x y orient} {
 # nearest to the farthest of the cells that the group serves. the kit's
 # flip-flop is 35 sites wide, and in the densest rows such gaps are scarce
 set flop_candidates 40
-proc take_flop_pair {flops area centre_x centre_y cells} {
-  set width [[[lindex $flops 0] getMaster] getWidth]
+proc flop_places {area centre_x centre_y reach} {
+  set width [[master_of sdfrbpq_1] getWidth]
   set places {}
   foreach record [dict get $::area_rows $area] {
     lassign $record id y0 y1 orient origin site
     set y_mid [expr {($y0 + $y1) / 2}]
+    set dy [expr {abs($y_mid - $centre_y)}]
+    if {$dy > $reach} {
+      continue
+    }
     foreach gap [dict get $::free_sites $id] {
       lassign $gap gap_x0 gap_x1
       if {$gap_x1 - $gap_x0 < $width} {
@@ -525,18 +529,25 @@ proc take_flop_pair {flops area centre_x centre_y cells} {
       if {$x < $first} {
         continue
       }
-      set cost [expr {abs($x + $width / 2 - $centre_x) + abs($y_mid - $centre_y)}]
+      set cost [expr {abs($x + $width / 2 - $centre_x) + $dy}]
+      if {$cost > $reach} {
+        continue
+      }
       lappend places [list $cost $id $x $y0 $orient $y_mid]
       # a gap for two takes the second beside the first
       foreach other [list [expr {$x + $width}] [expr {$x - $width}]] {
-        if {$other >= $first && $other <= $last && ($other >= $x + $width || $other + $width <= $x)} {
-          set cost [expr {abs($other + $width / 2 - $centre_x) + abs($y_mid - $centre_y)}]
-          lappend places [list $cost $id $other $y0 $orient $y_mid]
+        if {$other >= $first && $other <= $last} {
+          lappend places [list [expr {abs($other + $width / 2 - $centre_x) + $dy}] $id $other $y0 $orient $y_mid]
           break
         }
       }
     }
   }
+  return $places
+}
+proc take_flop_pair {flops area centre_x centre_y cells} {
+  set width [[[lindex $flops 0] getMaster] getWidth]
+  set places [flop_places $area $centre_x $centre_y 1e15]
   set places [lrange [lsort -real -index 0 $places] 0 [expr {$::flop_candidates - 1}]]
   if {[llength $places] < 2} {
     error "no free places for two flip-flops in $area"
@@ -578,7 +589,7 @@ proc take_flop_pair {flops area centre_x centre_y cells} {
 set group_width [expr {max(2, [string length [expr {[llength $targets] + 9}]])}]
 set group_insts {}
 set next_group 0
-proc create_group {target {cells {}}} {
+proc create_group {target {cells {}} {fixed_flops {}}} {
   lassign $target target_x target_y area
   set group_name [format "spare_g%0*d" $::group_width $::next_group]
   incr ::next_group
@@ -590,8 +601,13 @@ proc create_group {target {cells {}}} {
   set by_width [lsort -integer -decreasing -index 1 [lmap member $::kind_members {
     list $member [[[dict get $insts $member] getMaster] getWidth]
   }]]
-  if {[llength $cells] > 0} {
-    set flops [lmap member $::kind_members {expr {[string match sdfrbpq_* $member] ? [dict get $insts $member] : [continue]}}]
+  set flops [lmap member $::kind_members {expr {[string match sdfrbpq_* $member] ? [dict get $insts $member] : [continue]}}]
+  if {[llength $fixed_flops] > 0} {
+    foreach flop $flops place $fixed_flops {
+      lassign $place cost id x y orient
+      claim_sites $flop $id $x $y $orient
+    }
+  } elseif {[llength $cells] > 0} {
     take_flop_pair $flops $area [dbu $target_x] [dbu $target_y] [lmap cell $cells {list [dbu [lindex $cell 0]] [dbu [lindex $cell 1]]}]
   }
   foreach item $by_width {
@@ -681,8 +697,155 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict set start_locations [$inst getName] [list $x $y [$inst getOrient]]
 }
+# cells with few flip-flop places near them come first: the cells whose
+# second nearest place is farthest get a group of their own, on the pair of
+# places that serves most such cells, ahead of the grid
+set seed_margin 40.0
+set small_reach 12.0
+set flop_width [[master_of sdfrbpq_1] getWidth]
+set tile 100.0
+proc place_tiles {area} {
+  set tiles {}
+  foreach record [dict get $::area_rows $area] {
+    lassign $record id y0 y1
+    set y_mid [um [expr {($y0 + $y1) / 2}]]
+    foreach gap [dict get $::free_sites $id] {
+      lassign $gap gap_x0 gap_x1
+      set count [expr {($gap_x1 - $gap_x0) / $::flop_width}]
+      if {$count < 1} {
+        continue
+      }
+      set low [expr {[um $gap_x0] + [um $::flop_width] / 2}]
+      set high [expr {[um $gap_x1] - [um $::flop_width] / 2}]
+      set key "[expr {int(($low + $high) / 2 / $::tile)}] [expr {int($y_mid / $::tile)}]"
+      dict lappend tiles $key [list $low $high $y_mid [expr {min($count, 2)}]]
+    }
+  }
+  return $tiles
+}
+set hardness {}
+set area_tiles {}
+foreach area [dict keys $areas] {
+  if {[llength [dict get $areas $area]] > 0} {
+    dict set area_tiles $area [place_tiles $area]
+  }
+}
+set index 0
+foreach cell $covered_cells {
+  lassign $cell x y
+  set area [area_of $x $y]
+  set tiles [dict get $area_tiles $area]
+  set first 1e18
+  set second 1e18
+  set tile_x [expr {int($x / $tile)}]
+  set tile_y [expr {int($y / $tile)}]
+  for {set i -2} {$i <= 2} {incr i} {
+    for {set j -2} {$j <= 2} {incr j} {
+      set key "[expr {$tile_x + $i}] [expr {$tile_y + $j}]"
+      if {![dict exists $tiles $key]} {
+        continue
+      }
+      foreach place [dict get $tiles $key] {
+        lassign $place low high y_mid count
+        set distance [expr {max(0, $low - $x, $x - $high) + abs($y_mid - $y)}]
+        for {set k 0} {$k < $count} {incr k} {
+          if {$distance < $first} {
+            set second $first
+            set first $distance
+          } elseif {$distance < $second} {
+            set second $distance
+          }
+        }
+      }
+    }
+  }
+  if {$second > $coverage_limit - $seed_margin} {
+    lappend hardness [list $index $second]
+  }
+  incr index
+}
+set hard_cells [lsort -real -decreasing -index 1 $hardness]
+puts [format "seeds: %d cells have their second flip-flop place beyond %.0f um" [llength $hard_cells] [expr {$coverage_limit - $seed_margin}]]
+set hard_covered {}
+set seed_groups {}
+foreach item $hard_cells {
+  lassign $item index second
+  if {[dict exists $hard_covered $index]} {
+    continue
+  }
+  lassign [lindex $covered_cells $index] x y
+  set area [area_of $x $y]
+  set places [flop_places $area [dbu $x] [dbu $y] [dbu [expr {$coverage_limit - $small_reach}]]]
+  set near {}
+  foreach other $hard_cells {
+    set other_index [lindex $other 0]
+    lassign [lindex $covered_cells $other_index] other_x other_y
+    if {![dict exists $hard_covered $other_index] && abs($other_x - $x) + abs($other_y - $y) <= 2 * $coverage_limit} {
+      lappend near [list $other_index [dbu $other_x] [dbu $other_y]]
+    }
+  }
+  set reach [dbu [expr {$coverage_limit - $small_reach}]]
+  set half [expr {$flop_width / 2}]
+  set best {}
+  set best_count -1
+  set best_cost 0
+  for {set i 0} {$i < [llength $places]} {incr i} {
+    lassign [lindex $places $i] cost_i id_i x_i y_i orient_i mid_i
+    for {set j [expr {$i + 1}]} {$j < [llength $places]} {incr j} {
+      lassign [lindex $places $j] cost_j id_j x_j y_j orient_j mid_j
+      if {$id_i == $id_j && abs($x_i - $x_j) < $flop_width} {
+        continue
+      }
+      set count 0
+      foreach other $near {
+        lassign $other other_index other_x other_y
+        if {abs($x_i + $half - $other_x) + abs($mid_i - $other_y) <= $reach
+            && abs($x_j + $half - $other_x) + abs($mid_j - $other_y) <= $reach} {
+          incr count
+        }
+      }
+      set cost [expr {max($cost_i, $cost_j)}]
+      if {$count > $best_count || ($count == $best_count && $cost < $best_cost)} {
+        set best [list [lindex $places $i] [lindex $places $j]]
+        set best_count $count
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq {}} {
+    continue
+  }
+  # the other cells of the group go halfway from the cell to the middle of
+  # the two flip-flops
+  lassign $best first_place second_place
+  set centre_x [expr {([um [expr {([lindex $first_place 2] + [lindex $second_place 2]) / 2 + $half}]] + $x) / 2}]
+  set centre_y [expr {([um [expr {([lindex $first_place 5] + [lindex $second_place 5]) / 2}]] + $y) / 2}]
+  set name [create_group [list $centre_x $centre_y $area] {} $best]
+  lappend seed_groups $name
+  set extremes [placed_extremes $name]
+  foreach other $near {
+    lassign [lindex $covered_cells [lindex $other 0]] other_x other_y
+    if {[group_distance $other_x $other_y $extremes] <= $coverage_limit} {
+      dict set hard_covered [lindex $other 0] 1
+    }
+  }
+  puts [format "seed %s: for the cell at %.1f %.1f, flip-flops %.1f um away, %d such cells served" $name $x $y [um $best_cost] $best_count]
+}
+
+# the grid's groups serve the cells nearest them that no seed serves
+set seed_extremes [lmap name $seed_groups {placed_extremes $name}]
 set served {}
 foreach cell $covered_cells {
+  if {[llength $seed_extremes] > 0} {
+    lassign $cell x y
+    set seed_distance 1e18
+    foreach extremes $seed_extremes {
+      set seed_distance [expr {min($seed_distance, [group_distance $x $y $extremes])}]
+    }
+    if {$seed_distance <= $coverage_limit} {
+      continue
+    }
+  }
   lassign $cell x y
   set best 0
   set best_distance 1e18
@@ -711,7 +874,7 @@ set targets_of [dict create]
 foreach name $new_groups target $targets {
   dict set targets_of $name $target
 }
-legalize_groups $new_groups
+legalize_groups [concat $seed_groups $new_groups]
 
 # how far legalization took each group from its target
 set largest 0.0
