@@ -30,8 +30,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# group contents, in the order their inputs take the tie cells, and the
-# rows of a group as it is laid out before legalization
+# group contents, in the order their inputs take the tie cells, and a
+# compact group in three rows, whose reach sets the grid
 set spare_kinds {sdfrbpq_1 2 nand2_1 2 nor2_1 2 inv_1 2 a21oi_1 1 o21ai_1 1 mux2_1 1 xor2_1 1 buf_4 1 tielo 4 tiehi 1}
 set spare_rows {
   {sdfrbpq_1_0 tielo_0 tiehi_0 nand2_1_0 nand2_1_1}
@@ -877,12 +877,10 @@ foreach name $new_groups target $targets {
 legalize_groups [concat $seed_groups $new_groups]
 
 # how far legalization took each group from its target
-set largest 0.0
 foreach name $new_groups {
   lassign [dict get $targets_of $name] target_x target_y
   set spread [group_distance $target_x $target_y [placed_extremes $name]]
   puts [format "legalized %s: farthest member %.1f um from its target" $name $spread]
-  set largest [expr {max($largest, $spread)}]
 }
 
 # coverage on the legal places, and a group more where it fails. a cell
