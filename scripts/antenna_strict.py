@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=float, default=200.0, help="ratio that fails, the kit's Ant.b")
+    parser.add_argument("--threads", type=int, help="klayout's threads, by default one a processor")
     args = parser.parse_args()
 
     kit_deck = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
@@ -73,8 +74,10 @@ def main():
     if os.path.exists(report):
         os.remove(report)
     with open(os.path.join(args.out, "klayout.log"), "w") as log:
-        status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
-                                  "-rd", f"report={report}"], stdout=log, stderr=subprocess.STDOUT)
+        command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}", "-rd", f"report={report}"]
+        if args.threads:
+            command += ["-rd", f"threads={args.threads}"]
+        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
     if status != 0 or not os.path.isfile(report):
         fail(f"klayout stopped with status {status}, see {args.out}/klayout.log")
 

@@ -29,19 +29,22 @@ if [ $# -gt 0 ]; then
   for patch_file in "$@"; do
     patch -s -d "$out/copy" -p1 < "$patch_file" || fail "$patch_file does not apply"
   done
-  files=$(for file in $files; do echo "$out/copy/$file"; done)
+  added=$(cd "$out/copy" && find rtl -name '*.sv' | sort | grep -v -x -F "$(printf '%s\n' $files)")
+  files=$(for file in $files $added; do echo "$out/copy/$file"; done)
 fi
 
 memories="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v
   $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-for file in $memories tests/models/sg13g2_clock_gates.v tests/models/sg13g2_rtl_cells.v; do
+# cell models beyond the wrappers' own, such as the tie cells of a later release
+models="tests/models/sg13g2_clock_gates.v tests/models/sg13g2_rtl_cells.v ${XCHECK_MODELS:-}"
+for file in $memories $models; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
 start=$(date +%s)
 iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s reset_xcheck_tb tests/reset_xcheck_tb.sv $files \
-  tests/models/sg13g2_clock_gates.v tests/models/sg13g2_rtl_cells.v $memories > "$out/iverilog.log" 2>&1 \
+  $models $memories > "$out/iverilog.log" 2>&1 \
   || { grep -v "sorry: constant selects\|cannot be synthesized" "$out/iverilog.log" | tail -20; fail "iverilog stopped"; }
 
 (cd "$out" && timeout "$timeout_seconds" vvp -n xcheck.vvp) > "$out/vvp.log" 2>&1

@@ -67,7 +67,67 @@ def read_liberty(path):
     return scan_cells, buffers, plain_flops
 
 
-def trace_chains(module, scan_cells, buffers):
+# clock pin of each flip-flop, and the tie cells
+def read_spare_pins(path):
+    text = open(path).read()
+    clock_pins = {}
+    ties = set()
+    for match in re.finditer(r"\n  cell \(\"?(\w+)\"?\) \{", text):
+        name = match.group(1)
+        end = text.find("\n  cell (", match.end())
+        body = text[match.end():end if end > 0 else len(text)]
+        clocked = re.search(r"\n\s*ff \([^{}]*\{[^{}]*clocked_on : \"!?(\w+)\"", body)
+        if clocked:
+            clock_pins[name] = clocked.group(1)
+            continue
+        functions = re.findall(r"direction : \"?output\"?;[^{}]*?function : \"([01])\"", body)
+        if functions and not re.search(r"direction : \"?input\"?;", body):
+            ties.add(name)
+    return clock_pins, ties
+
+
+def is_spare(name):
+    return name.rsplit(".", 1)[-1].startswith("spare_")
+
+
+# spare flip-flops stand outside every chain, each clock pin on a tie cell
+def check_spares(module, top, clock_pins, ties, on_chain):
+    drivers = {}
+    for cell_name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for pin, bits in cell["connections"].items():
+            if directions.get(pin) == "output":
+                for bit in bits:
+                    drivers.setdefault(bit, []).append((cell_name, cell["type"]))
+    for name, port in module["ports"].items():
+        if port["direction"] == "input":
+            for bit in port["bits"]:
+                drivers.setdefault(bit, []).append((f"port {name}", None))
+    counts = {}
+    tied = 0
+    problems = []
+    for cell_name, cell in sorted(module["cells"].items()):
+        if not is_spare(cell_name) or cell["type"] not in clock_pins:
+            continue
+        scope = cell_name.rsplit(".", 1)[0] if "." in cell_name else top
+        counts[scope] = counts.get(scope, 0) + 1
+        if cell_name in on_chain:
+            problems.append(f"spare flip-flop {cell_name} is on a scan chain")
+        pin = clock_pins[cell["type"]]
+        bits = cell["connections"].get(pin, [])
+        if len(bits) != 1 or not isinstance(bits[0], int):
+            problems.append(f"spare flip-flop {cell_name}: clock pin {pin} is on no net")
+            continue
+        found = drivers.get(bits[0], [])
+        if len(found) != 1 or found[0][1] not in ties:
+            named = ", ".join(name + (f" ({kind})" if kind else "") for name, kind in found[:3])
+            problems.append(f"spare flip-flop {cell_name}: clock pin {pin} is driven by {named or 'nothing'}, not by a tie cell")
+            continue
+        tied += 1
+    return counts, tied, problems
+
+
+def trace_chains(module, scan_cells, buffers, spares=frozenset()):
     sinks = {}
     for cell_name, cell in module["cells"].items():
         directions = cell.get("port_directions", {})
@@ -141,8 +201,8 @@ def trace_chains(module, scan_cells, buffers):
                 net = cell["connections"][pins["test_scan_out_inverted"]][0]
                 inverted ^= 1
         chains.append({"index": index, "start": start, "end": end, "length": len(flops), "inverted": inverted})
-    scan_flops = [name for name, cell in cells.items() if cell["type"] in scan_cells]
-    return chains, problems, len(scan_flops) - len(on_chain)
+    scan_flops = [name for name, cell in cells.items() if cell["type"] in scan_cells and name not in spares]
+    return chains, problems, len(set(scan_flops) - on_chain), on_chain
 
 
 # a walking one, an alternating pattern, the chain's index and a pseudo-random tail, different in every chain
@@ -205,6 +265,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--high", action="append", default=[])
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--spares", action="store_true", help="the netlist must carry spare flip-flops (cells named spare_)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
@@ -243,10 +304,20 @@ def main():
         if name not in module["ports"]:
             fail(f"{args.top} has no port {name}")
 
-    chains, problems, unchained = trace_chains(module, scan_cells, buffers)
-    unscanned = sum(1 for cell in module["cells"].values() if cell["type"] in plain_flops)
+    # spare flip-flops are counted apart from the chains
+    clock_pins, ties = read_spare_pins(STDCELL_LIB)
+    spares = {name for name, cell in module["cells"].items() if is_spare(name) and cell["type"] in clock_pins}
+    chains, problems, unchained, on_chain = trace_chains(module, scan_cells, buffers, spares)
+    unscanned = sum(1 for name, cell in module["cells"].items() if cell["type"] in plain_flops and name not in spares)
     print(f"{args.top}: {len(chains)} chains traced from the netlist, {sum(c['length'] for c in chains)} flip-flops on them, "
           f"{unchained} scan flip-flops on no chain, {unscanned} flip-flops without scan")
+    if spares or args.spares:
+        counts, tied, spare_problems = check_spares(module, args.top, clock_pins, ties, on_chain)
+        where = ", ".join(f"{scope} {count}" for scope, count in sorted(counts.items()))
+        print(f"{args.top}: {len(spares)} spare flip-flops set apart ({where or 'none'}), {tied} with the clock pin on a tie cell")
+        problems += spare_problems
+        if not spares:
+            problems.append("no spare flip-flop (a flip-flop named spare_) in the netlist")
     if unchained or unscanned:
         problems.append(f"full scan: {unchained} scan flip-flops on no chain, {unscanned} flip-flops without scan")
     for chain in chains:
