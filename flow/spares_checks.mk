@@ -3,22 +3,22 @@
 # release 1.2's databases, runs and layouts are read by content and never
 # built from here, so that no rule of this file can start a back end. a
 # missing one fails the check that reads it
-SPARES_CHANNEL_DB ?= build/das_channel_spares/6_final.odb
-SPARES_TOP_DB ?= build/das_top_spares/6_final.odb
-SPARES_CHANNEL_GDS ?= $(SPARES_CHANNEL_DB:.odb=.gds)
-SPARES_TOP_GDS ?= $(SPARES_TOP_DB:.odb=.gds)
-SPARES_CHANNEL_RUN ?= $(SIGNOFF_OUT)/das_channel_spares
-SPARES_TOP_RUN ?= $(SIGNOFF_OUT)/das_top_spares
-SPARES_CHECK_JOBS ?= 2
+SPARE_CHANNEL_DB ?= build/das_channel_spares/6_final.odb
+SPARE_TOP_DB ?= build/das_top_spares/6_final.odb
+SPARE_CHANNEL_GDS ?= $(SPARE_CHANNEL_DB:.odb=.gds)
+SPARE_TOP_GDS ?= $(SPARE_TOP_DB:.odb=.gds)
+SPARE_CHANNEL_RUN ?= $(SIGNOFF_OUT)/das_channel_spares
+SPARE_TOP_RUN ?= $(SIGNOFF_OUT)/das_top_spares
+SPARE_CHECK_JOBS ?= 2
 
 .PHONY: scan-check-das_channel-spares scan-check-das_top-spares xcheck-spares flat-timing-spares antenna-strict-spares
 
 # every chain, with the spare flip-flops counted apart
 scan-check-das_channel-spares:
-	$(scan_shift) --spares --top das_channel --netlist $(SPARES_CHANNEL_DB) --out $(checks_dir)/scan/das_channel_spares
+	$(scan_shift) --spares --top das_channel --netlist $(SPARE_CHANNEL_DB) --out $(checks_dir)/scan/das_channel_spares
 
 scan-check-das_top-spares:
-	$(scan_shift) --spares --top das_top --netlist $(SPARES_TOP_DB) --netlist $(SPARES_CHANNEL_DB) --out $(checks_dir)/scan/das_top_spares
+	$(scan_shift) --spares --top das_top --netlist $(SPARE_TOP_DB) --netlist $(SPARE_CHANNEL_DB) --out $(checks_dir)/scan/das_top_spares
 
 # four-state reset simulation of release 1.2's rtl, the rtl part of each
 # patch in order. the revision field instantiates the kit's tie cells
@@ -30,7 +30,7 @@ xcheck-spares: $(SPARES_TOP_PATCHES)
 
 # flat timing of the four instances on both release 1.2 extractions
 flat-timing-spares:
-	FLAT_TOP_RUN=$(SPARES_TOP_RUN) FLAT_CHANNEL_RUN=$(SPARES_CHANNEL_RUN) FLAT_JOBS=$(SPARES_CHECK_JOBS) \
+	FLAT_TOP_RUN=$(SPARE_TOP_RUN) FLAT_CHANNEL_RUN=$(SPARE_CHANNEL_RUN) FLAT_JOBS=$(SPARE_CHECK_JOBS) \
 	  scripts/flat_timing.sh $(checks_dir)/flat_spares
 
 # the stricter antenna deck on both layouts; the top's run takes about half
@@ -38,9 +38,9 @@ flat-timing-spares:
 antenna-strict-spares:
 	@failed=""; \
 	for level in das_channel das_top; do \
-	  if [ $$level = das_top ]; then gds=$(abspath $(SPARES_TOP_GDS)); else gds=$(abspath $(SPARES_CHANNEL_GDS)); fi; \
-	  echo "$(PYTHON) scripts/antenna_strict.py --gds $$gds --top $$level --threads $(SPARES_CHECK_JOBS)"; \
-	  $(PYTHON) scripts/antenna_strict.py --gds $$gds --top $$level --threads $(SPARES_CHECK_JOBS) \
+	  if [ $$level = das_top ]; then gds=$(abspath $(SPARE_TOP_GDS)); else gds=$(abspath $(SPARE_CHANNEL_GDS)); fi; \
+	  echo "$(PYTHON) scripts/antenna_strict.py --gds $$gds --top $$level --threads $(SPARE_CHECK_JOBS)"; \
+	  $(PYTHON) scripts/antenna_strict.py --gds $$gds --top $$level --threads $(SPARE_CHECK_JOBS) \
 	    --out $(abspath $(checks_dir))/antenna_strict_spares/$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "antenna-strict-spares: failed:$$failed"; exit 1; fi
