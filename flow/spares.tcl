@@ -399,6 +399,51 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
 }
+
+# with SPARES_KEEP_WIRES set, a site under a routed Metal1 shape of any net,
+# or under a clock net's Metal2, is taken too. at the top, groups on such
+# sites made the router take up about 970 neighbouring nets, clock nets
+# among them, and the core reset into u_ch2 lost 23 ps of setup
+if {[info exists ::env(SPARES_KEEP_WIRES)] && $::env(SPARES_KEEP_WIRES)} {
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_spans [list [$box yMin] [$box yMax]]
+  }
+  set row_spans [lsort -unique $row_spans]
+  set wire_margin [dbu 0.48]
+  set kept_shapes 0
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set layers [expr {[$net getSigType] eq "CLOCK" ? {Metal1 Metal2} : {Metal1}}]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$path_shape cget -layer] getName] ni $layers} {
+          continue
+        }
+        foreach span $row_spans {
+          lassign $span row_y0 row_y1
+          if {[$shape yMax] + $wire_margin > $row_y0 && [$shape yMin] - $wire_margin < $row_y1} {
+            dict lappend row_cells $row_y0 [list [expr {[$shape xMin] - $wire_margin}] [expr {[$shape xMax] + $wire_margin}]]
+          }
+        }
+        incr kept_shapes
+      }
+    }
+  }
+  puts "free sites: $kept_shapes wire shapes kept clear of the groups"
+}
 set free_sites {}
 set row_id 0
 dict for {area rows} $areas {

@@ -145,3 +145,58 @@ start = "build/das_channel/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
 reason = "release 1.2 adds spare groups, each cell tied and on no clock net, in rows that release 1.0 left free; every other cell and the clock tree are kept"
+
+# the eco's own targets, set from the plan and the stage's trial runs before
+# the run that is signed off: about 46 groups of 18 cells, where the plan's
+# 7 x 5 grid is topped up where a spare flip-flop finds no free place within
+# reach; no cell of the release moves or goes; five tie nets a group, with
+# room for the neighbours and trunks that the router takes up again; and
+# slack no worse than release 1.0's by more than 10 ps in each mode at the
+# slow and fast corners
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.055
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.141
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min = 1.259
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.036
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 5.079
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.141
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min = 8.144
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.036

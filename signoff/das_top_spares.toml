@@ -197,3 +197,59 @@ except = [
   "spare_*",
 ]
 reason = "release 1.2 adds spare groups in rows that release 1.1 left free, the revision field's tie cells and the new read-data cones of ID[3:0], and removes the gates of the old cones that nothing reads any more"
+
+# the eco's own targets, set from the plan and the stage's trial runs before
+# the run that is signed off: the revision's 8 tie cells and about 231 cone
+# gates, about 70 groups of 18 cells in the column and north of u_code, and a
+# few antenna diodes; no cell of release 1.1 moves, and only the 186 swept
+# gates and hold buffers of the old read-data cones go; the new nets, the
+# changed ones and the neighbours and trunks that the router takes up again;
+# and slack no worse than release 1.1's by more than 10 ps in each mode at
+# the slow and fast corners
+[[goal]]
+figure = "cells_added"
+max = 1600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 186
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.088
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.156
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min = 2.548
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.061
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 12.771
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.156
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min = 16.964
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.061
