@@ -8,8 +8,15 @@ ABC restructures the whole flattened netlist after any change.
 
 usage: python3 flow/eco_cones.py --old OLD.v --new NEW.v --liberty LIB
          [--liberty LIB ...] --out DIR [--jobs N]
+         [--changed POINT ...] [--named-leaf PATTERN ...]
+
+--changed takes a point as changed whatever the proof says. --named-leaf
+keeps the tie cells whose names match out of the constants: they are leaves
+matched by name, and those that the old netlist lacks are copied as cells,
+loaded or not.
 """
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -60,8 +67,9 @@ def split_top(text):
 
 
 class Netlist:
-    def __init__(self, path, directions):
+    def __init__(self, path, directions, named=()):
         self.directions = directions
+        self.named = named
         self.widths = {}
         self.ports = {}
         self.cells = {}
@@ -168,6 +176,9 @@ class Netlist:
                     else:
                         self.inputs.setdefault(name, []).append((pin_bit, net))
 
+    def is_named(self, name):
+        return self.cells[name][0].startswith("sg13g2_tie") and any(fnmatch.fnmatchcase(name, pattern) for pattern in self.named)
+
     def is_leaf_cell(self, name):
         master = self.cells[name][0]
         return (master.startswith("sg13g2_df") or master.startswith("sg13g2_sdf") or re.match(r"sg13g2_dl[hl]", master)
@@ -183,6 +194,8 @@ class Netlist:
         if net in self.driver:
             name, pin = self.driver[net]
             master = self.cells[name][0]
+            if self.is_named(name):
+                return f"inst:{name}/{pin}"
             if master == "sg13g2_tiehi":
                 return "const:1"
             if master == "sg13g2_tielo":
@@ -358,12 +371,17 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--changed", action="append", default=[])
+    parser.add_argument("--named-leaf", action="append", default=[])
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
     directions = read_liberty_directions(arguments.liberty)
-    old = Netlist(arguments.old, directions)
-    new = Netlist(arguments.new, directions)
+    old = Netlist(arguments.old, directions, arguments.named_leaf)
+    new = Netlist(arguments.new, directions, arguments.named_leaf)
+    named = sorted(name for name in new.cells if new.is_named(name) and name not in old.cells)
+    if arguments.named_leaf and not any(new.is_named(name) for name in new.cells):
+        raise SystemExit(f"no tie cell of the new netlist matches {' '.join(arguments.named_leaf)}")
     structure = Structure()
     old_memo, new_memo = {}, {}
     old_sinks = old.sinks()
@@ -391,6 +409,13 @@ def main():
             candidates.append((point, old_sinks[point], new_net))
     verdicts = prove(candidates, old, new, arguments.liberty[0], arguments.out, arguments.jobs)
     changed = [point for point, verdict in verdicts.items() if verdict == "changed"]
+    forced = {}
+    for point in arguments.changed:
+        if point not in new_sinks:
+            raise SystemExit(f"changed point {point} is not a point of the new netlist")
+        forced[point] = verdicts.get(point, "same structure")
+        if point not in changed:
+            changed.append(point)
     for point in changed:
         if point.endswith("/CLK"):
             raise SystemExit(f"the clock of {point} changed, which the ECO does not support")
@@ -417,7 +442,10 @@ def main():
     def copy(net, reuse):
         leaf = new.leaf(net)
         if leaf is not None:
-            if not leaf.startswith("inst:") or leaf[5:].rpartition("/")[0] not in added:
+            source = leaf[5:].rpartition("/")[0] if leaf.startswith("inst:") else None
+            if source in named:
+                gates[source] = new.cells[source]
+            elif source not in added:
                 leaves[net] = leaf
             return
         if reuse:
@@ -435,6 +463,8 @@ def main():
 
     for point, net, reuse in copies:
         copy(net, reuse)
+    for name in named:
+        gates.setdefault(name, new.cells[name])
     for net, leaf in leaves.items():
         if leaf.startswith("undriven:"):
             raise SystemExit(f"cone leaf {net} has no driver")
@@ -451,7 +481,9 @@ def main():
             connections = " ".join(f"{pin} {tcl_word(new.resolve(nets[0]))}" for pin, nets in sorted(pins.items()) if pin != "CLK")
             handle.write(f"register {tcl_word(name)} {master} {tcl_word(reference[0])} {{{connections}}}\n")
         for name, (master, pins) in sorted(gates.items()):
-            connections = " ".join(f"{pin} {tcl_word(new.resolve(nets[0]))}" for pin, nets in sorted(pins.items()))
+            # an output that drives nothing may be left open in the netlist
+            connections = " ".join(f"{pin} {tcl_word(new.resolve(nets[0]) if nets else f'{name}.{pin}')}"
+                                   for pin, nets in sorted(pins.items()))
             handle.write(f"cell {tcl_word(name)} {master} {{{connections}}}\n")
         for net, leaf in sorted(list(leaves.items()) + list(anchors.items())):
             kind, _, reference = leaf.partition(":")
@@ -477,8 +509,19 @@ def main():
         report.write(f"\npoints of other structure: {len(candidates)}, proved equal: "
                      f"{sum(1 for verdict in verdicts.values() if verdict == 'equal')}, changed: {len(changed)}\n")
         for point in changed:
-            report.write(f"  changed {point}\n")
+            if point in forced:
+                report.write(f"  changed {point} (taken as changed, proof: {forced[point]})\n")
+            else:
+                report.write(f"  changed {point}\n")
         report.write(f"\ncone copy: {len(gates)} gates, {len(leaves)} leaves, {len(anchors)} reset nets joined in place\n")
+        if arguments.named_leaf:
+            loaded = {net for pins in new.inputs.values() for _, net in pins}
+            loaded.update(new.resolve(bit) for bit, kind in new.port_bits.items() if kind == "output")
+            unloaded = [name for name in named
+                        if not any(new.resolve(net) in loaded for nets in new.cells[name][1].values() for net in nets)]
+            report.write(f"named tie cells copied: {len(named)}, {len(unloaded)} of them driving nothing\n")
+            for name in named:
+                report.write(f"  {name} ({new.cells[name][0]}{', drives nothing' if name in unloaded else ''})\n")
     with open(f"{arguments.out}/cones.rpt") as report:
         sys.stdout.write(report.read())
 

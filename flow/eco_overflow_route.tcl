@@ -2,7 +2,12 @@ set clock_tree_built 1
 source flow/load.tcl
 set_thread_count $backend_threads
 read_partition_timing
-load_checkpoint $build_dir/2_eco_place.odb
+# the placement stage's checkpoint, or the one that ECO_ROUTE_IN names
+set route_in 2_eco_place
+if {[info exists ::env(ECO_ROUTE_IN)]} {
+  set route_in $::env(ECO_ROUTE_IN)
+}
+load_checkpoint $build_dir/$route_in.odb
 set_routing_layers -signal [join $route_layers -]
 
 # detailed route of the nets that lost their wires, antennas as in the

@@ -80,9 +80,41 @@ foreach record $registers {
   dict set register_insts $name $inst
   lappend new_insts $inst
 }
+# new names start with ECO_PREFIX, so that a second eco on a database that
+# holds the first one's cells and nets takes names of its own
+set prefix eco
+if {[info exists ::env(ECO_PREFIX)]} {
+  set prefix $::env(ECO_PREFIX)
+}
+
+# cells that ECO_NAMED_CELLS matches keep their synthesis names, and so do
+# the nets they drive, so that a later metal change finds them by name
+set named_patterns {}
+if {[info exists ::env(ECO_NAMED_CELLS)]} {
+  set named_patterns $::env(ECO_NAMED_CELLS)
+}
+proc is_named {name} {
+  foreach pattern $::named_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set named_insts {}
+set named_outputs {}
 foreach record $gates {
   lassign $record name master pins
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_[new_name $name]]
+  if {[is_named $name]} {
+    if {[$block findInst [db_name $name]] ne "NULL"} {
+      error "$name is in the database already"
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
+    dict set named_insts $name $inst
+    lappend named_outputs {*}[dict values $pins]
+  } else {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_[new_name $name]]
+  }
   dict set created $name $inst
   lappend new_insts $inst
 }
@@ -94,11 +126,14 @@ set register_outputs {}
 foreach record $registers {
   dict set register_outputs [dict get [lindex $record end] Q] 1
 }
+foreach name $named_outputs {
+  dict set register_outputs $name 1
+}
 proc cone_net {name} {
   if {[dict exists $::nets $name]} {
     return [dict get $::nets $name]
   }
-  set net_name eco_net_[new_name $name]
+  set net_name ${::prefix}_net_[new_name $name]
   if {[dict exists $::register_outputs $name] && [$::block findNet [db_name $name]] eq "NULL"} {
     set net_name [db_name $name]
   }
@@ -165,8 +200,8 @@ foreach load $leaf_loads {
     continue
   }
   set master [expr {[lindex $leaf 1] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_tie_$tie_count]
-  set net [odb::dbNet_create $block eco_tie_net_$tie_count]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_tie_$tie_count]
+  set net [odb::dbNet_create $block ${prefix}_tie_net_$tie_count]
   [$tie findITerm [expr {[lindex $leaf 1] ? "L_HI" : "L_LO"}]] connect $net
   $iterm connect $net
   lappend new_insts $tie
@@ -300,6 +335,24 @@ dict for {name net} $nets {
     }
   }
 }
+# a named cell that drives nothing starts beside the named cell of its own
+# scope that does: the other-value tie of a revision bit beside its partner
+proc name_scope {name} {
+  string range $name 0 [expr {[string last . $name] - 1}]
+}
+dict for {name inst} $named_insts {
+  if {[dict exists $neighbours [$inst getName]]} {
+    continue
+  }
+  dict for {other other_inst} $named_insts {
+    if {$other ne $name && [name_scope $other] eq [name_scope $name] && [dict exists $neighbours [$other_inst getName]]} {
+      dict lappend neighbours [$inst getName] $other_inst
+    }
+  }
+  if {![dict exists $neighbours [$inst getName]]} {
+    error "named cell $name drives nothing and has no partner in [name_scope $name]"
+  }
+}
 set positions {}
 set sum_x 0
 set sum_y 0
@@ -351,6 +404,18 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 global_connect
+
+# dont_touch only once the supplies are joined, because it keeps
+# global_connect off a cell
+dict for {name inst} $named_insts {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "$name/[[$iterm getMTerm] getName] has no supply net"
+    }
+  }
+  $inst setDoNotTouch 1
+  puts "dont_touch: $name"
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -450,6 +515,71 @@ proc buffer_tree {net} {
   return $tree
 }
 estimate_parasitics -placement
+
+# a leaf whose net and buffer tree lack room for all its new loads drives
+# them through a buffer of its own where ECO_LEAF_BUFFER names a master:
+# the read-data cones of ID[3:0] take up to seven loads of address bits
+# whose nets carry six already
+if {[info exists ::env(ECO_LEAF_BUFFER)]} {
+  set leaf_buffer_master [[ord::get_db] findMaster $::env(ECO_LEAF_BUFFER)]
+  set by_leaf {}
+  foreach load $leaf_loads {
+    dict lappend by_leaf [lindex $load 1] [lindex $load 0]
+  }
+  set kept {}
+  set leaf_buffers {}
+  dict for {leaf iterms} $by_leaf {
+    set room 0
+    foreach net [buffer_tree [leaf_net $leaf]] {
+      incr room [expr {max(0, $max_fanout - [net_loads $net])}]
+    }
+    if {$room >= [llength $iterms]} {
+      foreach iterm $iterms {
+        lappend kept [list $iterm $leaf]
+      }
+      continue
+    }
+    if {[llength $iterms] > $max_fanout} {
+      error "leaf $leaf takes [llength $iterms] new loads, more than one buffer drives"
+    }
+    set number [llength $leaf_buffers]
+    set buffer [odb::dbInst_create $block $leaf_buffer_master ${prefix}_leaf_buffer_$number]
+    set net [odb::dbNet_create $block ${prefix}_leaf_net_$number]
+    [$buffer findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      $iterm connect $net
+      lassign [inst_xy [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    lappend leaf_buffers $buffer
+    lappend kept [list [$buffer findITerm A] $leaf]
+    puts "leaf buffer: [$buffer getName] drives [llength $iterms] loads of $leaf, whose tree has room for $room"
+  }
+  set leaf_loads $kept
+  if {[llength $leaf_buffers] > 0} {
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $leaf_buffers $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    estimate_parasitics -placement
+  }
+}
+
 foreach load $leaf_loads {
   lassign $load iterm leaf
   set inst [$iterm getInst]
