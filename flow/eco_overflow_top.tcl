@@ -340,6 +340,7 @@ dict for {name net} $nets {
 proc name_scope {name} {
   string range $name 0 [expr {[string last . $name] - 1}]
 }
+set named_partners {}
 dict for {name inst} $named_insts {
   if {[dict exists $neighbours [$inst getName]]} {
     continue
@@ -347,6 +348,7 @@ dict for {name inst} $named_insts {
   dict for {other other_inst} $named_insts {
     if {$other ne $name && [name_scope $other] eq [name_scope $name] && [dict exists $neighbours [$other_inst getName]]} {
       dict lappend neighbours [$inst getName] $other_inst
+      dict set named_partners $name $other_inst
     }
   }
   if {![dict exists $neighbours [$inst getName]]} {
@@ -429,6 +431,49 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# legalization of some cells with every other cell locked
+proc legalize_alone {insts} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# each partner-less named cell then tries its partner's right and left
+# edges, legalized alone, and keeps the nearer place: the revision's ties
+# all start at one place, and the first legalization left a pair up to
+# 10 um apart
+dict for {name partner} $named_partners {
+  set inst [dict get $named_insts $name]
+  set best {}
+  foreach side {right left} {
+    set box [$partner getBBox]
+    set x [expr {$side eq "right" ? [$box xMax] : [$box xMin] - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x [$box yMin]
+    legalize_alone [list $inst]
+    lassign [inst_xy $inst] inst_x inst_y
+    lassign [inst_xy $partner] partner_x partner_y
+    set distance [expr {abs($inst_x - $partner_x) + abs($inst_y - $partner_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  lassign $best distance location orient
+  $inst setLocation {*}$location
+  $inst setOrient $orient
+  puts [format "beside: %s %.2f um from %s" $name [ord::dbu_to_microns [expr {round($distance)}]] [$partner getName]]
+}
+if {[dict size $named_partners] > 0} {
+  check_placement -verbose
+}
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
   puts [format "placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
@@ -564,17 +609,7 @@ if {[info exists ::env(ECO_LEAF_BUFFER)]} {
   set leaf_loads $kept
   if {[llength $leaf_buffers] > 0} {
     global_connect
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $leaf_buffers $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    legalize_alone $leaf_buffers
     check_placement -verbose
     estimate_parasitics -placement
   }

@@ -135,11 +135,12 @@ revision-query: $(spares_top_dir)/6_final.odb
 	REVISION_DB=$< $(openroad_run) scripts/revision_query.tcl 2>&1 | tee $(revision_query_dir)/query.log; \
 	exit $${PIPESTATUS[0]}
 
-# the query must fail on the final database with bit 2's other tie removed
+# the query must fail on the final database with bit 2's other tie removed,
+# which takes its dont_touch off first
 revision-query-bad: $(spares_top_dir)/6_final.odb
 	@mkdir -p $(revision_query_dir)
 	@printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
-	  'odb::dbInst_destroy [$$block findInst {u_regs.u_revision.g_bit\[2\].u_high}]' \
+	  'set inst [$$block findInst {u_regs.u_revision.g_bit\[2\].u_high}]' '$$inst setDoNotTouch 0' 'odb::dbInst_destroy $$inst' \
 	  'write_db $(revision_query_dir)/no_high_2.odb' > $(revision_query_dir)/no_high_2.tcl
 	@$(openroad_run) $(revision_query_dir)/no_high_2.tcl > $(revision_query_dir)/no_high_2.log 2>&1
 	@REVISION_DB=$(revision_query_dir)/no_high_2.odb $(openroad_run) scripts/revision_query.tcl > $(revision_query_dir)/bad.log 2>&1; \

@@ -3,7 +3,8 @@ set block [ord::get_db_block]
 set bits 4
 set revision_scope u_regs.u_revision.g_bit
 set read_register s_axi_rdata
-# the other-value tie counts as beside its partner within this distance
+# the other-value tie counts as beside its partner within this distance,
+# centre to centre as x plus y: a few sites or the next row
 set beside_limit 10.0
 
 proc um {dbu} {
