@@ -400,11 +400,44 @@ foreach inst [$block getInsts] {
   dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# with SPARES_KEEP_WIRES set, a site under a routed Metal1 shape of any net,
-# or under a clock net's Metal2, is taken too. at the top, groups on such
-# sites made the router take up about 970 neighbouring nets, clock nets
-# among them, and the core reset into u_ch2 lost 23 ps of setup
-if {[info exists ::env(SPARES_KEEP_WIRES)] && $::env(SPARES_KEEP_WIRES)} {
+# with SPARES_KEEP_WIRES set, a site under a routed Metal1 or Metal2 shape
+# of a clock net, or of the buffer trees into the partitions' rst_core_n and
+# scan_en pins, is taken too, and with it set to all, also one under any
+# Metal1 shape. at the top, groups on such sites made the router take up
+# about 970 neighbouring nets, clock nets among them, and the core reset
+# into u_ch2 lost 23 ps of setup
+set keep_wires [expr {[info exists ::env(SPARES_KEEP_WIRES)] ? $::env(SPARES_KEEP_WIRES) : ""}]
+if {$keep_wires ne ""} {
+  set kept_nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin {rst_core_n scan_en} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pending [list [$iterm getNet]]
+      while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $kept_nets [$net getName]]} {
+          continue
+        }
+        dict set kept_nets [$net getName] 1
+        foreach driver [$net getITerms] {
+          set master [[[$driver getInst] getMaster] getName]
+          if {[$driver isOutputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+            set input [[$driver getInst] findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+              lappend pending [$input getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "free sites: [dict size $kept_nets] nets of the partitions' reset and scan enable trees kept clear"
   set row_spans {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -424,7 +457,13 @@ if {[info exists ::env(SPARES_KEEP_WIRES)] && $::env(SPARES_KEEP_WIRES)} {
     if {$wire eq "NULL"} {
       continue
     }
-    set layers [expr {[$net getSigType] eq "CLOCK" ? {Metal1 Metal2} : {Metal1}}]
+    if {[$net getSigType] eq "CLOCK" || [dict exists $kept_nets [$net getName]]} {
+      set layers {Metal1 Metal2}
+    } elseif {$keep_wires eq "all"} {
+      set layers {Metal1}
+    } else {
+      continue
+    }
     $path_itr begin $wire
     while {[$path_itr getNextPath $path]} {
       while {[$path_itr getNextShape $path_shape]} {

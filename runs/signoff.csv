@@ -12,6 +12,19 @@ das_channel,setup_slack_ns,0.065053
 das_channel,synth_cells,18017
 das_channel,timed_endpoints,8590
 das_channel,wire_length_um,804670
+das_channel_spares,bench_trace_rate_hz,9765.62
+das_channel_spares,cell_area_um2,317966
+das_channel_spares,core_area_um2,1.17781e+06
+das_channel_spares,die_area_um2,1.21142e+06
+das_channel_spares,excepted_endpoints,0
+das_channel_spares,exceptions,2
+das_channel_spares,hold_slack_ns,0.046715
+das_channel_spares,period_ns,8.695
+das_channel_spares,power_mw,19.6576
+das_channel_spares,setup_slack_ns,0.066893
+das_channel_spares,synth_cells,18017
+das_channel_spares,timed_endpoints,8590
+das_channel_spares,wire_length_um,818251
 das_top,bench_trace_rate_hz,9765.62
 das_top,cell_area_um2,648145
 das_top,core_area_um2,6.60601e+06
