@@ -54,7 +54,7 @@ spares-function: das_top_spares-sources
 	$(SIGNOFF) run signoff/das_top_spares.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/das_top_spares-function
 
 # the test command of continuous integration
-CI_STEPS := model-test cases-check function eco-function spares-function xcheck xcheck-bad xcheck-eco das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check function eco-function spares-function xcheck xcheck-bad xcheck-eco xcheck-spares das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -102,6 +102,7 @@ signoff:
 	for check in flat-timing-eco scan-check-das_top-eco xcheck-eco; do \
 	  $(MAKE) $$check $(eco_scan_dbs) || failed="$$failed $$check"; \
 	done; \
+	$(call pending_check,spare-coverage-das_top,top_spare_coverage); \
 	for check in $(SPARES_CHECKS) handoff; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \

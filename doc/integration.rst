@@ -547,3 +547,38 @@ The lengths are those of the scan shift check on the ECO top (``make scan-check-
    * - verdict
      - SIGNOFF PASS, 32 checks (T7)
      - PASS (F4)
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare groups to both levels and a revision field to ``ID`` (Interface specification, section Identification), each as an ECO on the released database of its level. The outlines, ports, pins and their order, the power grids, the clock trees and the place of every cell that release 1.2 shares with the release before it are unchanged, as the ``frozen`` checks of S10 and T10 confirm. The channel's abstract is release 1.0's in every pin and obstruction, so the top keeps its channel master, and its Liberty views differ from release 1.0's by at most 24 ps at the slow corner (section Release 1.2 of the runs, E2).
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, two ``sg13g2_sdfrbpq_1``, four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every input is tied, a flip-flop's ``RESET_B`` high and its other inputs, the clock included, low. No output drives a net, and the spare flip-flops are in no scan chain and on no clock net. A cell's name gives its group and kind, for example ``spare_g07_nand2_1_0``, so a fix finds the spares by the pattern ``spare_*``. The gates, ties and tie nets are dont_touch in the database, the flip-flops are not, because a dont_touch flip-flop stops the clock tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Largest distance from a cell to a complete group (x plus y)
+   * - ``das_channel``, in each of the four copies
+     - 46
+     - 828
+     - 198.5 um (E2)
+   * - ``das_top``, in the column
+     - see the runs (E3)
+     -
+     -
+
+A fix made in metal only takes the spares nearest the logic it changes, disconnects their inputs from the tie nets, wires them in on Metal1 and Metal2 and their vias, and leaves the cells and the fill where they are. A spare flip-flop takes its clock from a leaf net of its domain and its scan input from a chain. The hand-off views list every spare cell in ``das_channel/das_channel_spares.txt`` and ``das_top/das_top_spares.txt``, one line a cell: group, kind, instance, and the cell's origin in um in the level's own coordinates. The channel's list holds each copy once, to be mirrored as the instance is placed (Outline).
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each bit of ``ID[3:0]`` is a net driven by a tie cell of ``das_revision`` (``u_regs.u_revision.g_bit[k].u_low`` or ``u_high``), with the tie of the other value placed within 10 um of it, and reaches ``s_axi_rdata[k]_reg`` through gates whose structure does not depend on its value. Moving a bit to the other tie is a change of Metal1, Metal2 and their vias. ``make revision-query`` prints each bit's tie, its partner and the path on the final top database.
+
+``make handoff`` builds release 1.2's views, with the channel's views from ``build/das_channel_spares`` and the top's from ``build/das_top_spares``. ``HANDOFF_RELEASE=1.1`` and ``HANDOFF_RELEASE=1.0`` build the earlier releases' views. ``release.txt`` names the release.

@@ -399,90 +399,6 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
 }
-
-# with SPARES_KEEP_WIRES set, a site under a routed Metal1 or Metal2 shape
-# of a clock net, or of the buffer trees into the partitions' rst_core_n and
-# scan_en pins, is taken too, and with it set to all, also one under any
-# Metal1 shape. at the top, groups on such sites made the router take up
-# about 970 neighbouring nets, clock nets among them, and the core reset
-# into u_ch2 lost 23 ps of setup
-set keep_wires [expr {[info exists ::env(SPARES_KEEP_WIRES)] ? $::env(SPARES_KEEP_WIRES) : ""}]
-if {$keep_wires ne ""} {
-  set kept_nets {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pin {rst_core_n scan_en} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pending [list [$iterm getNet]]
-      while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        if {[dict exists $kept_nets [$net getName]]} {
-          continue
-        }
-        dict set kept_nets [$net getName] 1
-        foreach driver [$net getITerms] {
-          set master [[[$driver getInst] getMaster] getName]
-          if {[$driver isOutputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
-            set input [[$driver getInst] findITerm A]
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-              lappend pending [$input getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  puts "free sites: [dict size $kept_nets] nets of the partitions' reset and scan enable trees kept clear"
-  set row_spans {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend row_spans [list [$box yMin] [$box yMax]]
-  }
-  set row_spans [lsort -unique $row_spans]
-  set wire_margin [dbu 0.48]
-  set kept_shapes 0
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK" || [dict exists $kept_nets [$net getName]]} {
-      set layers {Metal1 Metal2}
-    } elseif {$keep_wires eq "all"} {
-      set layers {Metal1}
-    } else {
-      continue
-    }
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path]} {
-      while {[$path_itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia] || [[$path_shape cget -layer] getName] ni $layers} {
-          continue
-        }
-        foreach span $row_spans {
-          lassign $span row_y0 row_y1
-          if {[$shape yMax] + $wire_margin > $row_y0 && [$shape yMin] - $wire_margin < $row_y1} {
-            dict lappend row_cells $row_y0 [list [expr {[$shape xMin] - $wire_margin}] [expr {[$shape xMax] + $wire_margin}]]
-          }
-        }
-        incr kept_shapes
-      }
-    }
-  }
-  puts "free sites: $kept_shapes wire shapes kept clear of the groups"
-}
 set free_sites {}
 set row_id 0
 dict for {area rows} $areas {
@@ -1067,11 +983,12 @@ if {$open_supplies > 0} {
   error "$open_supplies spare supply pins are open"
 }
 
-# dont_touch on the gates, the ties and the tie nets, so that repair leaves
-# them. the flip-flops stay free, because a dont_touch flip-flop stops the
-# clock tree builder (ODB-0370) in a later stage that builds one; their
-# pins are held by the dont_touch tie nets
-set tie_nets 0
+# dont_touch on the gates and the ties, so that repair leaves them. the
+# flip-flops stay free, because a dont_touch flip-flop stops the clock tree
+# builder (ODB-0370) in a later stage that builds one. the tie nets stay
+# free too: a tie net across a group is long enough to need an antenna
+# diode, and the repair stops on a dont_touch net (ODB-0373)
+set tie_nets {}
 dict for {name insts} $group_insts {
   dict for {member inst} $insts {
     if {![string match sdfrbpq_* $member]} {
@@ -1079,13 +996,13 @@ dict for {name insts} $group_insts {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        incr tie_nets
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set tie_nets [$net getName] 1
       }
     }
   }
 }
+set tie_nets [dict size $tie_nets]
 
 if {$spares_global_route} {
   global_route -end_incremental -congestion_report_file $build_dir/spares_congestion.rpt

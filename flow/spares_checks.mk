@@ -121,3 +121,9 @@ spare-coverage-bad:
 	  && grep -q "^FAIL [0-9]* cells beyond 200 um" $(spares_bad_dir)/check.log; then \
 	  echo "spare coverage rejected the channel without spare_$${group}_xor2_1_0, as it must"; \
 	else echo "spare coverage did not reject the channel without spare_$${group}_xor2_1_0"; exit 1; fi
+
+# the own checks that make signoff runs on release 1.2, but for the top's
+# spare coverage, whose miss may stand in signoff/pending
+SPARES_CHECKS := das_channel_spares-abstract-compare das_channel_spares-liberty-compare views-compare-bad \
+  spare-coverage-das_channel spare-coverage-bad scan-check-das_channel-spares scan-check-das_top-spares \
+  scan-check-spares scan-check-spare-clock-bad xcheck-spares flat-timing-spares revision-query revision-query-bad

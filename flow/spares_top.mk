@@ -86,7 +86,7 @@ endef
 
 # spare groups in the rows left free, the north_pins region included
 $(eval $(call spares_top_stage,2_spares,2_eco_place,flow/spares.tcl,flow/spares_top.mk,$(spares_top_env) \
-  SPARES_IN=$(spares_top_dir)/2_eco_place.odb SPARES_OUT=$(spares_top_dir)/2_spares.odb SPARES_LIST=$(spares_top_dir)/spares.txt SPARES_KEEP_WIRES=clock))
+  SPARES_IN=$(spares_top_dir)/2_eco_place.odb SPARES_OUT=$(spares_top_dir)/2_spares.odb SPARES_LIST=$(spares_top_dir)/spares.txt))
 
 # incremental routing and repair by release 1.1's scripts: setup in func at
 # the slow corner, hold in func and in shift at the fast corner

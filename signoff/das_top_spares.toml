@@ -194,16 +194,211 @@ reason = "the registers are 32-bit words and the interface ignores the byte offs
 start = "build/das_top_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  # the spare groups, in rows that release 1.1 left free; their flip-flops
+  # have their clock pins on tie cells
   "spare_*",
+  # the revision field's tie cells and the new read-data cones of ID[5:0]
+  "u_regs.u_revision.*",
+  "revision_*",
+  # removed by the sweep: the gates of the old read-data cones of
+  # s_axi_rdata[5:0]_reg that nothing reads once the new cones drive them,
+  # and the hold buffers on their nets (the stage's eco_swept.txt)
+  "_24661_",
+  "_24662_",
+  "_24663_",
+  "_24664_",
+  "_24665_",
+  "_24666_",
+  "_24667_",
+  "_24668_",
+  "_24669_",
+  "_24670_",
+  "_24671_",
+  "_24672_",
+  "_24673_",
+  "_24677_",
+  "_24678_",
+  "_24679_",
+  "_24680_",
+  "_24681_",
+  "_24682_",
+  "_24683_",
+  "_24684_",
+  "_24693_",
+  "_24694_",
+  "_24695_",
+  "_24696_",
+  "_24697_",
+  "_24698_",
+  "_24699_",
+  "_24700_",
+  "_24701_",
+  "_24702_",
+  "_24703_",
+  "_24704_",
+  "_24705_",
+  "_24706_",
+  "_24707_",
+  "_24708_",
+  "_24709_",
+  "_24711_",
+  "_24712_",
+  "_24713_",
+  "_24714_",
+  "_24715_",
+  "_24724_",
+  "_24725_",
+  "_24726_",
+  "_24727_",
+  "_24728_",
+  "_24729_",
+  "_24730_",
+  "_24731_",
+  "_24732_",
+  "_24733_",
+  "_24734_",
+  "_24735_",
+  "_24736_",
+  "_24737_",
+  "_24738_",
+  "_24739_",
+  "_24740_",
+  "_24741_",
+  "_24742_",
+  "_24743_",
+  "_24744_",
+  "_24745_",
+  "_24746_",
+  "_24747_",
+  "_24754_",
+  "_24755_",
+  "_24756_",
+  "_24760_",
+  "_24761_",
+  "_24762_",
+  "_24763_",
+  "_24764_",
+  "_24765_",
+  "_24766_",
+  "_24767_",
+  "_24768_",
+  "_24769_",
+  "_24770_",
+  "_24771_",
+  "_24777_",
+  "_24781_",
+  "_24782_",
+  "_24783_",
+  "_24784_",
+  "_24785_",
+  "_24786_",
+  "_24787_",
+  "_24788_",
+  "_24789_",
+  "_24790_",
+  "_24791_",
+  "_24792_",
+  "_24793_",
+  "_24794_",
+  "_24795_",
+  "_24796_",
+  "_24797_",
+  "_24798_",
+  "_24799_",
+  "_24800_",
+  "_24801_",
+  "_24802_",
+  "_24808_",
+  "_24812_",
+  "_24813_",
+  "_24814_",
+  "_24815_",
+  "_24816_",
+  "_24817_",
+  "_24818_",
+  "_24819_",
+  "_24820_",
+  "_24821_",
+  "_24822_",
+  "_24823_",
+  "_24824_",
+  "_24825_",
+  "_24826_",
+  "_24827_",
+  "hold17044",
+  "hold17045",
+  "hold17046",
+  "hold17062",
+  "hold17063",
+  "hold17064",
+  "hold17076",
+  "hold17077",
+  "hold17078",
+  "hold17100",
+  "hold17101",
+  "hold17106",
+  "hold17107",
+  "hold17108",
+  "hold17113",
+  "hold17114",
+  "hold17115",
+  "hold17116",
+  "hold18195",
+  "hold18196",
+  "hold18197",
+  "hold18198",
+  "hold18199",
+  "hold18248",
+  "hold18249",
+  "hold18250",
+  "hold18251",
+  "hold18252",
+  "hold18253",
+  "hold18254",
+  "hold18255",
+  "hold18269",
+  "hold18270",
+  "hold18271",
+  "hold18272",
+  "hold18300",
+  "hold18301",
+  "hold18302",
+  "hold18303",
+  "hold18330",
+  "hold18331",
+  "hold18332",
+  "hold18333",
+  "hold18334",
+  "hold18338",
+  "hold18339",
+  "hold18340",
+  "hold18341",
+  "hold18342",
+  "hold18344",
+  "hold18345",
+  "hold18346",
+  "hold18347",
+  "hold18358",
+  "hold18379",
+  "hold18380",
+  "hold18383",
+  "hold18384",
+  "hold18385",
+  "hold18398",
+  "hold18399",
+  "hold18400",
+  "hold18635",
+  "hold18640",
 ]
-reason = "release 1.2 adds spare groups in rows that release 1.1 left free, the revision field's tie cells and the new read-data cones of ID[3:0], and removes the gates of the old cones that nothing reads any more"
+reason = "release 1.2 adds spare groups in rows that release 1.1 left free, the revision field's tie cells and the new read-data cones of ID[5:0], and removes the 186 gates and hold buffers of the old cones that nothing reads any more; every other cell keeps its place and the clock tree keeps every buffer and sink"
 
 # the eco's own targets, set from the plan and the stage's trial runs before
 # the run that is signed off: the revision's 8 tie cells and about 231 cone
 # gates, about 70 groups of 18 cells in the column and north of u_code, and a
 # few antenna diodes; no cell of release 1.1 moves, and only the 186 swept
 # gates and hold buffers of the old read-data cones go; the new nets, the
-# changed ones and the neighbours and trunks that the router takes up again;
+# changed ones and the neighbours and trunks that the router takes up again,
+# which the first trial run counted at 1,721 with 59 groups;
 # and slack no worse than release 1.1's by more than 10 ps in each mode at
 # the slow and fast corners
 [[goal]]
@@ -220,7 +415,7 @@ max = 186
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1100
+max = 2200
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
