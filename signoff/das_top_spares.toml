@@ -197,9 +197,6 @@ except = [
   # the spare groups, in rows that release 1.1 left free; their flip-flops
   # have their clock pins on tie cells
   "spare_*",
-  # the revision field's tie cells and the new read-data cones of ID[5:0]
-  "u_regs.u_revision.*",
-  "revision_*",
   # removed by the sweep: the gates of the old read-data cones of
   # s_axi_rdata[5:0]_reg that nothing reads once the new cones drive them,
   # and the hold buffers on their nets (the stage's eco_swept.txt)
@@ -390,7 +387,7 @@ except = [
   "hold18635",
   "hold18640",
 ]
-reason = "release 1.2 adds spare groups in rows that release 1.1 left free, the revision field's tie cells and the new read-data cones of ID[5:0], and removes the 186 gates and hold buffers of the old cones that nothing reads any more; every other cell keeps its place and the clock tree keeps every buffer and sink"
+reason = "release 1.2 adds spare groups in rows that release 1.1 left free, whose flip-flops the clock tree check counts, and the revision field's tie cells and the new read-data cones of ID[5:0], which change no start cell and no clock sink, and removes the 186 gates and hold buffers of the old cones that nothing reads any more; every other cell keeps its place and the clock tree keeps every buffer and sink"
 
 # the eco's own targets, set from the plan and the stage's trial runs before
 # the run that is signed off: the revision's 8 tie cells and about 231 cone
