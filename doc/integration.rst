@@ -551,7 +551,7 @@ The lengths are those of the scan shift check on the ECO top (``make scan-check-
 Release 1.2
 -----------
 
-Release 1.2 adds spare groups to both levels and a revision field to ``ID`` (Interface specification, section Identification), each as an ECO on the released database of its level. The outlines, ports, pins and their order, the power grids, the clock trees and the place of every cell that release 1.2 shares with the release before it are unchanged, as the ``frozen`` checks of S10 and T10 confirm. The channel's abstract is release 1.0's in every pin and obstruction, so the top keeps its channel master, and its Liberty views differ from release 1.0's by at most 24 ps at the slow corner (section Release 1.2 of the runs, E2).
+Release 1.2 adds spare groups to both levels and a revision field to ``ID`` (Interface specification, section Identification), each as an ECO on the released database of its level. The outlines, ports, pins and their order, the power grids, the clock trees and the place of every cell that release 1.2 shares with the release before it are unchanged, as the ``frozen`` checks of S11 and T11 confirm. The channel's abstract is release 1.0's in every pin and obstruction, so the top keeps its channel master, and its Liberty views differ from release 1.0's by at most 24 ps at the slow corner (section Release 1.2 of the runs, E2).
 
 Spare cells
 ~~~~~~~~~~~
@@ -569,10 +569,10 @@ A spare group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_
      - 46
      - 828
      - 198.5 um (E2)
-   * - ``das_top``, in the column
-     - see the runs (E3)
-     -
-     -
+   * - ``das_top``, in the column and north of ``u_code``
+     - 71
+     - 1,278
+     - 221.2 um (E3), above the plan's 200 um: some cells south of ``u_code`` have no free place for a spare flip-flop nearer
 
 A fix made in metal only takes the spares nearest the logic it changes, disconnects their inputs from the tie nets, wires them in on Metal1 and Metal2 and their vias, and leaves the cells and the fill where they are. A spare flip-flop takes its clock from a leaf net of its domain and its scan input from a chain. The hand-off views list every spare cell in ``das_channel/das_channel_spares.txt`` and ``das_top/das_top_spares.txt``, one line a cell: group, kind, instance, and the cell's origin in um in the level's own coordinates. The channel's list holds each copy once, to be mirrored as the instance is placed (Outline).
 

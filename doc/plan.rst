@@ -451,7 +451,7 @@ A group holds the gates that a fix is usually made from, all at the kit's smalle
 
 The thirteen gates and flip-flops have 30 inputs held low and 2 held high. The Liberty fanout limit of 8 also binds tie cells, so a group has four ``tielo`` and one ``tiehi``, 18 cells in all. No spare output drives a net, and the spare flip-flops are in no scan chain and on no clock net until a fix connects them. Every cell name starts with ``spare_`` and gives the group and the kind (``spare_g07_nand2_1_0``), so that an ECO finds them by query.
 
-Groups lie on a regular grid over each level's rows, so that every standard cell is within 200 um, measured as x plus y, of a complete group. On a grid of pitches px and py the farthest point from the nearest grid point is (px + py) / 2 away, so px + py must stay below 400 um, less the group's own extent. The channel core (1,251.36 x 941.22 um) therefore takes 7 x 5 groups at pitches of 178.8 and 188.2 um, at most 183.5 um from any point. At the top only the central column has rows. The 16 rows north of ``u_code`` are more than 200 um from any row south of it, so groups there join the placement group of that region before legalization, because the detailed placer keeps other cells out of it.
+Groups lie on a regular grid over each level's rows, so that every standard cell is within 200 um, measured as x plus y, of a complete group. On a grid of pitches px and py the farthest point from the nearest grid point is (px + py) / 2 away, so px + py must stay below 400 um, less the group's own extent. The channel core (1,251.36 x 941.22 um) therefore takes 7 x 5 groups at pitches of 178.8 and 188.2 um, at most 183.5 um from any point. Twelve of those points fall on the memory strips and move to the nearest free rows. The spare flip-flop is 35 sites wide, and in the band between the strips few free gaps are that wide, so cells with few such gaps near them get groups of their own first, and a group is added after legalization wherever a cell is still beyond 200 um. The channel then holds 46 groups (828 cells, 3.6% of its placed cells and 1.05% of its core area). At the top only the central column has rows, on a grid of 5 x 10 points in the column and 3 x 1 north of ``u_code``, with groups added in the same way. The 16 rows north of ``u_code`` are more than 200 um from any row south of it, so groups there join the placement group of that region before legalization, because the detailed placer keeps other cells out of it. South of ``u_code`` the column is so full that some cells have no free gap for a spare flip-flop within 205 um while every other cell stays in place, so the top cannot meet the 200 um rule without moving cells, and the release lists the miss.
 
 The spares are placed in rows that the release left free, with every other cell locked, so no cell moves and none is removed (fill aside). Their supply pins are joined by ``global_connect`` before they are made dont_touch, because dont_touch keeps ``global_connect`` off a cell, and the stage fails if any spare has an open supply pin. The tie nets are the only new routing, but the router also takes up neighbours and clock trunks again, so the target for nets rerouted allows for that.
 

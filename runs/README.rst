@@ -325,3 +325,69 @@ One row a run that decided something. Each has a short record beside this table.
      - 10 gate shapes, ratios 200.8 to 209.7
      - four instances
      - eco_overflow.rst
+   * - D1
+     - das_top, release 1.2
+     - 18ccf23 (RTL), earlier stage scripts
+     - trial of the top's stage at six threads with release 1.0's channel views: 59 groups, coverage 226.9 um
+     - +0.075
+     - 0
+     - +0.086
+     - routed
+     - 0
+     - 1,309 cells added, 186 removed
+     - spares_top.rst
+   * - E2, S10
+     - das_channel, release 1.2
+     - 18ccf23
+     - spare stage to GDS and views in the working build, then whole sign-off with --record: SIGNOFF PASS (30 checks), frozen and 13 goals passed; coverage 198.5 um with 46 groups
+     - +0.067
+     - 0
+     - +0.047
+     - routed
+     - 0
+     - 828 cells added, 1.05% of the core
+     - spares_channel.rst
+   * - trials 1 to 3
+     - das_top, release 1.2
+     - 18ccf23
+     - groups kept off routed wires: coverage 336.8 to 368.5 um; trial 1 routed, setup 15 ps below the start; trial 3 stopped in antenna repair (ODB-0373)
+     - +0.079 (trial 1)
+     - 0
+     - +0.084 (trial 1)
+     - routed
+     - 0
+     - 69 to 84 groups
+     - spares_top.rst
+   * - M4
+     - all three, releases 1.0 and 1.1
+     - d19b0dd
+     - make signoff with --release on a fresh clone with an empty build folder: SIGNOFF PASS for release 1.0's channel and top and release 1.1's ECO top, own checks passed, every database byte for byte the working build's, 2 h 3 min
+     - +0.065 / +0.096 / +0.098
+     - 0
+     - +0.047 / +0.067 / +0.071
+     - 0
+     - 0
+     - as M3
+     - spares_top.rst
+   * - M5, S11, E3, T10, T11
+     - all five
+     - 18ccf23, T11 at a7693f0
+     - make signoff with --record on a fresh clone in M4's build folder: releases 1.0 and 1.1 SIGNOFF PASS, release 1.1's ECO rebuilt byte for byte E1, S11 SIGNOFF PASS; T10 failed frozen on two exception names that matched no change, T11 with them removed SIGNOFF OPEN (30 checks passed, two goals open)
+     - +0.067 / +0.066 (release 1.2)
+     - 0
+     - +0.047 / +0.085 (release 1.2)
+     - 0
+     - 0
+     - top 1,517 cells added, 186 removed, 1,958 nets rerouted; coverage 221.2 um
+     - spares_top.rst
+   * - F6, A5
+     - both, release 1.2
+     - 18ccf23
+     - flat timing of the release 1.2 top on M5's extractions, PASS in both modes at both corners, worst port-group setup +1.633 ns (u_ch0, func, slow) and hold +0.121 ns (u_ch2, fast); stricter antenna deck: channel no net over 200, top four nets (209.7, 209.2, 203.6, 200.8)
+     - +0.207
+     - 0
+     - +0.043
+     - routed
+     - 8 gate shapes, ratios 200.8 to 209.7
+     - four instances
+     - spares_top.rst
