@@ -83,7 +83,7 @@ Release 1.2 is commit a7693f0, whose design, patches and flow are those of commi
 
 - Channel (`flow/spares_channel.mk`, E2): 46 groups of 18 cells (828 cells) on release 1.0's final channel database, every other cell locked, tie nets routed incrementally. The abstract's pins and obstructions equal release 1.0's, and the Liberty views moved by at most 24 ps (slow corner). S11: SIGNOFF PASS, 30 checks; frozen and all 13 goals met (828 added, 0 moved, 0 removed, 449 nets rerouted, every slack within 10 ps of release 1.0's). Spare coverage 198.5 um.
 - Top (`flow/spares_top.mk`, E3): on release 1.1's final ECO top database, the revision field by release 1.1's cone method with release 1.1's synthesized netlist as the old one (6 changed read-data points, 231 cone cells and 8 named ties added, 186 gates and hold buffers swept), then 71 spare groups (1,278 cells), incremental routing and repair. The revision query shows each bit of `ID[3:0]` on a `tielo` with its `tiehi` within 7.2 um and a path of five gates to `s_axi_rdata[k]_reg`. T11: SIGNOFF OPEN (30 checks passed, two goals open); frozen passes (1,517 added, 0 moved, 186 removed, 1,958 nets rerouted), and two goals are missed and listed: setup at the slow corner is +0.066 ns in `func` (release 1.1: +0.098) and +12.726 ns in `shift` (+12.781), against a loss of at most 10 ps, because the router takes up neighbouring nets and tie wires beside the `clk_core` port net slow every clock by 30 to 40 ps. Spare coverage is 221.2 um, above the plan's 200 um, because with every cell locked some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
-- `make signoff` (M5, fresh clone, build folder of M4, which had built releases 1.0 and 1.1 from an empty folder): releases 1.0 and 1.1 SIGNOFF PASS, release 1.1's ECO database byte for byte E1's, the release 1.2 channel SIGNOFF PASS, the release 1.2 top as above; own checks as listed in `runs/spares_top.rst`; hand-off views of release 1.2 with both spare lists.
+- `make signoff` (M5, 1 h 37 min on a fresh clone of 18ccf23, in the build folder of M4, which had built and signed off releases 1.0 and 1.1 from an empty folder in 2 h 3 min): releases 1.0 and 1.1 SIGNOFF PASS, release 1.1's ECO database byte for byte E1's, the release 1.2 channel SIGNOFF PASS. The release 1.2 top's run T10 failed `frozen` on two exception names that matched no change, so M5 ended in `make signoff: failed: signoff/das_top_spares`; commit a7693f0 removed them, and T11 on the same database is SIGNOFF OPEN as above. The own checks of release 1.2 passed but for the top's spare coverage, and the hand-off views of release 1.2 were built with both spare lists (`runs/spares_top.rst`).
 
 Release 1.2 is therefore not signed off at the top: the two slack goals and the top's spare coverage stand in `signoff/pending` with their figures and causes, as does the stricter antenna deck's 'tool:' row for the release 1.2 top (four nets, at most 209.7).
 
