@@ -92,7 +92,14 @@ $(eval $(call spares_top_stage,2_spares,2_eco_place,flow/spares.tcl,flow/spares_
 # the slow corner, hold in func and in shift at the fast corner
 $(eval $(call spares_top_stage,3_eco_route,2_spares,flow/eco_overflow_route.tcl,,$(spares_top_env) ECO_ROUTE_IN=2_spares))
 $(eval $(call spares_top_stage,4_eco_setup,3_eco_route,flow/eco_overflow_repair.tcl,$(eco_repair_inputs),$(spares_top_env) ECO_IN=3_eco_route ECO_OUT=4_eco_setup ECO_MODE=func ECO_CORNER=slow))
-$(eval $(call spares_top_stage,4_eco_hold,4_eco_setup,flow/eco_overflow_repair.tcl,$(eco_repair_inputs),$(spares_top_env) ECO_IN=4_eco_setup ECO_OUT=4_eco_hold ECO_MODE=func ECO_CORNER=fast))
+
+# setup at the slow corner given back to the start's in each mode by sizing
+# up buffers in place, before hold is repaired
+$(eval $(call spares_top_stage,4_eco_resize_func,4_eco_setup,flow/spares_resize.tcl,$(eco_repair_inputs) $(spares_top_dir)/eco_start_timing_func_slow.rpt,$(spares_top_env) \
+  ECO_IN=4_eco_setup ECO_OUT=4_eco_resize_func ECO_MODE=func ECO_CORNER=slow RESIZE_START_TIMING=$(spares_top_dir)/eco_start_timing_func_slow.rpt))
+$(eval $(call spares_top_stage,4_eco_resize_shift,4_eco_resize_func,flow/spares_resize.tcl,$(eco_repair_inputs) constraints/das_top_shift.sdc $(spares_top_dir)/eco_start_timing_shift_slow.rpt,$(spares_top_env) \
+  ECO_IN=4_eco_resize_func ECO_OUT=4_eco_resize_shift ECO_MODE=shift ECO_CORNER=slow SDC_FILE=constraints/das_top_shift.sdc RESIZE_START_TIMING=$(spares_top_dir)/eco_start_timing_shift_slow.rpt))
+$(eval $(call spares_top_stage,4_eco_hold,4_eco_resize_shift,flow/eco_overflow_repair.tcl,$(eco_repair_inputs),$(spares_top_env) ECO_IN=4_eco_resize_shift ECO_OUT=4_eco_hold ECO_MODE=func ECO_CORNER=fast))
 $(eval $(call spares_top_stage,5_eco_shift,4_eco_hold,flow/eco_overflow_repair.tcl,$(eco_repair_inputs) constraints/das_top_shift.sdc,$(spares_top_env) ECO_IN=4_eco_hold ECO_OUT=5_eco_shift ECO_MODE=shift ECO_CORNER=fast SDC_FILE=constraints/das_top_shift.sdc))
 
 # fill and stream by the release's finish script, with the channel's layout

@@ -115,13 +115,14 @@ foreach mode {func shift} {
 
 puts $report ""
 puts $report "stages"
-foreach stage {1_synth eco_cones/eco_cones 2_eco_place 2_spares 3_eco_route 4_eco_setup 4_eco_hold 5_eco_shift 6_final} {
+foreach stage {1_synth eco_cones/eco_cones 2_eco_place 2_spares 3_eco_route 4_eco_setup 4_eco_resize_func 4_eco_resize_shift 4_eco_hold 5_eco_shift 6_final} {
   set seconds [lindex [lindex [read_lines $build_dir/$stage.time] 0] 0]
   set log [join [read_lines $build_dir/$stage.log] "\n"]
   set note ""
   if {[string match "*nothing to repair*" $log]} {
     set note "nothing to repair"
   } elseif {[regexp {repair: [^\n]*} $log note]} {
+  } elseif {[regexp {resize: [0-9][^\n]*} $log note]} {
   } elseif {[regexp {spares: [^\n]*} $log note]} {
   } elseif {[regexp {eco: [^\n]*} $log note]} {
   }

@@ -395,7 +395,9 @@ reason = "release 1.2 adds spare groups in rows that release 1.1 left free, whos
 # few antenna diodes; no cell of release 1.1 moves, and only the 186 swept
 # gates and hold buffers of the old read-data cones go; the new nets, the
 # changed ones and the neighbours and trunks that the router takes up again,
-# which the first trial run counted at 1,721 with 59 groups;
+# which the first trial run counted at 1,721 with 59 groups; a few buffers
+# of the reset and scan enable trees sized up in place, which E3 showed to
+# lose 30 to 55 ps to the new wires' coupling and the router's detours;
 # and slack no worse than release 1.1's by more than 10 ps in each mode at
 # the slow and fast corners
 [[goal]]
@@ -409,6 +411,10 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 186
+
+[[goal]]
+figure = "cells_resized"
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
