@@ -54,7 +54,7 @@ das_top_eco,synth_cells,20428
 das_top_eco,timed_endpoints,28589
 das_top_eco,wire_length_um,2.59138e+06
 das_top_spares,bench_trace_rate_hz,9765.62
-das_top_spares,cell_area_um2,668352
+das_top_spares,cell_area_um2,668369
 das_top_spares,core_area_um2,6.60601e+06
 das_top_spares,die_area_um2,6.63196e+06
 das_top_spares,excepted_endpoints,3932
@@ -62,8 +62,8 @@ das_top_spares,exceptions,14
 das_top_spares,hold_slack_ns,0.084507
 das_top_spares,max_delays_ns,48.695
 das_top_spares,period_ns,8.695
-das_top_spares,power_mw,105.591
-das_top_spares,setup_slack_ns,0.065752
+das_top_spares,power_mw,105.59
+das_top_spares,setup_slack_ns,0.14297
 das_top_spares,synth_cells,20445
 das_top_spares,timed_endpoints,28589
 das_top_spares,wire_length_um,2.64572e+06
