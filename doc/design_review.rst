@@ -148,7 +148,7 @@ Release 1.2 adds spare cell groups at both levels and a metal-programmable revis
      - serious
      - ``ID`` goes from 0x4441_5301 to 0x4441_5330, so bits 3 to 1 are 0 in both releases. Synthesis folds a parameter (flattening, ABC, the tie mapping), and the ECO stage's cone comparison takes a tie-driven net as a constant, so those bits compare equal, are not copied and keep release 1.0's folded logic with no tie net at all. Bit 0 gets a tie but none of the other value. A later metal-only release could then change bit 0 only.
      - ``das_revision`` instantiates both tie cells of every bit of ``ID[3:0]``, kept in synthesis and set dont_touch in the layout, and drives the bit from the one that its parameter selects. The ECO stage takes ``s_axi_rdata[3:0]_reg`` and the eight ties as changed points and copied cells whatever the proof says.
-     - the revision query on the release 1.2 top (each bit's tie net, the other tie beside it, the path to ``s_axi_rdata[k]_reg``); ``+test=registers`` reading 0x4441_5330; ``equiv`` in T11
+     - the revision query on the release 1.2 top (each bit's tie net, the other tie beside it, the path to ``s_axi_rdata[k]_reg``); ``+test=registers`` reading 0x4441_5330; ``equiv`` in T11 and T13
    * - SP-2
      - serious
      - The project's scan shift check fails on any scan flip-flop outside a chain. Two spare ``sg13g2_sdfrbpq_1`` a group give about 70 in each channel copy and about 80 in the column, so the check fails on the release 1.2 top.
@@ -163,12 +163,12 @@ Release 1.2 adds spare cell groups at both levels and a metal-programmable revis
      - serious
      - The release 1.2 channel signs off as ``das_channel_spares``, while the top's ``[[macro]]`` is named ``das_channel``, whose run under that name is release 1.0's on release 1.0's GDS. The top's ``levels`` check would judge the wrong run.
      - The release 1.2 top's channel ``[[macro]]`` names the release 1.2 channel's views and its sign-off report.
-     - ``levels`` in the release 1.2 top's sign-off (T11)
+     - ``levels`` in the release 1.2 top's sign-off (T11, T13)
    * - SP-5
      - serious
      - Spares set dont_touch before their supply pins are joined. The flow joins supplies by ``global_connect`` after legalization and fill, and dont_touch keeps ``global_connect`` off a cell, so every spare's VDD and VSS stay open and ``grid`` and ``lvs`` fail at both levels.
      - ``global_connect`` on every group before dont_touch, and the spare stage fails on any spare with an open supply pin.
-     - ``grid`` and ``lvs`` at both levels (S11, T11)
+     - ``grid`` and ``lvs`` at both levels (S11, T11, S12, T13)
    * - SP-6
      - minor
      - The ECO stage of release 1.1 applied every file under ``eco/``, so a release 1.2 patch would change release 1.1's rebuild. Its old netlist is release 1.0's, so a release 1.2 comparison against it would see the ten overflow flip-flops as new again.
@@ -178,6 +178,6 @@ Release 1.2 adds spare cell groups at both levels and a metal-programmable revis
      - minor
      - The plan said that only the tie nets are new routing. The router also takes up neighbours and clock trunks, as release 1.1 rerouted 414 nets for 252 of its own.
      - The target for nets rerouted allows for that margin.
-     - the ``frozen`` check's figures against the goals (S11, T11)
+     - the ``frozen`` check's figures against the goals (S11, T11, T13)
 
 The review also checked, and found sound, both ``[frozen]`` starts, the channel abstract (occupied layers are bloated whole, so tie wires change no obstruction), cells moved 0 with the release's antenna step, the 7 x 5 grid of the channel (at most 184 um), the area (the channel goes from 56.0% to about 56.7% of its fixed core), and that every tied pin of a spare flip-flop can be reconnected in metal.

@@ -453,7 +453,7 @@ The thirteen gates and flip-flops have 30 inputs held low and 2 held high. The L
 
 Groups lie on a regular grid over each level's rows, so that every standard cell is within 200 um, measured as x plus y, of a complete group. On a grid of pitches px and py the farthest point from the nearest grid point is (px + py) / 2 away, so px + py must stay below 400 um, less the group's own extent. The channel core (1,251.36 x 941.22 um) therefore takes 7 x 5 groups at pitches of 178.8 and 188.2 um, at most 183.5 um from any point. Twelve of those points fall on the memory strips and move to the nearest free rows. The spare flip-flop is 35 sites wide, and in the band between the strips few free gaps are that wide, so cells with few such gaps near them get groups of their own first, and a group is added after legalization wherever a cell is still beyond 200 um. The channel then holds 46 groups (828 cells, 3.6% of its placed cells and 1.05% of its core area). At the top only the central column has rows, on a grid of 5 x 10 points in the column and 3 x 1 north of ``u_code``, with groups added in the same way. The 16 rows north of ``u_code`` are more than 200 um from any row south of it, so groups there join the placement group of that region before legalization, because the detailed placer keeps other cells out of it. South of ``u_code`` the column is so full that some cells have no free gap for a spare flip-flop within 205 um while every other cell stays in place, so the top cannot meet the 200 um rule without moving cells, and the release lists the miss.
 
-The spares are placed in rows that the release left free, with every other cell locked, so no cell moves and none is removed (fill aside). Their supply pins are joined by ``global_connect`` before they are made dont_touch, because dont_touch keeps ``global_connect`` off a cell, and the stage fails if any spare has an open supply pin. The tie nets are the only new routing, but the router also takes up neighbours and clock trunks again, so the target for nets rerouted allows for that.
+The spares are placed in rows that the release left free, with every other cell locked, so no cell moves and none is removed (fill aside). Their supply pins are joined by ``global_connect`` before they are made dont_touch, because dont_touch keeps ``global_connect`` off a cell, and the stage fails if any spare has an open supply pin. The tie nets are the only new routing, but the router also takes up neighbours and clock trunks again, so the target for nets rerouted allows for that. At the top, the revision cones' new nets and the router's detours add coupling to the reset and scan enable trees, whose smallest buffers each drive 0.1 pF or more, and cost their paths into the channels 30 to 55 ps of setup slack. Rebuffering stops on those nets, so the stage then sizes up buffers on the paths below the start's slack, in place and only into free sites, until each mode's slack at the slow corner is back at the start's. Release 1.2 sizes up three buffers this way.
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -468,4 +468,5 @@ The first metal-only release will follow these steps on release 1.2's final data
 #. The RTL change and the new value of ``das_revision``'s parameter go into a patch under ``eco/``, applied after the release 1.2 patch. ``equiv`` then compares the new netlist with the patched RTL's synthesis, in which the bit is driven by the other tie.
 #. The fix is mapped by hand or by script onto spare cells found by query (``spare_*``), nearest first, and each revision bit that changes is moved to the other tie of its pair. No cell is added, moved or removed.
 #. On the final database, with its fill in place: ``global_route -start_incremental``, the spares' pins reconnected, ``odb::dbWire_destroy`` on every touched net, ``global_route -end_incremental`` and ``detailed_route``, then the GDS. Fill cells are base layers and stay as they are.
+#. No cell can be sized in a metal-only change, so new wires must keep clear of the reset and scan enable trees and of the ``clk_core`` port net, which lost the most to coupling in release 1.2. The top's worst setup slack at the slow corner after release 1.2 is +0.143 ns in ``func`` and +13.004 ns in ``shift`` (run T12).
 #. The release's sign-off configuration keeps ``base_layers`` in its ``[frozen]`` table, which fails on any change to a cell or its place, fill included, and lists the metal layers that may change.

@@ -391,3 +391,47 @@ One row a run that decided something. Each has a short record beside this table.
      - 8 gate shapes, ratios 200.8 to 209.7
      - four instances
      - spares_top.rst
+   * - R1
+     - all five
+     - cb8d6d6
+     - make signoff with --record on a fresh clone with an empty build folder, on a replaced machine: releases 1.0 and 1.1 and the release 1.2 channel SIGNOFF PASS, the release 1.2 top SIGNOFF OPEN on its two slack goals as T11, every figure equal to runs/signoff.csv; own checks as M4 and M5; 2 h 27 min
+     - +0.065 / +0.096 / +0.098 / +0.067 / +0.066
+     - 0
+     - +0.047 / +0.067 / +0.071 / +0.047 / +0.085
+     - 0
+     - 0
+     - as M4 and M5
+     - spares_top.rst
+   * - S12
+     - das_channel, release 1.2
+     - b56b528
+     - whole sign-off with --release in a copy of R1's build: SIGNOFF PASS, 31 checks
+     - +0.067
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - as S11
+     - spares_channel.rst
+   * - E4, T12
+     - das_top, release 1.2
+     - b56b528
+     - the top's stage from the spare groups on, in a copy of R1's build, with two stages that size up buffers in place: three cells resized; T12 whole sign-off with --record, 30 checks passed, every goal met, failed only on the two pending rows that no longer applied
+     - +0.143
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,517 cells added, 186 removed, 3 resized, 0 moved, 1,964 nets rerouted
+     - spares_top.rst
+   * - T13, F7
+     - das_top, release 1.2
+     - b56b528, configuration of 901ebab
+     - whole sign-off with --release on E4: SIGNOFF PASS, 32 checks; flat timing on T12's extractions PASS in both modes at both corners, with F6's figures
+     - +0.143
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - as E4
+     - spares_top.rst

@@ -77,3 +77,5 @@ S10: sign-off
      - 317,966 um² (+1.05% of the core)
 
 Power is 19.66 mW and the static drop 0.067% (estimate, as for release 1.0). S11, the channel's run in the release run M5 on its own rebuild of the stage, gave SIGNOFF PASS with the same figures, which the record rows of S10 matched. The stricter antenna deck reads no net over 200 on E2's GDS. The scan shift check on E2's netlist traces 8 chains of 201 flip-flops and sets 92 spare flip-flops apart, each with its clock pin on a tie cell.
+
+R1, the release run from an empty build folder on a replaced machine (``runs/spares_top.rst``), rebuilt E2 and signed it off with the same figures; its abstract again equalled release 1.0's, and its Liberty views moved by at most 24 ps. S12, the channel's whole sign-off with ``--release`` on R1's database, ended in ``SIGNOFF PASS das_channel_spares: 31 passed; not applicable: rebuilt, levels, faults``, its record check included.

@@ -10,26 +10,26 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the channel port
 
 ## Targets and results
 
-Release 1.0's figures come from the clean rebuild M1 (`make signoff` on a fresh clone of commit d88d248, runs S6, T5 and F3, `runs/closure.rst`), which its release run M2 reproduced. Release 1.1's come from M3, `make signoff` on a fresh clone of commit 2c18fd2 (runs S9, T8, T9, F5, `runs/eco_overflow.rst`). Release 1.2's come from M5, `make signoff` with `--record` on a fresh clone of commit 18ccf23, and from T11, the top's sign-off run again in M5's build with the `[frozen]` table of commit a7693f0 (runs E2 and S11 for the channel, E3 and T11 for the top, F6 and A5, `runs/spares_channel.rst`, `runs/spares_top.rst`).
+Release 1.0's figures come from the clean rebuild M1 (`make signoff` on a fresh clone of commit d88d248, runs S6, T5 and F3, `runs/closure.rst`), which its release run M2 reproduced. Release 1.1's come from M3, `make signoff` on a fresh clone of commit 2c18fd2 (runs S9, T8, T9, F5, `runs/eco_overflow.rst`). Release 1.2's channel figures come from S11 in M5 (`make signoff` with `--record` on a fresh clone of commit 18ccf23), which R1 reproduced (`make signoff` with `--record` on a fresh clone of commit cb8d6d6 with an empty build folder), and its top's from E4, T12 and T13, the top's stage and sign-off at commit b56b528 in a copy of R1's build (`runs/spares_channel.rst`, `runs/spares_top.rst`).
 
 | Target | Specification | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run |
 |---|---|---|---|---|---|---|---|
 | trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | bench `workload` | 9,765.6 Hz | bench `workload` | 9,765.6 Hz | bench `workload` |
 | channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.065 ns | S6 | +0.065 ns, release 1.0's channel | S9 | +0.067 ns | S11 |
 | channel, hold at fast corner | slack not negative | +0.047 ns | S6 | +0.047 ns | S9 | +0.047 ns | S11 |
-| top, setup at slow corner | slack not negative | +0.096 ns | T5 | +0.098 ns | T9 | +0.066 ns | T11 |
-| top, hold at fast corner | slack not negative | +0.067 ns | T5 | +0.071 ns | T9 | +0.085 ns | T11 |
-| top, routing | no overflow, no violation | 0 overflow, 0 router violations, routing and drc checks pass | T5 | 0 router violations, routing and drc checks pass | T9 | 0 router violations, routing and drc checks pass | T11 |
-| flat timing, four instances, second budgets | meets in every mode and corner | worst port-group setup +1.653 ns, hold +0.102 ns; every path +0.197 / +0.043 ns | F3 | worst port-group setup +1.648 ns, hold +0.106 ns; every path +0.201 / +0.043 ns | F5 | worst port-group setup +1.633 ns, hold +0.121 ns; every path +0.207 / +0.043 ns | F6 |
+| top, setup at slow corner | slack not negative | +0.096 ns | T5 | +0.098 ns | T9 | +0.143 ns | T12 |
+| top, hold at fast corner | slack not negative | +0.067 ns | T5 | +0.071 ns | T9 | +0.085 ns | T12 |
+| top, routing | no overflow, no violation | 0 overflow, 0 router violations, routing and drc checks pass | T5 | 0 router violations, routing and drc checks pass | T9 | 0 router violations, routing and drc checks pass | T12 |
+| flat timing, four instances, second budgets | meets in every mode and corner | worst port-group setup +1.653 ns, hold +0.102 ns; every path +0.197 / +0.043 ns | F3 | worst port-group setup +1.648 ns, hold +0.106 ns; every path +0.201 / +0.043 ns | F5 | worst port-group setup +1.633 ns, hold +0.121 ns; every path +0.207 / +0.043 ns | F7 |
 | channel cells | about 17,000 (estimate) | 17,504 at `TWIDDLE_WIDTH` 12 | S6 | unchanged | | unchanged, plus 828 spare cells | S11 |
-| top's own cells | about 11,000 (estimate) | 19,658 | T5 | 19,545 synthesized; the layout holds release 1.0's cells less 39, plus 136 | T9 | 19,549 synthesized; the layout holds release 1.1's cells less 186, plus 239 and 1,278 spare cells | T11 |
-| whole design | about 79,000 cells, 17 SRAMs | 89,674 cells, 17 SRAMs | S6, T5 | 89,561 cells, 17 SRAMs | T9 | 89,565 cells without spares, 17 SRAMs | T11 |
+| top's own cells | about 11,000 (estimate) | 19,658 | T5 | 19,545 synthesized; the layout holds release 1.0's cells less 39, plus 136 | T9 | 19,549 synthesized; the layout holds release 1.1's cells less 186, plus 239 and 1,278 spare cells, three of its buffers sized up | T12 |
+| whole design | about 79,000 cells, 17 SRAMs | 89,674 cells, 17 SRAMs | S6, T5 | 89,561 cells, 17 SRAMs | T9 | 89,565 cells without spares, 17 SRAMs | T12 |
 | channel utilization | 56% | outline fixed at RTL freeze at 56.0%, die 1266.72 x 956.34 um | S6 | unchanged | | outline unchanged; spares add 1.05% of the core | S11 |
 | spare coverage, largest distance from a cell to a complete group | 200 um (plan) | | | | | channel 198.5 um, 46 groups; top 221.2 um, 71 groups (missed) | E2, E3 |
-| scan chains | each in one clock domain, about 300 flip-flops at most | channel 8 x 201, top 18 own chains of at most 288 | M1 scan check | top 18 own chains of at most 291 | M3 scan check | as release 1.1; spare flip-flops on no chain, clocks tied | M5 scan check |
-| static drop | channel 2.0%, top 1.0% | channel 0.067%, top 0.171% (estimates: ideal supplies at every top-metal pin shape) | S6, T5 | top 0.171% (estimate) | T9 | channel 0.067%, top 0.171% (estimates) | S11, T11 |
-| sign-off | SIGNOFF PASS at every level | channel: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks | S6, T5 | channel 30, top 31, ECO top 32 checks, SIGNOFF PASS with `--release` | S9, T8, T9 | channel SIGNOFF PASS (30 checks); top SIGNOFF OPEN (30 checks passed, two goals open) | S11, T11 |
-| ECO | the configuration's own goals | | | 136 cells added (at most 150), 0 moved (0), 414 nets rerouted (at most 500), 0 resized, 39 removed | T9 | channel 828 added (at most 900), 0 moved, 0 removed, 449 rerouted (at most 600); top 1,517 added (at most 1,600), 0 moved, 186 removed (the swept gates), 1,958 rerouted (at most 2,200); slack goals met in the channel, missed at the top's slow-corner setup in both modes | S11, T11 |
+| scan chains | each in one clock domain, about 300 flip-flops at most | channel 8 x 201, top 18 own chains of at most 288 | M1 scan check | top 18 own chains of at most 291 | M3 scan check | as release 1.1; spare flip-flops on no chain, clocks tied | R1 scan check |
+| static drop | channel 2.0%, top 1.0% | channel 0.067%, top 0.171% (estimates: ideal supplies at every top-metal pin shape) | S6, T5 | top 0.171% (estimate) | T9 | channel 0.067%, top 0.171% (estimates) | S11, T12 |
+| sign-off | SIGNOFF PASS at every level | channel: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks | S6, T5 | channel 30, top 31, ECO top 32 checks, SIGNOFF PASS with `--release` | S9, T8, T9 | channel 31, top 32 checks, SIGNOFF PASS with `--release` | S12, T13 |
+| ECO | the configuration's own goals | | | 136 cells added (at most 150), 0 moved (0), 414 nets rerouted (at most 500), 0 resized, 39 removed | T9 | channel 828 added (at most 900), 0 moved, 0 removed, 449 rerouted (at most 600); top 1,517 added (at most 1,600), 0 moved, 186 removed (the swept gates), 3 resized (at most 10), 1,964 rerouted (at most 2,200); every slack goal met at both levels | S11, T12 |
 
 `TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541 at the first synthesis (17,504 now), the nearest to the estimate. The top's own logic is about 1.8 times its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports. Cell counts leave out buffers and ties added by the back end. Release 1.1's synthesized top is 113 cells smaller than release 1.0's because ABC maps the flattened top afresh after any change, but the layout is release 1.0's with the ECO's cells.
 
@@ -42,17 +42,19 @@ Closed:
 - The flow (Yosys and OpenROAD Tcl, one script per stage for both levels, checkpoints in `build/` redone by content): scan, clock trees, routing with antenna diodes at the partition edge, two ECO rounds at the top on the sign-off corners' capacitance, fill, GDS, abstract and timing views of both levels.
 - Release 1.1's ECO stage (`flow/eco.mk`) on release 1.0's final top database, with its own sign-off configuration `signoff/das_top_eco.toml`, a `[frozen]` table and goals.
 - Release 1.2's ECO stages: spare groups in the channel on release 1.0's final channel database (`flow/spares_channel.mk`), and the revision field and spare groups at the top on release 1.1's final ECO top database (`flow/spares_top.mk`), each with its own sign-off configuration (`signoff/das_channel_spares.toml`, `signoff/das_top_spares.toml`), a `[frozen]` table and goals. Each release applies its own list of patches.
-- Sign-off: `signoff` gives SIGNOFF PASS on the channel, on release 1.0's top, on release 1.1's ECO top and on release 1.2's channel, whose figures stand in `runs/signoff.csv`. Release 1.2's top is SIGNOFF OPEN on two of its own goals (Open, below).
-- The project's own checks on the final databases, all passing in M3 and, for release 1.2 but for the top's spare coverage, in M5: scan shift through every chain of both levels and of the ECO top, four-state reset simulation of both releases' RTL, flat timing of all four instances in both modes at the slow and fast corners on both tops, and the hand-off views of release 1.1.
+- Sign-off: `signoff` gives SIGNOFF PASS on the channel, on release 1.0's top, on release 1.1's ECO top and on both levels of release 1.2, whose figures stand in `runs/signoff.csv`; both release 1.2 levels also pass with `--release` (S12, T13).
+- The project's own checks on the final databases, all passing in M3 and R1 and, for the release 1.2 top of E4, but for its spare coverage: scan shift through every chain of both levels and of the later tops, four-state reset simulation of each release's RTL, flat timing of all four instances in both modes at the slow and fast corners on every top (F7 on E4), and the hand-off views.
 
 RTL freeze: RTL changes after freeze carry the report that asked for them in their commit (the merge buffer's read pointer, from the top's setup report of T4; the top's scan ports, from the chain length). Release 1.1's change is the patch `eco/sample_overflow.patch`, and `rtl/` and `tb/` are release 1.0's. The channel outline is fixed: core 1251.36 x 941.22 um, die 1266.72 x 956.34 um (1,211,415 um²).
 
 Open:
 - The stricter antenna deck is not part of release 1.0's `make signoff`; on release 1.2's layouts (A5) it reads no net over 200 in the channel and four in the top (209.7, 209.2, 203.6, 200.8, all below 220), also a 'tool:' row; on M1's layout (A2) it reads three nets over the ratio of 200, at most 209.7, two at input gates of `u_code` and one in the top's logic. On release 1.1's ECO layout (A3, part of `make signoff`) it reads five, the same three and two at hold buffers whose nets the ECO's router took up again (203.6 and 202.2). The signoff command's antenna check and the flow's pass them, since both credit a driver that joins the net only above the gate's layer, so they stand in `signoff/pending` as 'tool:' rows, and `make signoff` names the check as open.
-- The top's setup margin at sign-off is +0.096 ns (release 1.0), +0.098 ns (release 1.1) and +0.066 ns (release 1.2), on the core reset into the channels, and the channel's is +0.065 ns (+0.067 ns in release 1.2) at a scan output in `func`.
-- Release 1.2's top misses two of its own goals (setup at the slow corner in `func` and `shift`, 32 and 55 ps below release 1.1's against 10 ps allowed) and the plan's spare coverage of 200 um (221.2 um), each listed in `signoff/pending` with its cause; its sign-off is therefore SIGNOFF OPEN, not PASS.
+- The top's setup margin at sign-off is +0.096 ns (release 1.0) and +0.098 ns (release 1.1) on the core reset into the channels, and +0.143 ns in release 1.2 on the same path, after three buffers of the reset and scan enable trees were sized up; the channel's is +0.065 ns (+0.067 ns in release 1.2) at a scan output in `func`.
+- Release 1.2's top misses the plan's spare coverage of 200 um (221.2 um), an own check listed in `signoff/pending` with its cause: with every cell of release 1.1 locked, some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
 - The first metal-only release is described in the Design specification (section Release 1.2) and has not been run.
-- Setup repair does not run on the top's routed database: rebuffering stops with RSZ-0074 on the reset tree's nets. Release 1.1 needed none, and a later ECO that needs it will stop the ECO stage.
+- Setup repair does not run on the top's routed database: rebuffering stops with RSZ-0074 on the reset tree's nets. Release 1.1 needed none, and release 1.2 sizes up buffers in place instead (`flow/spares_resize.tcl`), which a metal-only release cannot do, so its new wires must keep clear of the reset and scan enable trees (Design specification, section Release 1.2).
+- The stage `flow/spares_resize.tcl` repeats the lock, route, check and extract lines of release 1.1's repair script (the `duplicates` tool lists them), and the new release 1.2 scripts repeat others of release 1.1's; they were not merged, because release 1.1's stages sum their scripts and would be rebuilt.
+- R1, the release run from an empty build folder, ran at commit cb8d6d6, before the sizing stages. The release 1.2 top's stage from the spare groups on and its sign-off ran at commit b56b528 in a copy of R1's build (E4, T12, T13); a run from an empty build folder at that commit has not been made.
 - Release 1.0's own ECO stage reports a hold miss of -0.127 ns on a scan input path that it times against the functional constraints with both corners loaded; the signoff command, which times that path in `shift` one corner a session, passes it. Release 1.1's ECO stage times one corner a session in each mode and agrees with sign-off.
 - What the bench cannot see (`tests/README.rst`, section on what it cannot see): a `STATUS[12]` clear that lasts two core cycles, a drop while `test_mode` is 1 (not specified), a `STATUS` write of 1 in test mode, which acts only when `axi_phase` is 1 (test-mode register behaviour is not specified), and, with two channels' code windows overlapping (outside the specified operation), a code-window access that is answered with an earlier write's acknowledge, so that a read 17 cycles after `rst_axi_n` returned a wrong word. The second mutant draw's survivors 21, 92 and 100 and the clear that wins over a report in the same core cycle are now caught by release 1.2's bench.
 
@@ -79,13 +81,13 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 
 ## Release 1.2
 
-Release 1.2 is commit a7693f0, whose design, patches and flow are those of commit 18ccf23 and whose top configuration lists only the exceptions that match a change. It adds spare groups to both levels and a revision field to `ID` (Interface specification, section Identification), as base-layer ECOs on the released databases, with no other change of function. Its RTL and testbench are release 1.1's with `eco/revision_field.patch` applied after `eco/sample_overflow.patch`. The patch adds `das_revision`, which keeps both tie cells of each bit of `ID[3:0]` for synthesis, sets `ID` to 0x4441_5330, and brings in the bench's tests for the second mutant draw's survivors and for a clear that wins over a report in the same core cycle. The review findings of the change and what covers each are in the review table, section Release 1.2.
+Release 1.2 is commit 901ebab, whose design, patches and flow are those of commit b56b528. It adds spare groups to both levels and a revision field to `ID` (Interface specification, section Identification), as base-layer ECOs on the released databases, with no other change of function. Its RTL and testbench are release 1.1's with `eco/revision_field.patch` applied after `eco/sample_overflow.patch`. The patch adds `das_revision`, which keeps both tie cells of each bit of `ID[3:0]` for synthesis, sets `ID` to 0x4441_5330, and brings in the bench's tests for the second mutant draw's survivors and for a clear that wins over a report in the same core cycle. The review findings of the change and what covers each are in the review table, section Release 1.2.
 
-- Channel (`flow/spares_channel.mk`, E2): 46 groups of 18 cells (828 cells) on release 1.0's final channel database, every other cell locked, tie nets routed incrementally. The abstract's pins and obstructions equal release 1.0's, and the Liberty views moved by at most 24 ps (slow corner). S11: SIGNOFF PASS, 30 checks; frozen and all 13 goals met (828 added, 0 moved, 0 removed, 449 nets rerouted, every slack within 10 ps of release 1.0's). Spare coverage 198.5 um.
-- Top (`flow/spares_top.mk`, E3): on release 1.1's final ECO top database, the revision field by release 1.1's cone method with release 1.1's synthesized netlist as the old one (6 changed read-data points, 231 cone cells and 8 named ties added, 186 gates and hold buffers swept), then 71 spare groups (1,278 cells), incremental routing and repair. The revision query shows each bit of `ID[3:0]` on a `tielo` with its `tiehi` within 7.2 um and a path of five gates to `s_axi_rdata[k]_reg`. T11: SIGNOFF OPEN (30 checks passed, two goals open); frozen passes (1,517 added, 0 moved, 186 removed, 1,958 nets rerouted), and two goals are missed and listed: setup at the slow corner is +0.066 ns in `func` (release 1.1: +0.098) and +12.726 ns in `shift` (+12.781), against a loss of at most 10 ps, because the router takes up neighbouring nets and tie wires beside the `clk_core` port net slow every clock by 30 to 40 ps. Spare coverage is 221.2 um, above the plan's 200 um, because with every cell locked some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
-- `make signoff` (M5, 1 h 37 min on a fresh clone of 18ccf23, in the build folder of M4, which had built and signed off releases 1.0 and 1.1 from an empty folder in 2 h 3 min): releases 1.0 and 1.1 SIGNOFF PASS, release 1.1's ECO database byte for byte E1's, the release 1.2 channel SIGNOFF PASS. The release 1.2 top's run T10 failed `frozen` on two exception names that matched no change, so M5 ended in `make signoff: failed: signoff/das_top_spares`; commit a7693f0 removed them, and T11 on the same database is SIGNOFF OPEN as above. The own checks of release 1.2 passed but for the top's spare coverage, and the hand-off views of release 1.2 were built with both spare lists (`runs/spares_top.rst`).
+- Channel (`flow/spares_channel.mk`, E2): 46 groups of 18 cells (828 cells) on release 1.0's final channel database, every other cell locked, tie nets routed incrementally. The abstract's pins and obstructions equal release 1.0's, and the Liberty views moved by at most 24 ps (slow corner). S11: SIGNOFF PASS, 30 checks; frozen and all 13 goals met (828 added, 0 moved, 0 removed, 449 nets rerouted, every slack within 10 ps of release 1.0's). S12 with `--release`: SIGNOFF PASS, 31 checks. Spare coverage 198.5 um.
+- Top (`flow/spares_top.mk`, E4): on release 1.1's final ECO top database, the revision field by release 1.1's cone method with release 1.1's synthesized netlist as the old one (6 changed read-data points, 231 cone cells and 8 named ties added, 186 gates and hold buffers swept), then 71 spare groups (1,278 cells), incremental routing, two sizing stages and repair. The revision query shows each bit of `ID[3:0]` on a `tielo` with its `tiehi` within 7.2 um and a path of five gates to `s_axi_rdata[k]_reg`. Without the sizing stages (E3), the revision cones' new nets and the router's detours added 5 to 7 fF beside the reset and scan enable trees, whose smallest buffers drive 0.1 pF or more, and setup at the slow corner fell to +0.066 ns in `func` and +12.726 ns in `shift`, below the goals of at most 10 ps lost (T11). The sizing stages size up buffers on the failing paths in place, into free sites, until each mode is back at the start's slack: three buffers, for +0.143 and +13.004 ns. T12 and T13 (`--release`): SIGNOFF PASS, 32 checks; frozen and all 16 goals met (1,517 added, 0 moved, 186 removed, 3 resized, 1,964 nets rerouted, every slack no worse than release 1.1's). Spare coverage is 221.2 um, above the plan's 200 um, because with every cell locked some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
+- `make signoff`: R1 (2 h 27 min on a fresh clone of cb8d6d6 with an empty build folder, on a replaced machine) built and signed off releases 1.0 and 1.1 and the release 1.2 channel (SIGNOFF PASS at each, every figure equal to the record), and the release 1.2 top as E3 (SIGNOFF OPEN on the two slack goals). E4, T12 and T13 then ran at commit b56b528 and 901ebab in a copy of R1's build. The own checks of release 1.2 pass on E4 but for the top's spare coverage, and the hand-off views of release 1.2 were built with both spare lists (`runs/spares_top.rst`).
 
-Release 1.2 is therefore not signed off at the top: the two slack goals and the top's spare coverage stand in `signoff/pending` with their figures and causes, as does the stricter antenna deck's 'tool:' row for the release 1.2 top (four nets, at most 209.7).
+Release 1.2 is signed off at both levels. The top's spare coverage and the stricter antenna deck's 'tool:' row for the release 1.2 top (four nets, at most 209.7) stand in `signoff/pending` with their figures and causes.
 
 ## Release 1.1
 
