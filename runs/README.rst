@@ -435,3 +435,14 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - as E4
      - spares_top.rst
+   * - M6
+     - all five
+     - 901ebab
+     - make signoff with --release on a fresh clone in a copy of E4's build, every stage up to date: every level SIGNOFF PASS with the release bars, own checks passed, the stricter deck and the top's spare coverage open as listed; 70 min
+     - +0.065 / +0.096 / +0.098 / +0.067 / +0.143
+     - 0
+     - +0.047 / +0.067 / +0.071 / +0.047 / +0.085
+     - 0
+     - 0
+     - as R1 and E4
+     - spares_top.rst

@@ -305,6 +305,19 @@ With the two rows removed (commit 901ebab), T13, the whole sign-off with ``--rel
 
 The own checks on E4 passed as in M5 but for the spare coverage: the scan shift check through every chain, the revision query, and flat timing F7 on T12's extractions in both modes at both corners, whose figures equal F6's (setup at the slow corner in ``func`` +1.633, +1.851, +1.922 and +2.157 ns for ``u_ch0`` to ``u_ch3``, hold at the fast corner +0.129, +0.128, +0.121 and +0.140 ns, every path +0.207 / +0.043 ns). The stricter antenna deck reads A5's four nets, and the spare coverage is 221.2 um, both as listed. ``make handoff`` in the same build then collected release 1.2's hand-off views from E4 and the channel of R1, with both spare lists (41 files in the manifest).
 
+M6, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 901ebab, ran in a copy of that build, where make found every stage of all five levels up to date by content. Every level passed the release bars and every own check ran, in 70 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS das_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS das_channel_spares: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS das_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS das_top_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS das_top_spares: 32 passed; not applicable: rebuilt, faults
+   make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-eco antenna-strict-spares spare-coverage-das_top
+
+Its hand-off views of release 1.2 equal those of the earlier ``make handoff`` file by file but for the six SPEF files, which each sign-off run extracts and dates anew; those were not compared further.
+
 Own checks in M5
 ----------------
 
