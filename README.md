@@ -84,7 +84,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 Release 1.2 is commit 901ebab, whose design, patches and flow are those of commit b56b528. It adds spare groups to both levels and a revision field to `ID` (Interface specification, section Identification), as base-layer ECOs on the released databases, with no other change of function. Its RTL and testbench are release 1.1's with `eco/revision_field.patch` applied after `eco/sample_overflow.patch`. The patch adds `das_revision`, which keeps both tie cells of each bit of `ID[3:0]` for synthesis, sets `ID` to 0x4441_5330, and brings in the bench's tests for the second mutant draw's survivors and for a clear that wins over a report in the same core cycle. The review findings of the change and what covers each are in the review table, section Release 1.2.
 
 - Channel (`flow/spares_channel.mk`, E2): 46 groups of 18 cells (828 cells) on release 1.0's final channel database, every other cell locked, tie nets routed incrementally. The abstract's pins and obstructions equal release 1.0's, and the Liberty views moved by at most 24 ps (slow corner). S11: SIGNOFF PASS, 30 checks; frozen and all 13 goals met (828 added, 0 moved, 0 removed, 449 nets rerouted, every slack within 10 ps of release 1.0's). S12 with `--release`: SIGNOFF PASS, 31 checks. Spare coverage 198.5 um.
-- Top (`flow/spares_top.mk`, E4): on release 1.1's final ECO top database, the revision field by release 1.1's cone method with release 1.1's synthesized netlist as the old one (6 changed read-data points, 231 cone cells and 8 named ties added, 186 gates and hold buffers swept), then 71 spare groups (1,278 cells), incremental routing, two sizing stages and repair. The revision query shows each bit of `ID[3:0]` on a `tielo` with its `tiehi` within 7.2 um and a path of five gates to `s_axi_rdata[k]_reg`. Without the sizing stages (E3), the revision cones' new nets and the router's detours added 5 to 7 fF beside the reset and scan enable trees, whose smallest buffers drive 0.1 pF or more, and setup at the slow corner fell to +0.066 ns in `func` and +12.726 ns in `shift`, below the goals of at most 10 ps lost (T11). The sizing stages size up buffers on the failing paths in place, into free sites, until each mode is back at the start's slack: three buffers, for +0.143 and +13.004 ns. T12 and T13 (`--release`): SIGNOFF PASS, 32 checks; frozen and all 16 goals met (1,517 added, 0 moved, 186 removed, 3 resized, 1,964 nets rerouted, every slack no worse than release 1.1's). Spare coverage is 221.2 um, above the plan's 200 um, because with every cell locked some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
+- Top (`flow/spares_top.mk`, E4): on release 1.1's final ECO top database, the revision field by release 1.1's cone method with release 1.1's synthesized netlist as the old one (6 changed read-data points, 231 cone cells and 8 named ties added, 186 gates and hold buffers swept), then 71 spare groups (1,278 cells), incremental routing, two sizing stages and repair. The revision query shows each bit of `ID[3:0]` on a `tielo` with its `tiehi` within 7.2 um and a path of five gates to `s_axi_rdata[k]_reg`. Without the sizing stages (E3), the revision cones' new nets and the router's detours added 5 to 7 fF beside the reset and scan enable trees, whose smallest buffers drive 0.1 pF or more, and setup at the slow corner fell to +0.066 ns in `func` and +12.726 ns in `shift`, below the goals of at most 10 ps lost (T11). The sizing stages size up buffers on the failing paths in place, into free sites, until each mode is back at the start's slack: three buffers, for +0.143 and +13.004 ns. T13 (`--release`): SIGNOFF PASS, 32 checks, after T12 (`--record`) had met every goal and failed only on the two pending rows that no longer applied; frozen and all 16 goals met (1,517 added, 0 moved, 186 removed, 3 resized, 1,964 nets rerouted, every slack no worse than release 1.1's). Spare coverage is 221.2 um, above the plan's 200 um, because with every cell locked some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
 - `make signoff`: R1 (2 h 27 min on a fresh clone of cb8d6d6 with an empty build folder, on a replaced machine) built and signed off releases 1.0 and 1.1 and the release 1.2 channel (SIGNOFF PASS at each, every figure equal to the record), and the release 1.2 top as E3 (SIGNOFF OPEN on the two slack goals). E4, T12 and T13 then ran at commit b56b528 and 901ebab in a copy of R1's build. M6, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 901ebab in a copy of that build, in which make found every stage up to date, ended in 70 min in `make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-eco antenna-strict-spares spare-coverage-das_top`, with all five levels passing the release bars, and built release 1.2's hand-off views with both spare lists (`runs/spares_top.rst`).
 
 Release 1.2 is signed off at both levels. The top's spare coverage and the stricter antenna deck's 'tool:' row for the release 1.2 top (four nets, at most 209.7) stand in `signoff/pending` with their figures and causes.
