@@ -11,6 +11,7 @@ include flow/eco_checks.mk
 include flow/spares_channel.mk
 include flow/spares_top.mk
 include flow/spares_checks.mk
+include flow/metal_top.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff handoff
 
@@ -53,8 +54,13 @@ eco-function: das_top_eco-sources
 spares-function: das_top_spares-sources
 	$(SIGNOFF) run signoff/das_top_spares.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/das_top_spares-function
 
+# release 1.3's bench on its patched rtl, the same checks
+.PHONY: metal-function
+metal-function: das_top_metal-sources
+	$(SIGNOFF) run signoff/das_top_metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/das_top_metal-function
+
 # the test command of continuous integration
-CI_STEPS := model-test cases-check function eco-function spares-function xcheck xcheck-bad xcheck-eco xcheck-spares das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check function eco-function spares-function metal-function xcheck xcheck-bad xcheck-eco xcheck-spares das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
