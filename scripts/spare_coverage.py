@@ -20,6 +20,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
 parser.add_argument("--limit", type=float, default=200.0)
 parser.add_argument("--list", help="write the spare list (group, kind, instance, origin in um)")
+parser.add_argument("--beyond", help="write the cells beyond the limit (instance, centre in um, distance, nearest group)")
 arguments = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -32,6 +33,7 @@ unit = block.getDbUnitsPerMicron()
 
 groups = {}
 cells = []
+cell_names = []
 failures = []
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -50,6 +52,7 @@ for inst in block.getInsts():
     if master.isBlock() or master.getName().startswith("sg13g2_fill") or "tap" in master.getName():
         continue
     cells.append(centre)
+    cell_names.append(name)
 
 kind_counts = {kind: 0 for kind in GROUP}
 complete = []
@@ -99,6 +102,11 @@ else:
     print(f"largest distance to the nearest complete group's farthest member: {distances[worst]:.1f} um, "
           f"from the cell at {points[worst][0]:.1f} {points[worst][1]:.1f} to {complete[nearest[worst]][0]}")
     print(f"cells beyond {arguments.limit:.0f} um: {over}")
+    if arguments.beyond:
+        with open(arguments.beyond, "w") as handle:
+            for index in np.argsort(-distances, kind="stable")[:over]:
+                handle.write(f"{cell_names[index]} {points[index][0]:.2f} {points[index][1]:.2f} "
+                             f"{distances[index]:.1f} {complete[nearest[index]][0]}\n")
     if over:
         failures.append(f"{over} cells beyond {arguments.limit:.0f} um of a complete group, at most {distances[worst]:.1f} um")
 
