@@ -122,6 +122,37 @@ spare-coverage-bad:
 	  echo "spare coverage rejected the channel without spare_$${group}_xor2_1_0, as it must"; \
 	else echo "spare coverage did not reject the channel without spare_$${group}_xor2_1_0"; exit 1; fi
 
+# pictures of each level's spare groups, with the cells that the coverage
+# script finds beyond the limit, into build/pictures. another build's
+# databases are named by SPARE_CHANNEL_DB and SPARE_TOP_DB, and a metal fix's
+# spares used and nets joined by SPARE_TOP_USED (lines 'cell NAME', 'net NAME')
+SPARE_CHANNEL_LIST ?= $(dir $(SPARE_CHANNEL_DB))spares.txt
+SPARE_TOP_LIST ?= $(dir $(SPARE_TOP_DB))spares.txt
+SPARE_TOP_USED ?=
+SPARE_TOP_PICTURE ?= $(spare_pictures_dir)/das_top_spares_groups.png
+spare_pictures_dir := build/pictures
+spare_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -no_splash -exit runs/spare_groups.py
+
+# the coverage script fails on the release 1.2 top, so its verdict is not
+# read here, only its own list of the cells beyond the limit
+define spare_picture_rule
+.PHONY: spare-picture-$(1)
+spare-picture-$(1):
+	@[ -f $(2) ] || { echo "$(2) is missing"; exit 1; }
+	@mkdir -p $(spare_pictures_dir)
+	@rm -f $(spare_pictures_dir)/$(1)_beyond.txt $(4)
+	@$(spare_coverage) --db $(2) --beyond $(spare_pictures_dir)/$(1)_beyond.txt > $(spare_pictures_dir)/$(1)_coverage.log 2>&1; \
+	grep "^largest distance\|^cells beyond" $(spare_pictures_dir)/$(1)_coverage.log; \
+	[ -f $(spare_pictures_dir)/$(1)_beyond.txt ] || { cat $(spare_pictures_dir)/$(1)_coverage.log; exit 1; }
+	$(spare_picture) --db $(2) --spares $(3) --beyond $(spare_pictures_dir)/$(1)_beyond.txt $(if $(5),--used $(5)) \
+	  --width $(6) --out $(4)
+endef
+$(eval $(call spare_picture_rule,das_channel,$(SPARE_CHANNEL_DB),$(SPARE_CHANNEL_LIST),$(spare_pictures_dir)/das_channel_spares_groups.png,,640))
+$(eval $(call spare_picture_rule,das_top,$(SPARE_TOP_DB),$(SPARE_TOP_LIST),$(SPARE_TOP_PICTURE),$(SPARE_TOP_USED),440))
+
+.PHONY: spare-pictures
+spare-pictures: spare-picture-das_channel spare-picture-das_top
+
 # the own checks that make signoff runs on release 1.2, but for the top's
 # spare coverage, whose miss may stand in signoff/pending
 SPARES_CHECKS := das_channel_spares-abstract-compare das_channel_spares-liberty-compare views-compare-bad \
