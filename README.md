@@ -73,6 +73,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 | `make xcheck-eco`, `make scan-check-das_top-eco`, `make flat-timing-eco`, `make antenna-strict-eco` | the same checks on release 1.1's ECO top |
 | `make das_channel_spares-views`, `make das_top_spares-final`, `make das_top_spares-report` | release 1.2: the channel's spare stage to GDS and views; the top's stage (both patches applied to a copy in `build/das_top_spares/src`) to GDS, and its figures against release 1.1's database |
 | `make spare-coverage-das_channel`, `make spare-coverage-das_top`, `make revision-query` | spare coverage of each release 1.2 level, and each revision bit's tie cells and path on the release 1.2 top |
+| `make spare-pictures` | pictures of the spare groups of both release 1.2 levels in `build/pictures`, from `SPARE_CHANNEL_DB` and `SPARE_TOP_DB` (release 1.2's build folders by default) and the spare lists beside them; `SPARE_TOP_USED` names the spares used and the nets joined by a metal fix, which are then marked too |
 | `make xcheck-spares`, `make scan-check-das_top-spares`, `make flat-timing-spares`, `make antenna-strict-spares` | the own checks on release 1.2 |
 | `make signoff` | release 1.0's channel and top, release 1.1's ECO top, then release 1.2's channel and top, each to GDS and through `signoff`, then the own checks and release 1.2's hand-off views |
 | `make handoff`, `make handoff-compare` | release 1.2's hand-off views in `build/handoff` with their manifest and spare lists (`HANDOFF_RELEASE=1.1` or `1.0` gives an earlier release's); two builds' views compared file by file |
@@ -86,6 +87,16 @@ Release 1.2 is commit 901ebab, whose design, patches and flow are those of commi
 - Channel (`flow/spares_channel.mk`, E2): 46 groups of 18 cells (828 cells) on release 1.0's final channel database, every other cell locked, tie nets routed incrementally. The abstract's pins and obstructions equal release 1.0's, and the Liberty views moved by at most 24 ps (slow corner). S11: SIGNOFF PASS, 30 checks; frozen and all 13 goals met (828 added, 0 moved, 0 removed, 449 nets rerouted, every slack within 10 ps of release 1.0's). S12 with `--release`: SIGNOFF PASS, 31 checks. Spare coverage 198.5 um.
 - Top (`flow/spares_top.mk`, E4): on release 1.1's final ECO top database, the revision field by release 1.1's cone method with release 1.1's synthesized netlist as the old one (6 changed read-data points, 231 cone cells and 8 named ties added, 186 gates and hold buffers swept), then 71 spare groups (1,278 cells), incremental routing, two sizing stages and repair. The revision query shows each bit of `ID[3:0]` on a `tielo` with its `tiehi` within 7.2 um and a path of five gates to `s_axi_rdata[k]_reg`. Without the sizing stages (E3), the revision cones' new nets and the router's detours added 5 to 7 fF beside the reset and scan enable trees, whose smallest buffers drive 0.1 pF or more, and setup at the slow corner fell to +0.066 ns in `func` and +12.726 ns in `shift`, below the goals of at most 10 ps lost (T11). The sizing stages size up buffers on the failing paths in place, into free sites, until each mode is back at the start's slack: three buffers, for +0.143 and +13.004 ns. T13 (`--release`): SIGNOFF PASS, 32 checks, after T12 (`--record`) had met every goal and failed only on the two pending rows that no longer applied; frozen and all 16 goals met (1,517 added, 0 moved, 186 removed, 3 resized, 1,964 nets rerouted, every slack no worse than release 1.1's). Spare coverage is 221.2 um, above the plan's 200 um, because with every cell locked some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
 - `make signoff`: R1 (2 h 27 min on a fresh clone of cb8d6d6 with an empty build folder, on a replaced machine) built and signed off releases 1.0 and 1.1 and the release 1.2 channel (SIGNOFF PASS at each, every figure equal to the record), and the release 1.2 top as E3 (SIGNOFF OPEN on the two slack goals). E4, T12 and T13 then ran at commit b56b528 and 901ebab in a copy of R1's build. M6, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 901ebab in a copy of that build, in which make found every stage up to date, ended in 70 min in `make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-eco antenna-strict-spares spare-coverage-das_top`, with all five levels passing the release bars, and built release 1.2's hand-off views with both spare lists (`runs/spares_top.rst`).
+
+The pictures below are drawn by `runs/spare_groups.py` from release 1.2's final databases of E4, in the copy of R1's build (`make spare-pictures`, about 10 s for both). The script reads a database under `openroad -python` and draws it with KLayout's Python module. Standard cells are grey on light grey rows, and memories are pale blue boxes with their names. Each spare group is a blue box around its members, which are filled blue. A red square marks a cell that `scripts/spare_coverage.py` finds more than 200 um from a complete group (x plus y to the group's farthest member). North is at the top. For a metal-only release, `SPARE_TOP_USED` adds the spares used as green squares and the wires of the nets that they join in magenta.
+
+![release 1.2 channel: 46 spare groups, in blue](runs/das_channel_spares_groups.png)
+
+The channel holds 46 groups, and every cell lies within 198.5 um of a complete group, so no cell is marked red.
+
+![release 1.2 top: the central column with u_code at its north end, 71 spare groups in blue, the 204 cells beyond 200 um in red](runs/das_top_spares_groups.png)
+
+The top's picture shows the central column, the only part of the top with rows, with `u_code` at its north end. It holds 71 groups. The largest distance is 221.2 um, and the 204 cells beyond 200 um lie in three patches just south of `u_code`, where, with every cell locked, no free place for a spare flip-flop was left near them.
 
 Release 1.2 is signed off at both levels. The top's spare coverage and the stricter antenna deck's 'tool:' row for the release 1.2 top (four nets, at most 209.7) stand in `signoff/pending` with their figures and causes.
 
