@@ -100,13 +100,38 @@ $(metal_top_dir)/6_final.gds: $(metal_top_dir)/6_final.sum | $(metal_top_dir)/3_
 
 $(metal_top_dir)/6_final.odb $(metal_top_dir)/6_final.def $(metal_top_dir)/6_final.v $(metal_top_dir)/6_final.spef: $(metal_top_dir)/6_final.gds ;
 
-.PHONY: das_top_metal-sources das_top_metal-synth das_top_metal-cones das_top_metal-edit das_top_metal-route das_top_metal-final das_top_metal-clean
+# timing of release 1.2's final database and of this one in both modes at
+# both corners, one mode and corner a session, by release 1.1's report script
+metal_report_env = $(metal_env) ECO_START=$(metal_top_start)
+define metal_timing_rules
+$(metal_top_dir)/eco_timing_$(1)_$(2).rpt: $(metal_top_dir)/6_final.gds $(spares_report_inputs) constraints/das_top_$(1).sdc
+	$$(call run_stage,eco_timing_$(1)_$(2),$(metal_report_env) ECO_TIMING=$(1) ECO_CORNER=$(2) ECO_DB=$(metal_top_dir)/6_final.odb ECO_SPEF=$(metal_top_dir)/6_final.spef ECO_TIMING_OUT=$$@ $$(call spares_top_openroad,flow/eco_overflow_report.tcl))
+
+$(metal_top_dir)/eco_start_timing_$(1)_$(2).sum: $(spares_report_inputs) constraints/das_top_$(1).sdc FORCE
+	$$(call spares_top_sum,$(metal_top_start) $(metal_top_start_spef) $(spares_top_view_files))
+
+$(metal_top_dir)/eco_start_timing_$(1)_$(2).rpt: $(metal_top_dir)/eco_start_timing_$(1)_$(2).sum
+	$$(call run_stage,eco_start_timing_$(1)_$(2),$(metal_report_env) ECO_TIMING=$(1) ECO_CORNER=$(2) ECO_DB=$(metal_top_start) ECO_SPEF=$(metal_top_start_spef) ECO_TIMING_OUT=$$@ $$(call spares_top_openroad,flow/eco_overflow_report.tcl))
+endef
+metal_timing_reports :=
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call metal_timing_rules,$(mode),$(corner)))\
+  $(eval metal_timing_reports += $(metal_top_dir)/eco_start_timing_$(mode)_$(corner).rpt $(metal_top_dir)/eco_timing_$(mode)_$(corner).rpt)))
+
+# cells, rerouted nets, the spares' dont_touch and timing against the start
+$(metal_top_dir)/eco.rpt: $(metal_timing_reports) flow/metal_report.py flow/metal_wires.py
+	$(call run_stage,eco_report,$(metal_python) flow/metal_report.py --start $(metal_top_start) \
+	  --final $(metal_top_dir)/6_final.odb --build $(metal_top_dir) --out $@.new)
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: das_top_metal-sources das_top_metal-synth das_top_metal-cones das_top_metal-edit das_top_metal-route das_top_metal-final das_top_metal-report das_top_metal-clean
 das_top_metal-sources: $(metal_top_dir)/src/patches.txt
 das_top_metal-synth: $(metal_top_dir)/1_synth.v
 das_top_metal-cones: $(metal_top_dir)/eco_cones/cones.txt
 das_top_metal-edit: $(metal_top_dir)/metal_nets_start.rpt
 das_top_metal-route: $(metal_top_dir)/metal_nets_final.rpt
 das_top_metal-final: $(metal_top_dir)/6_final.gds
+das_top_metal-report: $(metal_top_dir)/eco.rpt
 
 das_top_metal-clean:
 	rm -rf $(metal_top_dir)

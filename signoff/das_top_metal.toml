@@ -188,3 +188,73 @@ reason = "every access completes with the OKAY response, so both response fields
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words and the interface ignores the byte offset"
+
+
+# release 1.3 changes metal and vias only on release 1.2's final top
+# database: two spare nand2 and two spare inv cells joined, and ID[0] moved to
+# its tiehi. every cell keeps its place and master, and the layers listed
+# here keep every wire, via and fill shape
+[frozen]
+start = "build/das_top_spares/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# the release's own targets, set from the plan and release 1.2's sign-off
+# figures before the run: no cell added, removed, moved or sized; the
+# eleven nets that the stage changes (the two old next-state nets, the
+# request's copy at the server, four new nets between the spares and the
+# registers, two of the group's tie nets, and the revision bit's two tie
+# nets) and no neighbour; and slack no worse than release 1.2's by more
+# than 10 ps in each mode at the slow and fast corners, rounded to the
+# stricter picosecond
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 11
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.133
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.172
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min = 2.551
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.075
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 12.994
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.172
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min = 16.967
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.075
