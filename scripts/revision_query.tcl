@@ -66,6 +66,17 @@ proc fail {message} {
   puts "FAIL $message"
   incr ::failures
 }
+
+# the metal revision that the ties must give, when one is named
+set expected ""
+if {[info exists ::env(REVISION_VALUE)] && $::env(REVISION_VALUE) ne ""} {
+  if {![regexp {^(0x)?([0-9a-fA-F])$} $::env(REVISION_VALUE) -> prefix digit]} {
+    puts "FAIL REVISION_VALUE is $::env(REVISION_VALUE), not one hex digit"
+    puts "revision query: FAIL, 1 faults"
+    exit 1
+  }
+  scan $digit %x expected
+}
 for {set k 0} {$k < $bits} {incr k} {
   set ties {}
   foreach {kind master} {high sg13g2_tiehi low sg13g2_tielo} {
@@ -120,6 +131,9 @@ for {set k 0} {$k < $bits} {incr k} {
   set path [path_to $net $register D]
   puts [format "ID\[%d\] = %d: net %s, driven by %s (%s) at %.2f %.2f" $k [expr {$kind eq "high"}] \
     [$net getName] [$tie getName] [[$tie getMaster] getName] $x $y]
+  if {$expected ne "" && ($kind eq "high") != (($expected >> $k) & 1)} {
+    fail "ID\[$k\] is [expr {$kind eq "high"}] on [$tie getName], but metal revision $expected needs [expr {($expected >> $k) & 1}]"
+  }
   puts [format "  other value: %s (%s) at %.2f %.2f, %.2f um away" [$spare getName] [[$spare getMaster] getName] \
     $other_x $other_y $distance]
   if {[llength $path] == 0} {
@@ -136,4 +150,8 @@ if {$failures > 0} {
   puts "revision query: FAIL, $failures faults"
   exit 1
 }
-puts "revision query: PASS, $bits bits each on a tie cell with the other value beside it"
+if {$expected ne ""} {
+  puts "revision query: PASS, metal revision $expected, $bits bits each on a tie cell with the other value beside it"
+} else {
+  puts "revision query: PASS, $bits bits each on a tie cell with the other value beside it"
+}
