@@ -12,6 +12,7 @@ include flow/spares_channel.mk
 include flow/spares_top.mk
 include flow/spares_checks.mk
 include flow/metal_top.mk
+include flow/metal_checks.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff handoff
 
