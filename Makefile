@@ -61,17 +61,19 @@ metal-function: das_top_metal-sources
 	$(SIGNOFF) run signoff/das_top_metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/das_top_metal-function
 
 # the test command of continuous integration
-CI_STEPS := model-test cases-check function eco-function spares-function metal-function xcheck xcheck-bad xcheck-eco xcheck-spares das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check function eco-function spares-function metal-function xcheck xcheck-bad xcheck-eco xcheck-spares xcheck-metal das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # the sign-off: every level rebuilt to GDS from the committed files, release
-# 1.0's channel and top, release 1.1's eco top, then release 1.2's channel and
-# top, the signoff command whole at each, then the project's own checks on the
-# final databases and the hand-off views of release 1.2. a channel's run goes
-# on while the next top is built, and a top's run waits for its channel's,
-# since its levels check reads the channel's verdict. every step runs, and the
-# target fails if any of them did, but for an own check whose miss stands in
+# 1.0's channel and top, release 1.1's eco top, release 1.2's channel and top,
+# then release 1.3's metal-only top, the signoff command whole at each, then
+# the project's own checks on the final databases and the hand-off views of
+# release 1.3. a channel's run goes on while the next top is built, and a
+# top's run waits for its channel's, since its levels check reads the
+# channel's verdict. release 1.3's run waits for release 1.2's top run, so
+# that at most three tops are judged at once. every step runs, and the target
+# fails if any of them did, but for an own check whose miss stands in
 # signoff/pending, which is named as open. SIGNOFF_FLAGS passes --record or
 # --release to every run. the recipe runs sub-makes, so make -n runs it too
 SIGNOFF_OUT := build/signoff
@@ -94,15 +96,18 @@ signoff:
 	wait $$channel_run; $(call signoff_verdict,das_channel); \
 	$(call signoff_start,das_channel_spares,$(SIGNOFF_CHANNEL_CORES)) & spares_channel_run=$$!; \
 	$(MAKE) das_top_spares-final || failed="$$failed das_top_spares-final"; \
+	$(MAKE) das_top_metal-final || failed="$$failed das_top_metal-final"; \
 	$(call signoff_start,das_top,$(SIGNOFF_TOP_CORES)) & top_run=$$!; \
 	$(call signoff_start,das_top_eco,$(SIGNOFF_TOP_CORES)) & eco_run=$$!; \
 	wait $$spares_channel_run; $(call signoff_verdict,das_channel_spares); \
 	$(call signoff_start,das_top_spares,$(SIGNOFF_TOP_CORES)) & spares_top_run=$$!; \
 	$(call pending_check,antenna-strict-eco,top_eco_antenna_stricter_deck); \
 	$(call pending_check,antenna-strict-spares,spares_antenna_stricter_deck); \
+	$(call pending_check,antenna-strict-metal,metal_antenna_stricter_deck); \
 	wait $$top_run; $(call signoff_verdict,das_top); \
 	wait $$eco_run; $(call signoff_verdict,das_top_eco); \
 	wait $$spares_top_run; $(call signoff_verdict,das_top_spares); \
+	$(call signoff_start,das_top_metal,$(SIGNOFF_TOP_CORES)) & metal_top_run=$$!; \
 	for check in flat-timing scan-check-das_channel scan-check-das_top xcheck; do \
 	  $(MAKE) $$check $(final_scan_dbs) || failed="$$failed $$check"; \
 	done; \
@@ -110,7 +115,11 @@ signoff:
 	  $(MAKE) $$check $(eco_scan_dbs) || failed="$$failed $$check"; \
 	done; \
 	$(call pending_check,spare-coverage-das_top,top_spare_coverage); \
-	for check in $(SPARES_CHECKS) handoff; do \
+	for check in $(SPARES_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	wait $$metal_top_run; $(call signoff_verdict,das_top_metal); \
+	for check in $(METAL_CHECKS) handoff; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -121,31 +130,45 @@ signoff:
 # corner, netlist, SPEF by corner, SDC by mode, the flat timing reports of the
 # four instances, and a manifest with each file's size and SHA-256. the
 # project's SDC reads the signoff command's procedures, so each mode also
-# comes as the command's resolved constraints at each corner. release 1.2's
-# views come from its two eco databases, with the list of every spare cell at
-# each level; HANDOFF_RELEASE=1.1 gives release 1.1's (release 1.0's channel
-# and the eco top), HANDOFF_RELEASE=1.0 release 1.0's
-HANDOFF_RELEASE ?= 1.2
+# comes as the command's resolved constraints at each corner. release 1.3's
+# views are release 1.2's channel and the metal-only top, with the list of
+# every spare cell at each level, the spares that release 1.3 uses and the
+# layers that it changes against release 1.2. HANDOFF_RELEASE=1.2 gives
+# release 1.2's (both eco databases, with the spare lists), 1.1 release 1.1's
+# (release 1.0's channel and the eco top), 1.0 release 1.0's
+HANDOFF_RELEASE ?= 1.3
 $(eval $(call view_rules,$(eco_dir),das_top,$(eco_env)))
 $(eval $(call view_rules,$(spares_top_dir),das_top,$(spares_top_env)))
+$(eval $(call view_rules,$(metal_top_dir),das_top,$(metal_env)))
+handoff_channel_dir := $(spares_channel_dir)
+handoff_channel_run := $(SIGNOFF_OUT)/das_channel_spares
+handoff_spare_lists := $(spares_channel_dir)/spares.txt $(spares_top_dir)/spares.txt
+handoff_metal :=
+ifeq ($(HANDOFF_RELEASE),1.0)
 handoff_channel_dir := $(channel_dir)
 handoff_channel_run := $(SIGNOFF_OUT)/das_channel
-handoff_spare_lists :=
-ifeq ($(HANDOFF_RELEASE),1.0)
 handoff_top_dir := $(top_dir)
 handoff_top_run := $(SIGNOFF_OUT)/das_top
 handoff_flat_dir := $(checks_dir)/flat
+handoff_spare_lists :=
 else ifeq ($(HANDOFF_RELEASE),1.1)
+handoff_channel_dir := $(channel_dir)
+handoff_channel_run := $(SIGNOFF_OUT)/das_channel
 handoff_top_dir := $(eco_dir)
 handoff_top_run := $(SIGNOFF_OUT)/das_top_eco
 handoff_flat_dir := $(checks_dir)/flat_eco
-else
-handoff_channel_dir := $(spares_channel_dir)
-handoff_channel_run := $(SIGNOFF_OUT)/das_channel_spares
+handoff_spare_lists :=
+else ifeq ($(HANDOFF_RELEASE),1.2)
 handoff_top_dir := $(spares_top_dir)
 handoff_top_run := $(SIGNOFF_OUT)/das_top_spares
 handoff_flat_dir := $(checks_dir)/flat_spares
-handoff_spare_lists := $(spares_channel_dir)/spares.txt $(spares_top_dir)/spares.txt
+else ifeq ($(HANDOFF_RELEASE),1.3)
+handoff_top_dir := $(metal_top_dir)
+handoff_top_run := $(SIGNOFF_OUT)/das_top_metal
+handoff_flat_dir := $(checks_dir)/flat_metal
+handoff_metal := 1
+else
+$(error HANDOFF_RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
 endif
 handoff_dir := build/handoff
 handoff_corners := slow typ fast
@@ -179,6 +202,9 @@ handoff: $(call level_views,$(handoff_channel_dir),das_channel) $(handoff_channe
 	done
 	$(if $(handoff_spare_lists),cp $(spares_channel_dir)/spares.txt $(handoff_dir)/das_channel/das_channel_spares.txt)
 	$(if $(handoff_spare_lists),cp $(spares_top_dir)/spares.txt $(handoff_dir)/das_top/das_top_spares.txt)
+	$(if $(handoff_metal),$(MAKE) mask-compare-metal metal-spares-used)
+	$(if $(handoff_metal),cp $(metal_masks) $(handoff_dir)/das_top/das_top_masks.txt)
+	$(if $(handoff_metal),cp $(metal_spares_used) $(handoff_dir)/das_top/das_top_spares_used.txt)
 	echo "release $(HANDOFF_RELEASE)" > $(handoff_dir)/release.txt
 	cd $(handoff_dir) && find . -type f ! -name manifest.txt | sort | while read -r file; do \
 	  printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$${file#./}"; \

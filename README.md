@@ -75,8 +75,12 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 | `make spare-coverage-das_channel`, `make spare-coverage-das_top`, `make revision-query` | spare coverage of each release 1.2 level, and each revision bit's tie cells and path on the release 1.2 top |
 | `make spare-pictures` | pictures of the spare groups of both release 1.2 levels in `build/pictures`, from `SPARE_CHANNEL_DB` and `SPARE_TOP_DB` (release 1.2's build folders by default) and the spare lists beside them; `SPARE_TOP_USED` names the spares used and the nets joined by a metal fix, which are then marked too |
 | `make xcheck-spares`, `make scan-check-das_top-spares`, `make flat-timing-spares`, `make antenna-strict-spares` | the own checks on release 1.2 |
-| `make signoff` | release 1.0's channel and top, release 1.1's ECO top, then release 1.2's channel and top, each to GDS and through `signoff`, then the own checks and release 1.2's hand-off views |
-| `make handoff`, `make handoff-compare` | release 1.2's hand-off views in `build/handoff` with their manifest and spare lists (`HANDOFF_RELEASE=1.1` or `1.0` gives an earlier release's); two builds' views compared file by file |
+| `make das_top_metal-final` | release 1.3: the three patches applied to a copy in `build/das_top_metal/src`, and the metal-only stage on release 1.2's final top database to GDS |
+| `make xcheck-metal`, `make scan-check-das_top-metal`, `make flat-timing-metal`, `make antenna-strict-metal`, `make revision-query-metal` | the own checks on release 1.3, the revision query expecting metal revision 1 |
+| `make mask-compare-metal` | the layers whose shapes differ between release 1.2's and release 1.3's top GDS, by the kit's names, in `build/das_top_metal/masks.txt`; it fails if Via4, Metal5 or a layer above them differs |
+| `make spare-picture-das_top-metal` | release 1.3's top with the spares used and the nets that they join, in `build/pictures/das_top_metal_groups.png` |
+| `make signoff` | release 1.0's channel and top, release 1.1's ECO top, release 1.2's channel and top, then release 1.3's top, each to GDS and through `signoff`, then the own checks and release 1.3's hand-off views |
+| `make handoff`, `make handoff-compare` | release 1.3's hand-off views in `build/handoff` with their manifest, the spare lists, the spares used and the changed layers (`HANDOFF_RELEASE=1.2`, `1.1` or `1.0` gives an earlier release's); two builds' views compared file by file |
 
 `build/` is where every result goes; nothing in it is committed.
 
