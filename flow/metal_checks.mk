@@ -53,7 +53,7 @@ revision-query-metal-bad:
 	  > $(revision_query_dir)/metal_bad.log 2>&1; \
 	status=$$?; grep "^FAIL\|^revision query" $(revision_query_dir)/metal_bad.log; \
 	if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(revision_query_dir)/metal_bad.log)" = 1 ] \
-	  && grep -q '^FAIL ID\[0\] is 0 on .*g_bit.*\[0.*\]\.u_low, but metal revision $(METAL_REVISION) needs 1$$' $(revision_query_dir)/metal_bad.log; then \
+	  && grep -q '^FAIL ID\[0\] is 0 on u_regs\.u_revision\.g_bit\\\[0\\\]\.u_low, but metal revision $(METAL_REVISION) needs 1$$' $(revision_query_dir)/metal_bad.log; then \
 	  echo "revision query rejected release 1.2's top for metal revision $(METAL_REVISION), as it must"; \
 	else echo "revision query did not reject release 1.2's top for metal revision $(METAL_REVISION)"; exit 1; fi
 

@@ -5,7 +5,7 @@ file only. Cells are matched by name and compared once each, so the channel
 copies, memories and vias are not flattened. A difference inside a cell
 counts once for every place of that cell under the top cell, and an
 instance found in one file only counts every shape of the cell it places.
-A layer named by --held must not differ."""
+A layer named by --held must not differ in any of its datatypes."""
 
 import argparse
 import collections
