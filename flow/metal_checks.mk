@@ -28,7 +28,7 @@ flat-timing-metal:
 	  scripts/flat_timing.sh $(checks_dir)/flat_metal
 
 # the stricter antenna deck on the top's layout alone, since the channel's is
-# release 1.2's; it takes about half an hour
+# release 1.2's; it takes about 20 minutes on two threads
 antenna-strict-metal:
 	$(PYTHON) scripts/antenna_strict.py --gds $(abspath $(METAL_TOP_GDS)) --top das_top --threads $(METAL_CHECK_JOBS) \
 	  --out $(abspath $(checks_dir))/antenna_strict_metal
