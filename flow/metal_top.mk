@@ -82,7 +82,7 @@ $(metal_top_dir)/3_metal_route.sum: $(metal_top_dir)/2_metal_edit.sum flow/metal
 
 $(metal_top_dir)/3_metal_route.odb: $(metal_top_dir)/3_metal_route.sum $(metal_top_dir)/3_metal_scratch.odb
 	$(call run_stage,3_metal_route,$(metal_python) flow/metal_wires.py splice --db $(metal_top_dir)/2_metal_edit.odb \
-	  --routed $(metal_top_dir)/3_metal_scratch.odb --nets $(metal_top_dir)/metal_nets.txt --out $@)
+	  --routed $(metal_top_dir)/3_metal_scratch.odb --routed-def $(metal_top_dir)/3_metal_scratch_routed.def --nets $(metal_top_dir)/metal_nets.txt --out $@)
 
 $(metal_top_dir)/metal_nets_final.rpt: $(metal_top_dir)/3_metal_route.odb
 	$(call run_stage,3_metal_nets,$(metal_python) flow/metal_wires.py report --db $< \

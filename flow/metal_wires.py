@@ -9,10 +9,13 @@ as special wires, so that the router of a scratch session keeps them; the
 reset and scan enable trees' wires are widened there to keep new wires off
 the tracks beside them.
 splice: the changed nets' routing of the scratch session is copied into the
-edited database.
+edited database, and must then read in DEF exactly as the scratch session
+wrote it.
 """
 import argparse
 import collections
+import os
+import re
 import sys
 
 import odb
@@ -197,12 +200,51 @@ def hold(arguments):
     print(f"{held} nets held as special wires, {widened} wires of the reset and scan enable trees widened, {len(changed)} nets left to route")
 
 
+def def_routing(path, names):
+    """Each named net's routing statements in a DEF, as written."""
+    routing = {}
+    current = None
+    in_nets = False
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1]
+                current = name if name in names else None
+                if current:
+                    routing[current] = []
+            if current and ("ROUTED" in text or text.startswith("NEW ")):
+                routing[current].append(text.replace("+ ROUTED ", "NEW ").rstrip(" ;"))
+            if text.endswith(";"):
+                current = None
+    return routing
+
+
+def patches(statements):
+    """The patch rectangles of a net's routing, in order."""
+    found = []
+    for statement in statements:
+        match = re.match(r"NEW (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", statement)
+        if match:
+            found.append((match.group(1), *map(int, match.groups()[1:])))
+    return found
+
+
 def splice(arguments):
     db, block = read_db(arguments.db)
     scratch_db, scratch = read_db(arguments.routed)
     tech = db.getTech()
     copied = 0
-    for name in read_names(arguments.nets):
+    names = read_names(arguments.nets)
+    routed_text = def_routing(arguments.routed_def, set(names))
+    for name in names:
         source = scratch.findNet(name)
         target = block.findNet(name)
         if target.getWire() is not None:
@@ -218,6 +260,7 @@ def splice(arguments):
         decoder.begin(source.getWire())
         junctions = {}
         layer = None
+        rectangles = patches(routed_text.get(name, []))
         while True:
             code = decoder.next()
             if code == odb.dbWireDecoder.END_DECODE:
@@ -250,11 +293,14 @@ def splice(arguments):
                     via = odb.dbVia.copy(block, decoder.getVia())
                 junctions[decoder.getJunctionId()] = encoder.addVia(via)
             elif code == odb.dbWireDecoder.RECT:
-                # the decoder gives no patch to python: read it as the
-                # wire's shape at that index, relative to the last point
-                shape = odb.dbShape()
-                source.getWire().getShape(decoder.getJunctionId(), shape)
-                encoder.addRect(shape.xMin() - last[0], shape.yMin() - last[1], shape.xMax() - last[0], shape.yMax() - last[1])
+                # the decoder gives python no patch, so it is taken from the
+                # scratch session's DEF, where patches come in the same order
+                if not rectangles:
+                    sys.exit(f"{name}: more patches in the wire than in the scratch DEF")
+                patch_layer, x, y, *deltas = rectangles.pop(0)
+                if (patch_layer, x, y) != (layer.getName(), *last):
+                    sys.exit(f"{name}: the scratch DEF's patch at {x} {y} on {patch_layer} is out of order")
+                encoder.addRect(*deltas)
             elif code == odb.dbWireDecoder.ITERM:
                 iterm = decoder.getITerm()
                 instance = block.findInst(iterm.getInst().getName())
@@ -264,15 +310,19 @@ def splice(arguments):
             elif code == odb.dbWireDecoder.RULE:
                 sys.exit(f"{name}: a non-default rule in the scratch routing")
         encoder.end()
-
-        # the copy must draw exactly the scratch session's shapes
-        drawn = [shape_key(shape) for shape in wire_shapes(target)]
-        routed = [shape_key(shape) for shape in wire_shapes(source)]
-        if drawn != routed:
-            sys.exit(f"{name}: the spliced wire differs from the scratch routing")
+        if rectangles:
+            sys.exit(f"{name}: {len(rectangles)} patches of the scratch DEF not copied")
         copied += 1
+
+    # the spliced nets must read exactly as the scratch session wrote them
+    odb.write_def(block, arguments.out + ".def")
+    spliced_text = def_routing(arguments.out + ".def", set(names))
+    for name in names:
+        if spliced_text.get(name, []) != routed_text.get(name, []):
+            sys.exit(f"{name}: the spliced routing differs from the scratch session's")
+    os.remove(arguments.out + ".def")
     odb.write_db(db, arguments.out)
-    print(f"{copied} nets spliced, shape for shape")
+    print(f"{copied} nets spliced, their DEF routing equal to the scratch session's statement for statement")
 
 
 def shape_key(shape):
@@ -300,6 +350,7 @@ def main():
     command = commands.add_parser("splice")
     command.add_argument("--db", required=True)
     command.add_argument("--routed", required=True)
+    command.add_argument("--routed-def", required=True)
     command.add_argument("--nets", required=True)
     command.add_argument("--out", required=True)
     arguments = parser.parse_args()
