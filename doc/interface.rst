@@ -3,7 +3,7 @@ Interface specification
 
 The correlator has two levels. ``das_top`` takes the interleaved I/Q samples of four fibers, derotates each fiber by its own NCO, and feeds four copies of the channel partition ``das_channel``. Each channel correlates overlapping 1,024-sample segments against the code spectrum and returns a trace of 1,024 complex lags for every 512 samples. The top merges the four lag streams into one trace stream and holds the registers and the code-spectrum memory.
 
-This is the specification of release 1.2. Release 1.1 added a report of samples dropped at the full sample FIFO (``STATUS[12]`` and ``IRQ_ENABLE[12]``) to release 1.0, and release 1.2 adds a revision field to ``ID`` (section Identification). The channel's function, every other register bit, every address and every port are unchanged. Where the releases differ, the row or sentence names the release it belongs to.
+This is the specification of release 1.3. Release 1.1 added a report of samples dropped at the full sample FIFO (``STATUS[12]`` and ``IRQ_ENABLE[12]``) to release 1.0, and release 1.2 added a revision field to ``ID`` (section Identification). Release 1.3 ends a code-window access whose request falls before it is acknowledged (section Code-window accesses) and reads metal revision 1 in ``ID``. The channel's function, every other register bit, every address and every port are unchanged. Where the releases differ, the row or sentence names the release it belongs to.
 
 All arithmetic below is two's complement. ``>>>`` is an arithmetic shift right. ``sat16(v)`` clamps ``v`` to [-32768, 32767] and ``sat8(v)`` to [-128, 127]. Every rounding in this document is round half up, ``(v + 2^(n-1)) >>> n``.
 
@@ -55,7 +55,7 @@ Each reset is active low and asserted asynchronously. Each is released through a
    * - ``rst_axi_n``
      - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables; with ``CONTROL`` at 0 no channel starts a new trace, and with ``FREQ`` at 0 the NCOs stop turning until the registers are written again
      - sample path, channels, traces in progress (each keeps the schedules it started with), counters and sticky flags, code memory contents
-     - the AXI4-Lite ready and valid outputs are 0; ``clk_axi`` keeps running
+     - the AXI4-Lite ready and valid outputs are 0; ``clk_axi`` keeps running; a code-window access that the code server has not yet acknowledged ends as section Code-window accesses gives for each release
      - ``IRQ_ENABLE[12]`` is cleared and ``irq`` falls. ``STATUS[12]`` and a report in flight are kept, and a drop during the reset is still reported.
 
 The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. Either reset alone leaves ``clk_axi`` running in phase.
@@ -437,6 +437,21 @@ The top's code server takes ``code_req`` and ``code_addr`` from the four channel
 
 An AXI4-Lite access to the code window is carried out in the first core cycle in which no channel requests, and never changes a word that a channel is reading in the same cycle.
 
+Code-window accesses
+~~~~~~~~~~~~~~~~~~~~
+
+The register file passes a code-window access to the code server as a level, ``window_request``, on ``clk_axi``, together with the access's address, data and strobes. It holds the request until the code server raises ``window_acknowledge``, and raises no new request while the acknowledge is high. The code server takes the access, carries it out in a core cycle that no channel uses, and acknowledges a write once it has been made and a read once its word has returned from the memory. Both signals are inside ``das_top`` and meet no port, and the host sees the outcome only in the bus response and the read data.
+
+The request can also fall before its acknowledge, when ``rst_axi_n`` alone clears the register file. In release 1.3 the code server then keeps these rules:
+
+* An access is acknowledged only while its request stands.
+* No access starts after a core edge at which its request is low. An access that the code server holds and has not started is abandoned.
+* An access that started in the core cycle in which its request fell may still change the memory, and is not acknowledged.
+
+The next access therefore gets an acknowledge of its own, provided that the request stays low long enough. A read that was issued to the memory returns its word two core cycles later, so a request that falls without an acknowledge must stay low for at least three core cycles, or the returning word could answer the next access. In functional mode the reset synchronizer of ``rst_axi_n`` and the two further flip-flops after it hold the request low for longer than that. In test mode both are bypassed, and the register file still needs four core edges from the release of the ``rst_axi_n`` pin to a new request. An assertion in ``das_code_server`` checks the rule at every fall of the request. It stands beside the checks of ``code_valid`` and, like them, acts only once a reset has been held for two core edges.
+
+Release 1.2 keeps none of these rules. Its code server carries out an access that it holds after the request has fallen, and if the register file has offered a new code-window access meanwhile, that acknowledge answers it. A read then returns an earlier word, and the new access is never made. An access is held that long only while two channels' multiply windows overlap, which lies outside the specified operation (section Outcomes where requests meet).
+
 Trace stream
 ------------
 
@@ -513,7 +528,7 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4441_5330 (1.0 and 1.1: 0x4441_5301)
+     - 0x4441_5331 (1.2: 0x4441_5330; 1.0 and 1.1: 0x4441_5301)
      - identification and revision, see section Identification
    * - 0x004
      - ``CONTROL``
@@ -591,7 +606,7 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
 
 ``STATUS``, ``TRACES``, ``DROPS`` and ``SAMPLE_INDEX`` live on ``clk_core`` and are cleared by ``rst_core_n``, not by ``rst_axi_n``. A ``STATUS`` bit that is set and cleared in the same cycle stays set. A write of 1 to a ``STATUS`` bit clears it once, whatever the phase of ``clk_axi``. ``CONTROL``, ``IRQ_ENABLE``, ``SCALE`` and ``FREQ`` are cleared by ``rst_axi_n`` only, and reach the channels and NCOs within 3 core cycles of the write. A channel takes its ``SCALE`` at the ``sample_first`` that starts a trace, so neither a write nor ``rst_axi_n`` changes a trace in progress.
 
-A code-window access waits for the code server. While ``rst_core_n`` is asserted it waits until the core domain is out of reset, and a write that was already carried out when the reset came may be carried out again, with the same data.
+A code-window access waits for the code server. While ``rst_core_n`` is asserted it waits until the core domain is out of reset, and a write that was already carried out when the reset came may be carried out again, with the same data. An access that ``rst_axi_n`` clears before its acknowledge ends as section Code-window accesses gives.
 
 Identification
 --------------
@@ -605,20 +620,24 @@ Identification
      - Meaning
      - 1.0 and 1.1
      - 1.2
+     - 1.3
    * - [31:8]
      - "DAS" in ASCII
+     - 0x444153
      - 0x444153
      - 0x444153
    * - [7:4]
      - base-layer revision, changed only by a release with new base layers
      - 0
      - 3
+     - 3
    * - [3:0]
      - metal revision, changed by a release that changes metal and vias only
      - 1
      - 0
+     - 1
 
-Releases 1.0 and 1.1 both read 0x4441_5301, so ``ID`` cannot tell them apart. Software can only probe ``IRQ_ENABLE[12]``, which reads back a written 1 in release 1.1 and 0 in release 1.0. Release 1.2 reads 0x4441_5330, and the first metal-only release after it will read 0x4441_5331.
+Releases 1.0 and 1.1 both read 0x4441_5301, so ``ID`` cannot tell them apart. Software can only probe ``IRQ_ENABLE[12]``, which reads back a written 1 in release 1.1 and 0 in release 1.0. Release 1.2 reads 0x4441_5330. Release 1.3 changes metal and vias only, so it keeps base-layer revision 3 and reads 0x4441_5331.
 
 Outcomes where requests meet
 ----------------------------
@@ -632,6 +651,12 @@ Outcomes where requests meet
      - cannot occur in operation; the lowest-numbered is served, the other flags code miss
    * - AXI4-Lite access to ``u_code`` against channel reads
      - channels first; the access waits for a free core cycle (at most one cycle while a channel multiplies)
+   * - two channels' multiply windows overlap (samples faster than 5 MS/s)
+     - outside the specified operation; the channels can take every core cycle, and a code-window access can then wait for hundreds of core cycles
+   * - ``rst_axi_n`` while the code server holds a code-window access, release 1.2
+     - the access is carried out later, and its acknowledge answers a code-window access offered after the release, so a read returns an earlier word and the new access is never made
+   * - ``rst_axi_n`` while the code server holds a code-window access, release 1.3
+     - an access not yet started is abandoned; one started in the core cycle in which its request fell may change the memory; neither is acknowledged, and the next access gets its own acknowledge
    * - write and read address offered together
      - write first
    * - ``trc_ready`` low
