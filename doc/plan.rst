@@ -463,10 +463,169 @@ Each bit of ``ID[3:0]`` is a net driven by a tie cell, with a tie cell of the ot
 Metal-only procedure
 ~~~~~~~~~~~~~~~~~~~~
 
-The first metal-only release will follow these steps on release 1.2's final databases. It is described here and has not been run.
+The spares and the revision field serve a later release that changes metal and vias only. The procedure first planned here routed each touched net again on the database, where the router also takes up neighbours and clock trunks, and read the ``[frozen]`` ``layers`` as the layers that may change, while the signoff command reads them as the layers that stay unchanged. It is replaced by the procedure that release 1.3 ran (section Release 1.3, Metal-only stage).
 
-#. The RTL change and the new value of ``das_revision``'s parameter go into a patch under ``eco/``, applied after the release 1.2 patch. ``equiv`` then compares the new netlist with the patched RTL's synthesis, in which the bit is driven by the other tie.
-#. The fix is mapped by hand or by script onto spare cells found by query (``spare_*``), nearest first, and each revision bit that changes is moved to the other tie of its pair. No cell is added, moved or removed.
-#. On the final database, with its fill in place: ``global_route -start_incremental``, the spares' pins reconnected, ``odb::dbWire_destroy`` on every touched net, ``global_route -end_incremental`` and ``detailed_route``, then the GDS. Fill cells are base layers and stay as they are.
-#. No cell can be sized in a metal-only change, so new wires must keep clear of the reset and scan enable trees and of the ``clk_core`` port net, which lost the most to coupling in release 1.2. The top's worst setup slack at the slow corner after release 1.2 is +0.143 ns in ``func`` and +13.004 ns in ``shift`` (run T12).
-#. The release's sign-off configuration keeps ``base_layers`` in its ``[frozen]`` table, which fails on any change to a cell or its place, fill included, and lists the metal layers that may change.
+Release 1.3
+-----------
+
+Release 1.3 is the first metal-only release. It fixes the code server's handling of a code-window request that falls before its acknowledge, and sets the metal revision in ``ID`` to 1, with the spare gates and revision ties that release 1.2 placed. Only metal and vias change, on release 1.2's final top database. The channel is unchanged, and the release 1.3 top uses the release 1.2 channel's views and sign-off report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start database
+     - Signoff configuration
+     - Build folder
+   * - top, release 1.3
+     - release 1.2's final top database (``build/das_top_spares/6_final.odb``)
+     - ``signoff/das_top_metal.toml``, which includes ``das_top.limits.toml`` unchanged
+     - ``build/das_top_metal``
+
+The RTL and testbench are release 1.2's with a third patch, ``eco/code_window_request.patch``, which only release 1.3 applies, after the two of release 1.2. Releases 1.0 to 1.2 keep their patches, scripts and configurations, and rebuild as before.
+
+Code-window fault
+~~~~~~~~~~~~~~~~~
+
+The register file hands a code-window access to the code server as ``window_request``, held until ``window_acknowledge``, and the code server carries it out in the first core cycle in which no channel requests (Interface specification, section Code-window accesses). Release 1.2's code server never learns that the register file has been cleared. When two channels' multiply windows overlap, which a sample stream faster than the specified 5 MS/s brings about, the channels can take every core cycle, and the server can hold a write for hundreds of cycles. If ``rst_axi_n`` alone clears the register file meanwhile, and a new access is offered after the release, release 1.2 carries out the held write, and its acknowledge answers the new access. A read then returns an earlier word, and the new access is never made. In a trial on release 1.2's RTL a read returned 0xE3F4_7CE4 where the memory held 0x8AFB_CC21, 699 core cycles after the reset (Testbench, section What the bench cannot see). The fault lies outside the specified operation, but a front end that bursts is a fault that a fielded interrogator meets, and the host cannot see the wrong word.
+
+Release 1.3 acknowledges an access only while its request stands, and starts no access after a core edge at which its request is low. An access that started in the core cycle in which its request fell may still change the memory, and is not acknowledged. In the RTL both rules are one AND term. The next state of ``window_loaded`` and of ``window_acknowledge`` is release 1.2's next state AND ``window_request``. A load already needs the request, and so does the acknowledge's hold term, so every access whose request stands runs as in release 1.2. ``window_access`` comes from the registered ``window_loaded``, which is why an access can still run in the core cycle of the fall.
+
+A read already issued to the memory still returns two cycles later, so a request that falls without an acknowledge must stay low for at least three core cycles. The Interface specification gives the reason that this holds in each mode. ``window_request`` meets no port, and gate simulation runs the bench on flat netlists, so the rule is checked by an assertion in ``das_code_server`` beside its checks of ``code_valid``, at every fall of the request.
+
+The bench already has the twelve runs that the signoff command allows, so ``reset_axi`` gains a step instead of a new run. During the overlap that the run already makes, the step issues a code-window read at the release of ``rst_axi_n`` while the code server holds a write, and checks the word that it returns. Where the held write may have started in the core cycle of the fall, the bench cannot tell whether it landed, and the step accepts either word. The step must fail on release 1.2's RTL, where its result is recorded but it is not part of release 1.2's bench, and pass on release 1.3's. The held write is now abandoned, so mutant 92 of the second draw, which only this part of ``reset_axi`` caught, needs a test of its own or a stated reason ([[RUN: how mutant 92 fares on release 1.3's bench, and its test or reason]]).
+
+Revision
+~~~~~~~~
+
+``ID`` reads 0x4441_5331, base-layer revision 3 and metal revision 1. Bit 0 of ``ID[3:0]`` moves from its ``tielo`` (``u_regs.u_revision.g_bit[0].u_low``) to the ``tiehi`` beside it (``u_regs.u_revision.g_bit[0].u_high``, 5.22 um away in release 1.2's database). In the RTL the patch changes the parameter of ``das_revision``. In the layout the gate input that takes the bit on its way to ``s_axi_rdata[0]_reg`` is moved from the net of ``u_low`` to the output of ``u_high``, which is one reconnection. The other three bits keep their ties.
+
+Spare gates
+~~~~~~~~~~~
+
+Each of the two ANDs is one spare ``sg13g2_nand2_1`` and one spare ``sg13g2_inv_1``. The old D net and ``window_request`` drive the two inputs of the ``nand2``, the ``inv`` takes its output and drives the flip-flop's D pin, and the old D driver stays where it is. All four gates come from one group, for these reasons:
+
+* ``u_code`` blocks Metal1 to Metal4 across most of the column, and the release changes only those layers, so a group north of ``u_code`` cannot be joined to the code server. Only groups south of it are candidates.
+* One group holds two ``nand2`` and two ``inv``, enough for both ANDs, so ``window_request`` needs a single branch to one place.
+* The group nearest the two flip-flops keeps every new wire short. No cell can be sized, so the old D drivers and the driver of ``window_request`` must carry the new load as they are, and each new wire is a possible aggressor on the reset and scan enable trees.
+
+The column's spare coverage is 221.2 um at worst (release 1.2), so a complete group within 200 um of the code server south of ``u_code`` is not assured. The group chosen is [[RUN: group name]], [[RUN: distance, x plus y, from the group to u_server.window_loaded and u_server.window_acknowledge]] from the two flip-flops.
+
+.. list-table:: Cells that release 1.3 connects
+   :header-rows: 1
+
+   * - Instance
+     - Kind
+     - Place (um)
+     - Drives
+   * - [[RUN: instance]]
+     - ``sg13g2_nand2_1``
+     - [[RUN: origin]]
+     - the ``inv`` below
+   * - [[RUN: instance]]
+     - ``sg13g2_inv_1``
+     - [[RUN: origin]]
+     - D of ``u_server.window_loaded``
+   * - [[RUN: instance]]
+     - ``sg13g2_nand2_1``
+     - [[RUN: origin]]
+     - the ``inv`` below
+   * - [[RUN: instance]]
+     - ``sg13g2_inv_1``
+     - [[RUN: origin]]
+     - D of ``u_server.window_acknowledge``
+   * - ``u_regs.u_revision.g_bit[0].u_high``
+     - ``sg13g2_tiehi``
+     - (1,667.52, 576.45)
+     - bit 0 of ``ID`` into the read data of ``s_axi_rdata[0]_reg``
+
+The six inputs of the four gates leave the group's tie nets, and the group's other cells stay tied. The spare gates and the revision ties are dont_touch in release 1.2's database, which stops a reconnection of their pins. The stage therefore clears dont_touch on the cells that it connects, and on no other, and sets it again on them after the change. Every other spare keeps it, which a query of the final database shows ([[RUN: the query's count of spares still dont_touch and of spares used]]).
+
+Joined nets
+~~~~~~~~~~~
+
+Before the run, each net that the change joins is listed with its layers and length in release 1.2's database. A net that uses Via4 or Metal5, or passes the reset and scan enable trees, keeps its wire, and the new gate joins it by a new branch from its nearest Metal1 to Metal4 point near the code server. Every other changed net is routed again on Metal1 to Metal4. ``window_request`` runs from the register file to the code server, up to a millimetre up the column.
+
+.. list-table:: Changed nets, release 1.2's wire and what release 1.3 does with it
+   :header-rows: 1
+
+   * - Net
+     - Change
+     - Layers in release 1.2
+     - Length (um)
+     - Wire in release 1.3
+   * - ``window_request`` ([[RUN: net name]])
+     - gains the two ``nand2`` inputs
+     - [[RUN: layers]]
+     - [[RUN: length]]
+     - [[RUN: kept with a branch, or routed again]]
+   * - D net of ``u_server.window_loaded`` ([[RUN: net name]])
+     - loses the D pin, gains one ``nand2`` input
+     - [[RUN: layers]]
+     - [[RUN: length]]
+     - [[RUN: kept with a branch, or routed again]]
+   * - D net of ``u_server.window_acknowledge`` ([[RUN: net name]])
+     - loses the D pin, gains one ``nand2`` input
+     - [[RUN: layers]]
+     - [[RUN: length]]
+     - [[RUN: kept with a branch, or routed again]]
+   * - ``u_regs.u_revision.g_bit[0].low``
+     - loses the gate input of bit 0
+     - [[RUN: layers]]
+     - [[RUN: length]]
+     - [[RUN: what remains of it]]
+   * - net of ``u_regs.u_revision.g_bit[0].u_high`` ([[RUN: net name]])
+     - new, to the gate input of bit 0
+     - none
+     -
+     - routed on Metal1 to Metal4
+   * - the group's tie nets ([[RUN: net names]])
+     - lose the six spare inputs
+     - [[RUN: layers]]
+     - [[RUN: length]]
+     - [[RUN: routed again, or trimmed]]
+   * - two ``nand2`` to ``inv`` nets, two ``inv`` to D nets
+     - new
+     - none
+     -
+     - routed on Metal1 to Metal4
+
+The change has [[RUN: count of changed nets]] changed nets, and no other net is routed.
+
+Masks
+~~~~~
+
+No cell is added, removed, moved or sized, and the fill stays as it is, so the base layers are unchanged. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held too, so at most seven masks change: Metal1 to Metal4 and Via1 to Via3. A layer-by-layer comparison of the GDS of releases 1.2 and 1.3 gives the masks that did change ([[RUN: the masks that the layer comparison lists]]).
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+The stage works on the database as follows:
+
+#. The start is release 1.2's final top database as rebuilt from an empty build folder at the release 1.2 commit (run R2), and the goals rest on R2's sign-off figures.
+#. The patched RTL is synthesized with the release's synthesis script. The cone comparison takes release 1.2's synthesized netlist as the old one and finds the changed points, the D inputs of ``u_server.window_loaded``, ``u_server.window_acknowledge`` and ``s_axi_rdata[0]_reg``. The last is taken as changed whatever the proof says, because the comparison treats a tie-driven net as a constant.
+#. The spares are found by query (``spare_*``), and the group is chosen as above. dont_touch is cleared on the cells used, each AND is connected with the old D driver feeding the new ``nand2``, bit 0 is moved to its ``tiehi``, and dont_touch is set again. No cell is added, removed, moved or sized, and no antenna diode is added, since a diode is a base-layer cell.
+#. The changed nets are routed with every other wire held. A scratch session reads the database's DEF, makes each held net a special net with its shapes as special wires, and routes the changed nets on Metal1 to Metal4. Their wiring is then spliced into the patched DEF. A net that keeps its wire gets only its new branch.
+#. An antenna on a new wire is mended by a jumper on Metal1 to Metal4, never by a diode ([[RUN: number of jumpers, or none]]).
+#. The GDS is streamed and merged with the release 1.2 channel's GDS, as in release 1.2, and compared layer by layer with release 1.2's GDS.
+
+No cell can be sized in a metal-only change, so the new wires keep clear of the reset and scan enable trees and of the ``clk_core`` port net, which lost the most to coupling in release 1.2. Release 1.2's worst setup slack at the slow corner is +0.143 ns in ``func`` and +13.004 ns in ``shift`` (T12), and the goals rest on R2's own figures.
+
+Sign-off
+~~~~~~~~
+
+The ``[frozen]`` table of ``signoff/das_top_metal.toml`` starts from ``build/das_top_spares/6_final.odb`` and keeps ports, pins, pin order, outline, placement, clock tree and base layers. Its ``layers`` names the six layers that stay unchanged, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and no exception is expected. The goals were written before the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - cells added, removed, moved, resized
+     - 0 each
+   * - nets rerouted
+     - at most the changed nets counted above, with no neighbour and no clock net
+   * - worst setup and hold slack, each mode at the slow and fast corners
+     - no worse than R2's by more than 10 ps ([[RUN: R2's eight figures]])
+
+``equiv`` compares the final netlist with release 1.3's synthesized netlist. The flat timing of the four instances (F8), the scan shift check (chains unchanged, the unused spare flip-flops still tied), the four-state check and the stricter antenna deck run on the release 1.3 top. E5 is the stage's run, T14 its sign-off with ``--record`` and T15 with ``--release``. ``make signoff`` builds and signs off releases 1.0, 1.1, 1.2 and 1.3 in order from an empty build folder (M7, at the release 1.3 commit), and ``make handoff`` gives release 1.3's views with the list of changed masks and the spares used.
