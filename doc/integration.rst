@@ -627,11 +627,11 @@ Hand-off views
      - ``das_top``, release 1.3
      - Flat, four instances
    * - worst setup slack, slow corner, ``func``
-     - [[RUN: T14 figure]] (T14)
-     - [[RUN: F8 figure]] (F8)
+     - [[RUN: T14 setup slack, slow, func]] (T14)
+     - [[RUN: F8 setup slack, slow, func]] (F8)
    * - worst hold slack, fast corner
-     - [[RUN: T14 figure]] (T14)
-     - [[RUN: F8 figure]] (F8)
+     - [[RUN: T14 hold slack, fast]] (T14)
+     - [[RUN: F8 hold slack, fast]] (F8)
    * - verdict
      - [[RUN: T15 verdict line]] (T15)
      - [[RUN: F8 verdict]] (F8)

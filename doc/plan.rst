@@ -518,21 +518,21 @@ The column's spare coverage is 221.2 um at worst (release 1.2), so a complete gr
      - Kind
      - Place (um)
      - Drives
-   * - [[RUN: instance]]
+   * - [[RUN: instance of the nand2 for window_loaded]]
      - ``sg13g2_nand2_1``
-     - [[RUN: origin]]
+     - [[RUN: origin of the nand2 for window_loaded]]
      - the ``inv`` below
-   * - [[RUN: instance]]
+   * - [[RUN: instance of the inv for window_loaded]]
      - ``sg13g2_inv_1``
-     - [[RUN: origin]]
+     - [[RUN: origin of the inv for window_loaded]]
      - D of ``u_server.window_loaded``
-   * - [[RUN: instance]]
+   * - [[RUN: instance of the nand2 for window_acknowledge]]
      - ``sg13g2_nand2_1``
-     - [[RUN: origin]]
+     - [[RUN: origin of the nand2 for window_acknowledge]]
      - the ``inv`` below
-   * - [[RUN: instance]]
+   * - [[RUN: instance of the inv for window_acknowledge]]
      - ``sg13g2_inv_1``
-     - [[RUN: origin]]
+     - [[RUN: origin of the inv for window_acknowledge]]
      - D of ``u_server.window_acknowledge``
    * - ``u_regs.u_revision.g_bit[0].u_high``
      - ``sg13g2_tiehi``
@@ -554,36 +554,36 @@ Before the run, each net that the change joins is listed with its layers and len
      - Layers in release 1.2
      - Length (um)
      - Wire in release 1.3
-   * - ``window_request`` ([[RUN: net name]])
+   * - ``window_request`` ([[RUN: net name, window_request]])
      - gains the two ``nand2`` inputs
-     - [[RUN: layers]]
-     - [[RUN: length]]
-     - [[RUN: kept with a branch, or routed again]]
-   * - D net of ``u_server.window_loaded`` ([[RUN: net name]])
+     - [[RUN: layers, window_request]]
+     - [[RUN: length, window_request]]
+     - [[RUN: kept with a branch, or routed again, window_request]]
+   * - D net of ``u_server.window_loaded`` ([[RUN: net name, window_loaded D net]])
      - loses the D pin, gains one ``nand2`` input
-     - [[RUN: layers]]
-     - [[RUN: length]]
-     - [[RUN: kept with a branch, or routed again]]
-   * - D net of ``u_server.window_acknowledge`` ([[RUN: net name]])
+     - [[RUN: layers, window_loaded D net]]
+     - [[RUN: length, window_loaded D net]]
+     - [[RUN: kept with a branch, or routed again, window_loaded D net]]
+   * - D net of ``u_server.window_acknowledge`` ([[RUN: net name, window_acknowledge D net]])
      - loses the D pin, gains one ``nand2`` input
-     - [[RUN: layers]]
-     - [[RUN: length]]
-     - [[RUN: kept with a branch, or routed again]]
+     - [[RUN: layers, window_acknowledge D net]]
+     - [[RUN: length, window_acknowledge D net]]
+     - [[RUN: kept with a branch, or routed again, window_acknowledge D net]]
    * - ``u_regs.u_revision.g_bit[0].low``
      - loses the gate input of bit 0
-     - [[RUN: layers]]
-     - [[RUN: length]]
-     - [[RUN: what remains of it]]
-   * - net of ``u_regs.u_revision.g_bit[0].u_high`` ([[RUN: net name]])
+     - [[RUN: layers, ID bit 0 tielo net]]
+     - [[RUN: length, ID bit 0 tielo net]]
+     - [[RUN: what remains of it, ID bit 0 tielo net]]
+   * - net of ``u_regs.u_revision.g_bit[0].u_high`` ([[RUN: net name, u_high net]])
      - new, to the gate input of bit 0
      - none
      -
      - routed on Metal1 to Metal4
-   * - the group's tie nets ([[RUN: net names]])
+   * - the group's tie nets ([[RUN: net names, group tie nets]])
      - lose the six spare inputs
-     - [[RUN: layers]]
-     - [[RUN: length]]
-     - [[RUN: routed again, or trimmed]]
+     - [[RUN: layers, group tie nets]]
+     - [[RUN: length, group tie nets]]
+     - [[RUN: routed again, or trimmed, group tie nets]]
    * - two ``nand2`` to ``inv`` nets, two ``inv`` to D nets
      - new
      - none
