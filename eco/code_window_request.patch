@@ -81,3 +81,53 @@ diff --git a/tb/das_tb_pkg.sv b/tb/das_tb_pkg.sv
    localparam logic [31:0] SCALE_RESET = 32'h03FF_03FF;
    localparam logic [31:0] SCALE_MASK = 32'h03FF_03FF;
  
+diff --git a/tb/das_top_tb.sv b/tb/das_top_tb.sv
+--- a/tb/das_top_tb.sv
++++ b/tb/das_top_tb.sv
+@@ -1373,6 +1373,10 @@
+     longint reset_cycle;
+     logic [12:0] held_address;
+     logic [31:0] held_data;
++    logic [31:0] held_old;
++    logic [31:0] window_word;
++    longint axi_release_cycle;
++    bit done;
+     start_run("workload", 4'b1111, 13'h10F0);
+     irq_watch = 1'b1;
+     stream_end = first_sample(3, 5) + 1;
+@@ -1430,8 +1434,23 @@
+     #2.0;
+     rst_axi_n = 1'b1;
+     axi_abort = 1'b0;
++    axi_release_cycle = core_cycle;
+ 
+-    // an access in the first bus cycle after the release, then the reset values
++    // a code-window read of the waiting write's address at the release. That write may
++    // have landed in the core cycle in which its request fell, so its data is accepted
++    // as well as the old word
++    held_old = code[int'((held_address - ADDR_CODE) >> 3)][32 * int'(held_address[2]) +: 32];
++    axi_read(held_address, window_word, done);
++    if (!done) begin
++      report_error($sformatf("reset_axi: the code-window read of %h at the release of rst_axi_n was not completed", held_address));
++    end else if (window_word !== held_old && window_word !== held_data) begin
++      report_error($sformatf("reset_axi: the code-window read of %h at the release of rst_axi_n reads %h, expected the memory's %h or the waiting write's %h",
++                             held_address, window_word, held_old, held_data));
++    end
++    $display("code-window read of %h at the release of rst_axi_n: %h, transfer ended %0d core cycles after the release",
++             held_address, window_word, core_cycle - axi_release_cycle);
++
++    // then the reset values
+     expect_register(ADDR_CONTROL, 32'h0, "CONTROL after rst_axi_n");
+     expect_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_axi_n");
+     for (int k = 0; k < CHANNELS; k++) begin
+@@ -1446,8 +1465,8 @@
+     end
+     write_register(ADDR_IRQ_ENABLE, 32'h0000_10F0);
+ 
+-    // a multiply window lasts about 1,030 cycles, so the waiting write has been carried out,
+-    // with its own data, 2,000 cycles after the reset
++    // a multiply window lasts about 1,030 cycles, so 2,000 cycles after the reset the waiting
++    // write has been abandoned or has landed with its own data
+     while (core_cycle - reset_cycle < 2000) @(posedge clk_core);
+     expect_register(held_address, held_data, "code word written over rst_axi_n");
+     fork
