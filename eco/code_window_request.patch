@@ -95,7 +95,7 @@ diff --git a/tb/das_top_tb.sv b/tb/das_top_tb.sv
      start_run("workload", 4'b1111, 13'h10F0);
      irq_watch = 1'b1;
      stream_end = first_sample(3, 5) + 1;
-@@ -1430,8 +1434,23 @@
+@@ -1430,8 +1434,24 @@
      #2.0;
      rst_axi_n = 1'b1;
      axi_abort = 1'b0;
@@ -115,12 +115,13 @@ diff --git a/tb/das_top_tb.sv b/tb/das_top_tb.sv
 +    end
 +    $display("code-window read of %h at the release of rst_axi_n: %h, transfer ended %0d core cycles after the release",
 +             held_address, window_word, core_cycle - axi_release_cycle);
++    if (core_cycle - axi_release_cycle < 64) report_error("reset_axi: the code-window read at the release did not wait for the code server");
 +
 +    // then the reset values
      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after rst_axi_n");
      expect_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_axi_n");
      for (int k = 0; k < CHANNELS; k++) begin
-@@ -1446,8 +1465,8 @@
+@@ -1446,8 +1466,8 @@
      end
      write_register(ADDR_IRQ_ENABLE, 32'h0000_10F0);
  
