@@ -503,118 +503,119 @@ Revision
 Spare gates
 ~~~~~~~~~~~
 
-Each of the two ANDs is one spare ``sg13g2_nand2_1`` and one spare ``sg13g2_inv_1``. The old D net and ``window_request`` drive the two inputs of the ``nand2``, the ``inv`` takes its output and drives the flip-flop's D pin, and the old D driver stays where it is. All four gates come from one group, for these reasons:
+Each AND is one spare ``sg13g2_nand2_1`` and one spare ``sg13g2_inv_1``. The old D net and the request drive the ``nand2``, the ``inv`` takes its output and drives the flip-flop's D pin, and the old D driver stays where it is. All four gates come from one group, chosen by the stage as the complete group south of ``u_code`` whose ``nand2`` and ``inv`` cells lie nearest the two flip-flops. ``u_code`` covers Metal1 to Metal4 across the column, so a group north of it cannot be joined without Metal5. One group holds enough gates for both ANDs, and the nearest one keeps every new wire short, which matters because no cell can be sized.
 
-* ``u_code`` blocks Metal1 to Metal4 across most of the column, and the release changes only those layers, so a group north of ``u_code`` cannot be joined to the code server. Only groups south of it are candidates.
-* One group holds two ``nand2`` and two ``inv``, enough for both ANDs, so ``window_request`` needs a single branch to one place.
-* The group nearest the two flip-flops keeps every new wire short. No cell can be sized, so the old D drivers and the driver of ``window_request`` must carry the new load as they are, and each new wire is a possible aggressor on the reset and scan enable trees.
+The column's coverage miss (221.2 um at worst) lies north of the server, and group g38, about 75 um west of ``u_server.window_loaded_reg``, is the one chosen. Within the group each register takes the nearest free ``nand2`` and ``inv``.
 
-The column's spare coverage is 221.2 um at worst (release 1.2), so a complete group within 200 um of the code server south of ``u_code`` is not assured. The group chosen is [[RUN: group name]], [[RUN: distance, x plus y, from the group to u_server.window_loaded and u_server.window_acknowledge]] from the two flip-flops.
-
-.. list-table:: Cells that release 1.3 connects
+.. list-table:: Cells that release 1.3 joins (run E6)
    :header-rows: 1
 
    * - Instance
      - Kind
      - Place (um)
      - Drives
-   * - [[RUN: instance of the nand2 for window_loaded]]
+     - Distance to its register (um, x plus y)
+   * - ``spare_g38_nand2_1_0``
      - ``sg13g2_nand2_1``
-     - [[RUN: origin of the nand2 for window_loaded]]
-     - the ``inv`` below
-   * - [[RUN: instance of the inv for window_loaded]]
+     - 1,546.56, 846.72
+     - ``spare_g38_inv_1_0``
+     - 93.2
+   * - ``spare_g38_inv_1_0``
      - ``sg13g2_inv_1``
-     - [[RUN: origin of the inv for window_loaded]]
-     - D of ``u_server.window_loaded``
-   * - [[RUN: instance of the nand2 for window_acknowledge]]
+     - 1,539.36, 846.72
+     - D of ``u_server.window_loaded_reg``
+     - 100.6
+   * - ``spare_g38_nand2_1_1``
      - ``sg13g2_nand2_1``
-     - [[RUN: origin of the nand2 for window_acknowledge]]
-     - the ``inv`` below
-   * - [[RUN: instance of the inv for window_acknowledge]]
+     - 1,540.80, 846.72
+     - ``spare_g38_inv_1_1``
+     - 165.6
+   * - ``spare_g38_inv_1_1``
      - ``sg13g2_inv_1``
-     - [[RUN: origin of the inv for window_acknowledge]]
-     - D of ``u_server.window_acknowledge``
+     - 1,548.96, 831.60
+     - D of ``u_regs.window_acknowledge_reg``
+     - 142.6
    * - ``u_regs.u_revision.g_bit[0].u_high``
      - ``sg13g2_tiehi``
-     - (1,667.52, 576.45)
-     - bit 0 of ``ID`` into the read data of ``s_axi_rdata[0]_reg``
+     - 1,666.56, 574.56
+     - ``revision_24580/A1``, on the way to ``s_axi_rdata[0]_reg``
+     - 5.2 from its ``tielo``
 
-The six inputs of the four gates leave the group's tie nets, and the group's other cells stay tied. The spare gates and the revision ties are dont_touch in release 1.2's database, which stops a reconnection of their pins. The stage therefore clears dont_touch on the cells that it connects, and on no other, and sets it again on them after the change. Every other spare keeps it, which a query of the final database shows ([[RUN: the query's count of spares still dont_touch and of spares used]]).
+Synthesis names the code server's acknowledge register after the register file's port net, ``u_regs.window_acknowledge_reg``. The six inputs of the four gates leave two of the group's tie nets, and the group's other cells stay tied. Spare gates are dont_touch, which stops a reconnection of their pins, so the stage clears the flag on the four cells that it joins, and on no other, and sets it again once they are joined. The revision bit moves by its load pin alone, so both revision ties keep the flag throughout. The stage report's query of the final database shows all 1,136 spare gates and ties dont_touch, four of them used and 1,274 spares still free (the 142 spare flip-flops are never dont_touch, because the clock tree builder stops on one).
 
 Joined nets
 ~~~~~~~~~~~
 
-Before the run, each net that the change joins is listed with its layers and length in release 1.2's database. A net that uses Via4 or Metal5, or passes the reset and scan enable trees, keeps its wire, and the new gate joins it by a new branch from its nearest Metal1 to Metal4 point near the code server. Every other changed net is routed again on Metal1 to Metal4. ``window_request`` runs from the register file to the code server, up to a millimetre up the column.
+Before any routing, the stage lists every changed net with its layers and length in release 1.2's database, and how far it runs beside the reset and scan enable trees (every net that reaches a ``RESET_B`` or ``SCE`` pin through buffers alone) and the ``clk_core`` port net. A net that uses Via4 or Metal5, or runs beside those nets for 5 um or more, must keep its wire, and the stage stops if such a net would be routed again.
 
-.. list-table:: Changed nets, release 1.2's wire and what release 1.3 does with it
+``window_request`` (``u_regs.window_request``, 308.6 um) climbs to Metal5 through three Via4 cuts, so it keeps its wire. The code server reads it through the hold buffer ``hold17235``, whose output net ``net17216`` (10.8 um on Metal2 and Metal3) feeds the server's own gates beside the registers. The ``nand2`` gates join that copy of the request, so the request reaches them through the same hold padding as the server's other loads, and ``window_request`` itself is not touched.
+
+.. list-table:: Changed nets, in release 1.2's database and after the change (runs E6)
    :header-rows: 1
 
    * - Net
      - Change
-     - Layers in release 1.2
-     - Length (um)
-     - Wire in release 1.3
-   * - ``window_request`` ([[RUN: net name, window_request]])
-     - gains the two ``nand2`` inputs
-     - [[RUN: layers, window_request]]
-     - [[RUN: length, window_request]]
-     - [[RUN: kept with a branch, or routed again, window_request]]
-   * - D net of ``u_server.window_loaded`` ([[RUN: net name, window_loaded D net]])
-     - loses the D pin, gains one ``nand2`` input
-     - [[RUN: layers, window_loaded D net]]
-     - [[RUN: length, window_loaded D net]]
-     - [[RUN: kept with a branch, or routed again, window_loaded D net]]
-   * - D net of ``u_server.window_acknowledge`` ([[RUN: net name, window_acknowledge D net]])
-     - loses the D pin, gains one ``nand2`` input
-     - [[RUN: layers, window_acknowledge D net]]
-     - [[RUN: length, window_acknowledge D net]]
-     - [[RUN: kept with a branch, or routed again, window_acknowledge D net]]
+     - Release 1.2
+     - Release 1.3
+   * - ``net17216`` (the request behind ``hold17235``)
+     - gains both ``nand2`` B inputs
+     - 10.8 um, Metal2 and Metal3
+     - 194.7 um, Metal2 and Metal3
+   * - ``_01677_`` (old D of ``u_server.window_loaded_reg``)
+     - loses the D pin, gains a ``nand2`` A input
+     - 10.4 um, Metal2 and Metal3
+     - 97.2 um, Metal2 and Metal3
+   * - ``_01679_`` (old D of ``u_regs.window_acknowledge_reg``)
+     - loses the D pin, gains a ``nand2`` A input
+     - 27.8 um, Metal2 and Metal3
+     - 189.0 um, Metal2 to Metal4
+   * - ``metal_u_server_window_loaded_reg_n`` and ``_d``
+     - new, ``nand2`` to ``inv`` and ``inv`` to D
+     - none
+     - 8.5 and 102.1 um, Metal1 to Metal3
+   * - ``metal_u_regs_window_acknowledge_reg_n`` and ``_d``
+     - new, as above
+     - none
+     - 22.1 and 136.0 um, Metal1 to Metal3
+   * - ``spare_g38_low_1`` and ``spare_g38_low_2``
+     - lose the six gate inputs
+     - 36.1 and 48.7 um, Metal2 and Metal3
+     - 28.9 and 27.8 um, Metal2 and Metal3
    * - ``u_regs.u_revision.g_bit[0].low``
-     - loses the gate input of bit 0
-     - [[RUN: layers, ID bit 0 tielo net]]
-     - [[RUN: length, ID bit 0 tielo net]]
-     - [[RUN: what remains of it, ID bit 0 tielo net]]
-   * - net of ``u_regs.u_revision.g_bit[0].u_high`` ([[RUN: net name, u_high net]])
-     - new, to the gate input of bit 0
-     - none
-     -
-     - routed on Metal1 to Metal4
-   * - the group's tie nets ([[RUN: net names, group tie nets]])
-     - lose the six spare inputs
-     - [[RUN: layers, group tie nets]]
-     - [[RUN: length, group tie nets]]
-     - [[RUN: routed again, or trimmed, group tie nets]]
-   * - two ``nand2`` to ``inv`` nets, two ``inv`` to D nets
-     - new
-     - none
-     -
-     - routed on Metal1 to Metal4
+     - loses the bit's gate input
+     - 3.9 um, Metal2
+     - no wire, the ``tielo`` alone
+   * - ``u_regs.u_revision.g_bit[0].high``
+     - gains the bit's gate input
+     - no wire
+     - 9.0 um, Metal2
 
-The change has [[RUN: count of changed nets]] changed nets, and no other net is routed.
+None of the changed nets ran beside the guarded nets for more than 2.1 um in release 1.2, and none of their new wires runs beside them at all. The change has eleven changed nets, ten with wires, and no other net is routed.
 
 Masks
 ~~~~~
 
-No cell is added, removed, moved or sized, and the fill stays as it is, so the base layers are unchanged. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held too, so at most seven masks change: Metal1 to Metal4 and Via1 to Via3. A layer-by-layer comparison of the GDS of releases 1.2 and 1.3 gives the masks that did change ([[RUN: the masks that the layer comparison lists]]).
+No cell is added, removed, moved or sized, and the fill stays as it is, so the base layers are unchanged. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held too, so at most seven masks change, Metal1 to Metal4 and Via1 to Via3. The layer comparison of the release 1.2 and 1.3 GDS files finds all seven changed, in the top cell alone (run E6).
 
 Metal-only stage
 ~~~~~~~~~~~~~~~~
 
-The stage works on the database as follows:
+The stage (``flow/metal_top.mk``) runs on release 1.2's final top database as rebuilt from an empty build folder at the release 1.2 commit (run R6):
 
-#. The start is release 1.2's final top database as rebuilt from an empty build folder at the release 1.2 commit (run R2), and the goals rest on R2's sign-off figures.
-#. The patched RTL is synthesized with the release's synthesis script. The cone comparison takes release 1.2's synthesized netlist as the old one and finds the changed points, the D inputs of ``u_server.window_loaded``, ``u_server.window_acknowledge`` and ``s_axi_rdata[0]_reg``. The last is taken as changed whatever the proof says, because the comparison treats a tie-driven net as a constant.
-#. The spares are found by query (``spare_*``), and the group is chosen as above. dont_touch is cleared on the cells used, each AND is connected with the old D driver feeding the new ``nand2``, bit 0 is moved to its ``tiehi``, and dont_touch is set again. No cell is added, removed, moved or sized, and no antenna diode is added, since a diode is a base-layer cell.
-#. The changed nets are routed with every other wire held. A scratch session reads the database's DEF, makes each held net a special net with its shapes as special wires, and routes the changed nets on Metal1 to Metal4. Their wiring is then spliced into the patched DEF. A net that keeps its wire gets only its new branch.
-#. An antenna on a new wire is mended by a jumper on Metal1 to Metal4, never by a diode ([[RUN: number of jumpers, or none]]).
-#. The GDS is streamed and merged with the release 1.2 channel's GDS, as in release 1.2, and compared layer by layer with release 1.2's GDS.
+#. The patched RTL is synthesized by the release's script, and the cone comparison with release 1.2's synthesized netlist as the old one must name exactly the three planned points, the D inputs of ``u_server.window_loaded_reg``, ``u_regs.window_acknowledge_reg`` and ``s_axi_rdata[0]_reg``, or the stage stops. The last is taken as changed whatever the proof says, because the comparison treats a tie-driven net as a constant.
+#. ``flow/metal_edit.tcl`` finds the group and the request's copy by query, joins the gates, moves the revision bit's load pin to the ``tiehi`` net, and destroys the wires of the changed nets only.
+#. ``flow/metal_wires.py report`` lists the changed nets in release 1.2's database and stops on a net that must keep its wire.
+#. ``flow/metal_wires.py hold`` reads the edited database's DEF into a scratch database and turns every other net into a special net, its wires and vias into special wires. Long wires of the reset and scan enable trees and the ``clk_core`` port net are widened there by one track on each side, so the router keeps new wires off the tracks beside them. Their ends and short pieces stay as drawn, or pins beside them become unreachable.
+#. ``flow/metal_route.tcl`` routes the changed nets in the scratch session on Metal1 to Metal4, and stops on a router violation or an antenna.
+#. ``flow/metal_wires.py splice`` copies their wiring into the edited database. Python gets no patch rectangle from the wire decoder, so patches come from the scratch session's DEF, and each spliced net's routing must read in DEF exactly as the scratch session wrote it.
+#. The release's finish script places no fill (every site is filled already), streams the GDS with the release 1.2 channel's layout, and extracts.
 
-No cell can be sized in a metal-only change, so the new wires keep clear of the reset and scan enable trees and of the ``clk_core`` port net, which lost the most to coupling in release 1.2. Release 1.2's worst setup slack at the slow corner is +0.143 ns in ``func`` and +13.004 ns in ``shift`` (T12), and the goals rest on R2's own figures.
+No antenna diode can be added, since a diode is a base-layer cell. An antenna on a new wire would be mended by a jumper, but the router's antenna check found none. No cell can be sized either, so the new wires keep clear of the reset and scan enable trees and of the ``clk_core`` port net, which lost the most to coupling in release 1.2.
 
 Sign-off
 ~~~~~~~~
 
-The ``[frozen]`` table of ``signoff/das_top_metal.toml`` starts from ``build/das_top_spares/6_final.odb`` and keeps ports, pins, pin order, outline, placement, clock tree and base layers. Its ``layers`` names the six layers that stay unchanged, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and no exception is expected. The goals were written before the run:
+The ``[frozen]`` table of ``signoff/das_top_metal.toml`` starts from ``build/das_top_spares/6_final.odb`` and keeps ports, pins, pin order, outline, placement, clock tree and base layers. Its ``layers`` names the six layers that stay unchanged, and it has no exception. The goals were written before the first run:
 
 .. list-table::
    :header-rows: 1
@@ -624,8 +625,8 @@ The ``[frozen]`` table of ``signoff/das_top_metal.toml`` starts from ``build/das
    * - cells added, removed, moved, resized
      - 0 each
    * - nets rerouted
-     - at most the changed nets counted above, with no neighbour and no clock net
+     - at most 11, the changed nets above
    * - worst setup and hold slack, each mode at the slow and fast corners
-     - no worse than R2's by more than 10 ps ([[RUN: R2's eight figures]])
+     - no worse than release 1.2's by more than 10 ps, rounded to the stricter picosecond
 
-``equiv`` compares the final netlist with release 1.3's synthesized netlist. The flat timing of the four instances (F8), the scan shift check (chains unchanged, the unused spare flip-flops still tied), the four-state check and the stricter antenna deck run on the release 1.3 top. E5 is the stage's run, T14 its sign-off with ``--record`` and T15 with ``--release``. ``make signoff`` builds and signs off releases 1.0, 1.1, 1.2 and 1.3 in order from an empty build folder (M7, at the release 1.3 commit), and ``make handoff`` gives release 1.3's views with the list of changed masks and the spares used.
+``equiv`` compares the final netlist with release 1.3's synthesized netlist. The flat timing of the four instances, the scan shift check (chains unchanged, the unused spare flip-flops still tied), the four-state check, the revision query (metal revision 1) and the mask comparison run on the release 1.3 top, and the stricter antenna deck on its GDS. ``make signoff`` builds and signs off releases 1.0, 1.1, 1.2 and 1.3 in order, and ``make handoff`` gives release 1.3's views with the list of changed masks and the spares used.
