@@ -56,10 +56,15 @@ $(metal_top_dir)/2_metal_edit.odb: $(metal_top_dir)/2_metal_edit.sum | $(metal_t
 	  METAL_NETS=$(metal_top_dir)/metal_nets.txt METAL_REPORT=$(metal_top_dir)/metal_edit.rpt $(openroad_run) flow/metal_edit.tcl)
 	@cat $(metal_top_dir)/metal_edit.rpt
 
+# the routing steps below are redone together when this sum changes, that
+# is when the edit or a routing script changes in content
+$(metal_top_dir)/3_metal_route.sum: $(metal_top_dir)/2_metal_edit.sum flow/metal_route.tcl flow/metal_wires.py FORCE
+	$(write_sum)
+
 # the changed nets with their layers and length in release 1.2's database,
 # before any routing; one on a held layer or beside the reset and scan
 # enable trees stops the stage
-$(metal_top_dir)/metal_nets_start.rpt: $(metal_top_dir)/2_metal_edit.odb flow/metal_wires.py
+$(metal_top_dir)/metal_nets_start.rpt: $(metal_top_dir)/3_metal_route.sum | $(metal_top_dir)/2_metal_edit.odb
 	$(call run_stage,2_metal_nets,$(metal_python) flow/metal_wires.py report --db $(metal_top_start) \
 	  --net u_regs.window_request --nets $(metal_top_dir)/metal_nets.txt --check $(foreach layer,$(metal_held_layers),--held-layer $(layer)) \
 	  --out $@.new)
@@ -67,25 +72,22 @@ $(metal_top_dir)/metal_nets_start.rpt: $(metal_top_dir)/2_metal_edit.odb flow/me
 	@cat $@
 
 # every other wire held as a special net in a scratch DEF
-$(metal_top_dir)/3_metal_scratch.def: $(metal_top_dir)/metal_nets_start.rpt flow/metal_wires.py
+$(metal_top_dir)/3_metal_scratch.def: $(metal_top_dir)/3_metal_route.sum | $(metal_top_dir)/metal_nets_start.rpt
 	$(call run_stage,3_metal_hold,$(metal_python) flow/metal_wires.py hold \
 	  $(foreach lef,$(metal_lefs),--lef $(lef)) --defin $(metal_top_dir)/2_metal_edit.def \
 	  --nets $(metal_top_dir)/metal_nets.txt --out $@)
 
 # the changed nets routed in the scratch session, on the layers that may change
-$(metal_top_dir)/3_metal_scratch.odb: $(metal_top_dir)/3_metal_scratch.def flow/metal_route.tcl
+$(metal_top_dir)/3_metal_scratch.odb: $(metal_top_dir)/3_metal_route.sum | $(metal_top_dir)/3_metal_scratch.def
 	$(call run_stage,3_metal_scratch,$(metal_env) METAL_ROUTE_LAYERS=$(metal_route_layers) $(openroad_run) flow/metal_route.tcl)
 
 # their wiring spliced into the edited database, shape for shape
-$(metal_top_dir)/3_metal_route.sum: $(metal_top_dir)/2_metal_edit.sum flow/metal_route.tcl flow/metal_wires.py FORCE
-	$(write_sum)
-
-$(metal_top_dir)/3_metal_route.odb: $(metal_top_dir)/3_metal_route.sum $(metal_top_dir)/3_metal_scratch.odb
+$(metal_top_dir)/3_metal_route.odb: $(metal_top_dir)/3_metal_route.sum | $(metal_top_dir)/3_metal_scratch.odb
 	$(call run_stage,3_metal_route,$(metal_python) flow/metal_wires.py splice --db $(metal_top_dir)/2_metal_edit.odb \
 	  --routed $(metal_top_dir)/3_metal_scratch.odb --routed-def $(metal_top_dir)/3_metal_scratch_routed.def --nets $(metal_top_dir)/metal_nets.txt --out $@)
 
-$(metal_top_dir)/metal_nets_final.rpt: $(metal_top_dir)/3_metal_route.odb
-	$(call run_stage,3_metal_nets,$(metal_python) flow/metal_wires.py report --db $< \
+$(metal_top_dir)/metal_nets_final.rpt: $(metal_top_dir)/3_metal_route.sum | $(metal_top_dir)/3_metal_route.odb
+	$(call run_stage,3_metal_nets,$(metal_python) flow/metal_wires.py report --db $(metal_top_dir)/3_metal_route.odb \
 	  --net u_regs.window_request --nets $(metal_top_dir)/metal_nets.txt --out $@.new)
 	@mv $@.new $@
 	@cat $@
