@@ -200,12 +200,12 @@ Release 1.3 fixes the code server's handling of a code-window request that falls
      - serious
      - The plan had the bench check that ``window_request`` stays low for three core cycles after it falls without an acknowledge. The net meets no port, the signoff command's bench may not reach inside the design, and gate simulation runs the bench on flat netlists, so the bench fails to build and gate simulation of the release 1.3 top fails. The plan's reason, the reset synchronizer and its two further flip-flops, does not hold in test mode, where both are bypassed.
      - An assertion in ``das_code_server`` beside its checks of ``code_valid``, guarded as they are. The Interface specification gives the reason in each mode, with four core edges from the pin's release to a new request in test mode.
-     - the assertion in every RTL run of the ``das_top_metal`` bench, and gate simulation on the release 1.3 netlists (T14)
+     - the assertion in every RTL run of the ``das_top_metal`` bench, and gate simulation on the release 1.3 netlists (T15, T17)
    * - MO-2
      - serious
      - ``window_request`` runs from the register file to the code server, up to a millimetre up the column. If its wire uses Via4 or Metal5, routing it again removes those shapes and ``frozen`` fails on the held layers. If not, a new millimetre of wire crosses the branches of the channels' reset and scan enable trees, which lost 30 to 55 ps to coupling in release 1.2, and no cell can be sized to win it back (goal +0.133 ns against +0.143 ns).
      - Each joined net's layers and length are listed before the run. A net that uses Via4 or Metal5, or passes those trees, keeps its wire, and the new gate joins it by a branch from its nearest Metal1 to Metal4 point near the code server.
-     - ``frozen`` with ``layers`` and the slack goals (T14); the list of joined nets in E5's record
+     - ``frozen`` with ``layers`` and the slack goals (T15, T17); the list of joined nets in the stage's run record (E5, E6)
    * - MO-3
      - minor
      - The plan said that an access is not carried out if it has not yet taken a free cycle. The AND does not do that: ``window_access`` comes from the registered ``window_loaded``, so an access still runs in the core cycle in which its request falls, and its write lands.
@@ -220,17 +220,17 @@ Release 1.3 fixes the code server's handling of a code-window request that falls
      - minor
      - The metal-only procedure planned at release 1.2 destroys each touched net's wire and routes incrementally on the database, where the router also takes up neighbours and clock trunks, and it reads the ``[frozen]`` ``layers`` as the layers that may change. Both contradict the goal of no neighbour rerouted and the signoff command's meaning of ``layers``, the layers that stay unchanged.
      - The procedure of release 1.3 replaces it. Only the changed nets are routed, with every other wire held, and ``layers`` names the six layers that stay unchanged.
-     - the ``frozen`` figures against the goals (T14)
+     - the ``frozen`` figures against the goals (T15, T17)
    * - MO-6
      - minor
      - The spare gates and the revision ties are dont_touch in release 1.2's database, which stops a reconnection of their pins, and a database rebuilt from DEF loses the flag on every spare.
      - dont_touch is cleared on the cells used only and set again after the change. Every other spare keeps it in the final database.
-     - a query of the final database in E5's record
+     - a query of the final database in the stage's run record (E5, E6)
    * - MO-7
      - minor
      - The slack baseline (+0.143 and +13.004 ns, T12) comes from a stage run in a copy of an earlier build. No run from an empty build folder at the release 1.2 commit had been made, so the start and its figures may differ.
-     - The start is release 1.2 as rebuilt from an empty build folder at its commit (R2), and the goals rest on that rebuild's figures.
-     - the record of E5, which names R2 as the start
+     - The start is release 1.2 as rebuilt from an empty build folder at its commit (R6), and the goals rest on that rebuild's figures.
+     - the run record of E6, which names R6 as the start
 
 With the fix, a write that the code server holds over ``rst_axi_n`` is abandoned. Mutant 92 of the second draw (the condition that loads ``window_data_held`` stuck at 1) was caught only by ``reset_axi``, through such a write, so it needs a test of its own on release 1.3's bench or a stated reason why it cannot change an output.
 

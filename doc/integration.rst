@@ -586,7 +586,7 @@ Each bit of ``ID[3:0]`` is a net driven by a tie cell of ``das_revision`` (``u_r
 Release 1.3
 -----------
 
-Release 1.3 changes the top in metal and vias only, on release 1.2's final top database, and keeps the release 1.2 channel. The outline, ports, pins and their order, the power grid, the clock tree, the scan chains and every cell with its place are release 1.2's, fill included, which the ``frozen`` check of T14 holds against release 1.2's database. The integrator sees these differences:
+Release 1.3 changes the top in metal and vias only, on release 1.2's final top database, and keeps the release 1.2 channel. The outline, ports, pins and their order, the power grid, the clock tree, the scan chains and every cell with its place are release 1.2's, fill included, which the ``frozen`` check holds against release 1.2's database (T15). The integrator sees these differences:
 
 * ``ID`` reads 0x4441_5331, metal revision 1 (Interface specification, section Identification).
 * A code-window access that ``rst_axi_n`` clears before its acknowledge is abandoned, or, if it started in the core cycle of the clear, may still change the memory without an acknowledge. The next access gets an acknowledge of its own (Interface specification, section Code-window accesses). This can be seen only while two channels' code windows overlap, outside the specified operation.
@@ -606,32 +606,29 @@ Changed masks
    * - every base layer
      - unchanged, since no cell is added, removed, moved or sized and the fill stays
 
-The masks that did change are those that the layer-by-layer comparison of the two releases' top GDS lists: [[RUN: the masks that the layer comparison of release 1.2's and 1.3's GDS lists]]. The channel's GDS inside the top is release 1.2's.
+The layer-by-layer comparison of the two releases' top GDS (``make mask-compare-metal``) finds all seven of Metal1 to Metal4 and Via1 to Via3 changed, in the top cell alone, and every held layer unchanged. The channel's GDS inside the top is release 1.2's.
 
 Spares used
 ~~~~~~~~~~~
 
-Release 1.3 uses two ``sg13g2_nand2_1`` and two ``sg13g2_inv_1`` of one group south of ``u_code`` ([[RUN: group name and the four instances]]) for the code-window fix, and the ``tiehi`` of ``ID`` bit 0, ``u_regs.u_revision.g_bit[0].u_high``. Their places and loads are given in the Design specification (section Release 1.3, Spare gates). Every other spare of the top, and every spare of the channel, is as release 1.2 placed it.
+Release 1.3 uses two ``sg13g2_nand2_1`` and two ``sg13g2_inv_1`` of group g38, south of ``u_code`` (``spare_g38_nand2_1_0``, ``spare_g38_nand2_1_1``, ``spare_g38_inv_1_0`` and ``spare_g38_inv_1_1``) for the code-window fix, and the ``tiehi`` of ``ID`` bit 0, ``u_regs.u_revision.g_bit[0].u_high``. Their places and loads are given in the Design specification (section Release 1.3, Spare gates). Every other spare of the top, and every spare of the channel, is as release 1.2 placed it.
 
-A later metal-only fix finds the spares still free by query of the final top database: instances named ``spare_*`` that are still dont_touch and have every input on a tie net. The gates that release 1.3 uses are dont_touch again, but their inputs are no longer on tie nets, so the query leaves them out. The spare flip-flops have never been dont_touch, because a dont_touch flip-flop stops the clock tree builder, so for them the tie nets alone decide. The hand-off's spare list of the top marks each cell that a release has used, with what it now drives.
+A later metal-only fix finds the spares still free by query of the final top database: instances named ``spare_*`` that are still dont_touch and have every input on a tie net. The gates that release 1.3 uses are dont_touch again, but their inputs are no longer on tie nets, so the query leaves them out. The spare flip-flops have never been dont_touch, because a dont_touch flip-flop stops the clock tree builder, so for them the tie nets alone decide. The hand-off lists the cells that release 1.3 uses, with their places and what each now drives, beside the top's spare list.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` builds release 1.3's views, since ``HANDOFF_RELEASE`` is 1.3 by default, with the top's views from ``build/das_top_metal`` and the channel's from ``build/das_channel_spares``. ``HANDOFF_RELEASE=1.2``, ``1.1`` and ``1.0`` build the earlier releases' views, and ``release.txt`` names the release. Release 1.3's hand-off holds the files of release 1.2's, the top's spare list with the used cells marked, and the list of changed masks from the layer comparison ([[RUN: file names of the mask list and the marked spare list in build/handoff]]).
+``make handoff`` builds release 1.3's views, since ``HANDOFF_RELEASE`` is 1.3 by default, with the top's views from ``build/das_top_metal`` and the channel's from ``build/das_channel_spares``. ``HANDOFF_RELEASE=1.2``, ``1.1`` and ``1.0`` build the earlier releases' views, and ``release.txt`` names the release. Release 1.3's hand-off holds the files of release 1.2's, the changed masks from the layer comparison (``das_top/das_top_masks.txt``) and the spares used (``das_top/das_top_spares_used.txt``).
 
-.. list-table:: Sign-off figures of release 1.3's views
+.. list-table:: Sign-off figures of release 1.3's top
    :header-rows: 1
 
    * - Figure
      - ``das_top``, release 1.3
      - Flat, four instances
    * - worst setup slack, slow corner, ``func``
-     - [[RUN: T14 setup slack, slow, func]] (T14)
-     - [[RUN: F8 setup slack, slow, func]] (F8)
+     - +0.143 ns (T15), as release 1.2
+     - +0.207 ns, every path
    * - worst hold slack, fast corner
-     - [[RUN: T14 hold slack, fast]] (T14)
-     - [[RUN: F8 hold slack, fast]] (F8)
-   * - verdict
-     - [[RUN: T15 verdict line]] (T15)
-     - [[RUN: F8 verdict]] (F8)
+     - +0.085 ns (T15), as release 1.2
+     - +0.043 ns, every path

@@ -493,7 +493,7 @@ Release 1.3 acknowledges an access only while its request stands, and starts no 
 
 A read already issued to the memory still returns two cycles later, so a request that falls without an acknowledge must stay low for at least three core cycles. The Interface specification gives the reason that this holds in each mode. ``window_request`` meets no port, and gate simulation runs the bench on flat netlists, so the rule is checked by an assertion in ``das_code_server`` beside its checks of ``code_valid``, at every fall of the request.
 
-The bench already has the twelve runs that the signoff command allows, so ``reset_axi`` gains a step instead of a new run. During the overlap that the run already makes, the step issues a code-window read at the release of ``rst_axi_n`` while the code server holds a write, and checks the word that it returns. Where the held write may have started in the core cycle of the fall, the bench cannot tell whether it landed, and the step accepts either word. The step must fail on release 1.2's RTL, where its result is recorded but it is not part of release 1.2's bench, and pass on release 1.3's. The held write is now abandoned, so mutant 92 of the second draw, which only this part of ``reset_axi`` caught, needs a test of its own or a stated reason ([[RUN: how mutant 92 fares on release 1.3's bench, and its test or reason]]).
+The bench already has the twelve runs that the signoff command allows, so ``reset_axi`` gains a step instead of a new run. During the overlap that the run already makes, the step issues a code-window read at the release of ``rst_axi_n`` while the code server holds a write, and checks the word that it returns. Where the held write may have started in the core cycle of the fall, the bench cannot tell whether it landed, and the step accepts either word. It fails on release 1.2's RTL, where the read returns 0xE3F4_7CE4, the word of the last read before the reset, and passes on release 1.3's (Testbench, section Read at the release). The held write is now abandoned, so mutant 92 of the second draw, which only this part of ``reset_axi`` caught, survives release 1.3's bench. It spoils the write only if ``rst_axi_n`` falls in one particular core cycle just before an overlap ends, which the ports do not show, so it stays a listed survivor with that reason (Testbench, section What the bench cannot see).
 
 Revision
 ~~~~~~~~

@@ -67,3 +67,17 @@ das_top_spares,setup_slack_ns,0.14297
 das_top_spares,synth_cells,20445
 das_top_spares,timed_endpoints,28589
 das_top_spares,wire_length_um,2.64572e+06
+das_top_metal,bench_trace_rate_hz,9765.62
+das_top_metal,cell_area_um2,668369
+das_top_metal,core_area_um2,6.60601e+06
+das_top_metal,die_area_um2,6.63196e+06
+das_top_metal,excepted_endpoints,3932
+das_top_metal,exceptions,14
+das_top_metal,hold_slack_ns,0.084507
+das_top_metal,max_delays_ns,48.695
+das_top_metal,period_ns,8.695
+das_top_metal,power_mw,105.591
+das_top_metal,setup_slack_ns,0.14297
+das_top_metal,synth_cells,20479
+das_top_metal,timed_endpoints,28589
+das_top_metal,wire_length_um,2.6464e+06
