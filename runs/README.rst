@@ -446,3 +446,36 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - as R1 and E4
      - spares_top.rst
+   * - R6
+     - all five
+     - 901ebab
+     - make signoff with --record on a fresh clone of the release 1.2 commit with an empty build folder: every level SIGNOFF PASS, own checks passed, open as listed; runs/signoff.csv unchanged, every final database byte for byte E4's; 3 h 11 min on a shared machine
+     - +0.065 / +0.096 / +0.098 / +0.067 / +0.143
+     - 0
+     - +0.047 / +0.067 / +0.071 / +0.047 / +0.085
+     - 0
+     - 0
+     - as R1 and E4
+     - spares_top.rst
+   * - E5, T14, T15, T16
+     - das_top, release 1.3
+     - d26f3c3 to ed525d5
+     - the metal-only stage on a copy of E4's release 1.2 databases; T14 trial sign-off failed routing on six Metal2 min-area violations (the splice dropped the router's patches); T15 after the fix: 31 checks passed, frozen and all 14 goals met, failed only the record, which T16 (--record on the figure checks) wrote
+     - +0.143
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 0 cells added, removed, moved or resized, 11 nets rerouted
+     - metal_top.rst
+   * - E6, T17, F8
+     - das_top, release 1.3
+     - ed525d5
+     - the stage on a copy of R6's build, byte for byte E5's; T17 whole sign-off with --release: SIGNOFF PASS, 32 checks, every goal met; F8 flat timing PASS in both modes at both corners, as F7; seven masks changed, the six held layers unchanged
+     - +0.143
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - as E5
+     - metal_top.rst

@@ -59,3 +59,83 @@ Development of the routing step
 - Widening only wires of 10 um or more, sideways only, on Metal1 to Metal4, routed clean in 25 s with no new wire beside a guarded net.
 - T14, the first trial sign-off, failed ``routing`` on six Metal2 min-area violations of the new nets: the splice had dropped the router's patch rectangles, because the wire decoder gives Python no patch and the shape iterator skips them. The splice now takes each patch from the scratch session's DEF and requires each spliced net's DEF routing to equal the scratch session's statement for statement.
 - T15, the second trial sign-off, passed 31 checks, frozen and every goal among them, and failed only ``record``, since ``runs/signoff.csv`` had no row for the new configuration. T16 recorded the figures.
+
+E6 on the rebuilt start
+-----------------------
+
+R6 rebuilt release 1.2 from an empty build folder at its commit, and its final top database, DEF and netlist are byte for byte those of E4 (GDS apart from their date records), so E6 started from exactly E5's start. E6 (``make das_top_metal-final das_top_metal-report`` on a fresh clone of ed525d5, in a copy of R6's build, 8 min 33 s with the timing reports) gave a final database, DEF and netlist byte for byte E5's. Its stage report:
+
+.. code-block:: text
+
+   cells_added                   0
+   cells_removed                 0
+   cells_resized                 0
+   cells_moved                   0
+   nets_rerouted                11  (7 of the start's nets, 4 new)
+   spares and dont_touch in the final database
+     spare cells 1278, dont_touch 1136, not dont_touch 142 (the 142 spare flip-flops are never dont_touch, since the tree builder stops on them)
+     used 4, still free with every input on its group's tie nets 1274
+     spare_g38_inv_1_1 sg13g2_inv_1 at 1548.96 831.60, dont_touch 1: Y metal_u_regs_window_acknowledge_reg_d, A metal_u_regs_window_acknowledge_reg_n
+     spare_g38_inv_1_0 sg13g2_inv_1 at 1539.36 846.72, dont_touch 1: Y metal_u_server_window_loaded_reg_d, A metal_u_server_window_loaded_reg_n
+     spare_g38_nand2_1_1 sg13g2_nand2_1 at 1540.80 846.72, dont_touch 1: Y metal_u_regs_window_acknowledge_reg_n, A _01679_, B net17216
+     spare_g38_nand2_1_0 sg13g2_nand2_1 at 1546.56 846.72, dont_touch 1: Y metal_u_server_window_loaded_reg_n, A _01677_, B net17216
+   scratch routing: 4 detailed route passes, violations 3 4 1 0
+
+The layer comparison with release 1.2's GDS (``make mask-compare-metal``):
+
+.. code-block:: text
+
+   cells with differences (shapes as drawn, counted flat): das_top 462
+   layer                gds  only in first  only in second
+   Metal1               8/0             14              37
+   Via1                19/0             14              34
+   Metal2              10/0             75             116
+   Via2                29/0             28              38
+   Metal3              30/0             40              57
+   Via3                49/0              0               4
+   Metal4              50/0              0               5
+   7 layers differ: Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+   held layers unchanged: Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+Sign-off
+--------
+
+T17, ``signoff run signoff/das_top_metal.toml --release`` on E6 (38 min at four jobs, while R6 and R7 ran): SIGNOFF PASS, 32 checks, frozen with the six held layers and all 14 goals among them.
+
+.. list-table:: Goals, written before T14, against T17
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - T17
+   * - cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 11
+     - 11
+   * - setup, func, slow / fast
+     - at least +0.133 / +2.551 ns
+     - +0.143 / +2.560 ns
+   * - hold, func, slow / fast
+     - at least +0.172 / +0.075 ns
+     - +0.182 / +0.085 ns
+   * - setup, shift, slow / fast
+     - at least +12.994 / +16.967 ns
+     - +13.004 / +16.977 ns
+   * - hold, shift, slow / fast
+     - at least +0.172 / +0.075 ns
+     - +0.182 / +0.085 ns
+
+Every worst slack equals release 1.2's (T13). The worst setup path in ``func`` is still the core reset into ``u_ch2`` (+0.14 ns), and the stage's path reports of the two databases differ by at most 1 ps, on paths from ``u_regs.window_acknowledge_reg``. The goals were written from T13's figures before R6 ended, and R6's sign-off of release 1.2 gave the same figures, so they rest on R6's too.
+
+Own checks on E6, in the copy of R6's build:
+
+- F8, flat timing of the four instances on T17's extraction and the release 1.2 channel's: PASS in both modes at both corners, every path setup +0.207 / +2.575 ns (func slow / fast) and +14.686 / +16.984 ns (shift), hold +0.158 / +0.043 ns, worst port-group setup +1.633 ns (``u_ch0``, scan ports), as F7.
+- Scan shift check: PASS, 50 chains, 11,335 flip-flops, 510 spare flip-flops set apart with their clocks tied.
+- Four-state reset check of release 1.3's RTL: PASS.
+- Revision query with metal revision 1: PASS, ``ID[0]`` on ``u_regs.u_revision.g_bit[0].u_high`` (its ``tielo`` 5.22 um away), bits 3 to 1 on their ``tielo``, each with a path of five gates to its read-data register; the same query rejects release 1.2's top.
+- Mask comparison: PASS as above; it rejects a copy of the layout with one Metal5 box added.
+- The stricter antenna deck was run on E5's GDS (A6, 19 min on two threads), which equals E6's apart from its date records: the four nets of release 1.2 (209.7, 209.2, 203.6 and 200.8) and no other, a 'tool:' row in ``signoff/pending``. It was not run again on E6's.
+
+What was not done: no sizing was possible, so the stage would have had no remedy for a slack loss; none occurred. The cone comparison's 106 copied gates are not used, and no check compares the hand mapping with them; ``equiv`` compares the final netlist with release 1.3's synthesized one and passes.

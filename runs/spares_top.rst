@@ -1,5 +1,5 @@
-Release 1.2 at the top: the revision field and spare groups (D1, E3, T10, E4, T12, T13)
-=======================================================================================
+Release 1.2 at the top: the revision field and spare groups (D1, E3, T10, E4, T12, T13, R6)
+===========================================================================================
 
 Release 1.2's top stage (``flow/spares_top.mk``) starts from release 1.1's final ECO top database ``build/das_top_eco/6_final.odb``. It synthesizes the RTL with both patches, copies the revision field's read-data cones in by release 1.1's method (``flow/eco_overflow_top.tcl`` under new optional settings, which leave release 1.1's path as it was: the release run rebuilt release 1.1's database byte for byte E1's), adds the spare groups (``flow/spares.tcl``), routes incrementally, repairs one corner a session and streams the layout with the release 1.2 channel's. D1 was the first development run, at six threads with release 1.0's channel views. E3 is the stage's run in the release run M5, at the pinned eight threads with release 1.2's channel views, and T10 its sign-off. R1 rebuilt E3 from an empty build folder. E4 is the stage with two sizing stages added (commit b56b528), and T12 and T13 are its sign-off.
 
@@ -317,6 +317,22 @@ M6, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 901ebab,
    make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-eco antenna-strict-spares spare-coverage-das_top
 
 Its hand-off views of release 1.2 equal those of the earlier ``make handoff`` file by file but for the six SPEF files, which each sign-off run extracts and dates anew; those were not compared further.
+
+R6: release 1.2 from an empty build folder at its commit
+--------------------------------------------------------
+
+R6 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of the release 1.2 commit 901ebab with an empty build folder, the start of release 1.3. It took 3 h 11 min on 15 cores, longer than R1's 2 h 27 min because release 1.3's development runs and R7 shared the machine. Its last lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS das_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS das_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS das_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS das_channel_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS das_top_spares: 31 passed; not applicable: rebuilt, faults, record
+   make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-eco antenna-strict-spares spare-coverage-das_top
+
+The record left ``runs/signoff.csv`` unchanged, so every figure of the five levels equals the README's, which come from M5, E4, T12 and T13. The final databases, DEF files and netlists of release 1.0's channel and top, release 1.1's ECO top and both release 1.2 levels are byte for byte those of E4's build (a copy of R1's), and their GDS files differ only in their date records (``scripts/gds_dates.py``). The hand-off views equal M6's file by file, but for the time stamps inside the two GDS and six SPEF files (``make handoff-compare``: 33 identical, 8 differing only in time stamps). The own checks gave R1's results: flat timing, scan shift and the four-state check pass on every top, the revision query passes, every failing case fails as it must, the channel's spare coverage is 198.5 um, and the top's 221.2 um and the stricter deck's nets (release 1.1 five, release 1.2 four, at most 209.7) stand as listed. The pictures of both levels' spare groups drawn from R6's databases equal those drawn from E4's, byte for byte.
 
 Own checks in M5
 ----------------

@@ -2,7 +2,7 @@
 
 The correlation engine of a four-fiber distributed acoustic sensing interrogator, in IHP SG13G2 at 115 MHz. Each fiber delivers 8-bit I/Q at 5 MS/s. Every 512 samples, each channel correlates the last 1,024 samples against the 1,024-chip Frank code that modulates the laser (forward FFT, multiply by the conjugate code spectrum, inverse FFT) and returns a complex Rayleigh trace of 1,024 lags, 9.77 kHz per fiber. The design has two levels: the channel partition `das_channel` (two 512x16 raw buffers, two 512x32 frame banks, one shared radix-2 butterfly), hardened once and placed four times, and the top `das_top` (sample FIFO, NCO derotation, the 512x64 code-spectrum memory, trace merge, AXI4-Lite registers).
 
-Release 1.1 adds a sample-overflow flag (`STATUS[12]`, `IRQ_ENABLE[12]`): a sample that the front end offers while the sample FIFO is full is still dropped, as in release 1.0, but the drop is now reported to the host. It was made as a functional ECO on release 1.0's final top database, and the channel is unchanged. Release 1.2 adds spare cell groups at both levels, so that a later fix can be made in metal alone, and a revision field in `ID` (0x4441_5330), each as a base-layer ECO on the released database of its level.
+Release 1.1 adds a sample-overflow flag (`STATUS[12]`, `IRQ_ENABLE[12]`): a sample that the front end offers while the sample FIFO is full is still dropped, as in release 1.0, but the drop is now reported to the host. It was made as a functional ECO on release 1.0's final top database, and the channel is unchanged. Release 1.2 adds spare cell groups at both levels, so that a later fix can be made in metal alone, and a revision field in `ID` (0x4441_5330), each as a base-layer ECO on the released database of its level. Release 1.3 is the first metal-only release: the code server abandons a code-window access whose request falls before its acknowledge, and `ID` reads 0x4441_5331, made from four spare gates and a revision tie of release 1.2's top with Metal1 to Metal4 and Via1 to Via3 alone.
 
 ![das_top of release 1.2, routed: four channel copies around the central column, u_code at its north end](runs/das_top_spares_routed.png)
 
@@ -10,26 +10,26 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the channel port
 
 ## Targets and results
 
-Release 1.0's figures come from the clean rebuild M1 (`make signoff` on a fresh clone of commit d88d248, runs S6, T5 and F3, `runs/closure.rst`), which its release run M2 reproduced. Release 1.1's come from M3, `make signoff` on a fresh clone of commit 2c18fd2 (runs S9, T8, T9, F5, `runs/eco_overflow.rst`). Release 1.2's channel figures come from S11 in M5 (`make signoff` with `--record` on a fresh clone of commit 18ccf23), which R1 reproduced (`make signoff` with `--record` on a fresh clone of commit cb8d6d6 with an empty build folder), and its top's from E4, T12 and T13, the top's stage and sign-off at commit b56b528 in a copy of R1's build (`runs/spares_channel.rst`, `runs/spares_top.rst`).
+Release 1.0's figures come from the clean rebuild M1 (`make signoff` on a fresh clone of commit d88d248, runs S6, T5 and F3, `runs/closure.rst`), which its release run M2 reproduced. Release 1.1's come from M3, `make signoff` on a fresh clone of commit 2c18fd2 (runs S9, T8, T9, F5, `runs/eco_overflow.rst`). Release 1.2's channel figures come from S11 in M5 (`make signoff` with `--record` on a fresh clone of commit 18ccf23), which R1 reproduced (`make signoff` with `--record` on a fresh clone of commit cb8d6d6 with an empty build folder), and its top's from E4, T12 and T13, the top's stage and sign-off at commit b56b528 in a copy of R1's build (`runs/spares_channel.rst`, `runs/spares_top.rst`). R6, `make signoff` with `--record` on a fresh clone of the release 1.2 commit 901ebab with an empty build folder, reproduced every figure of releases 1.0 to 1.2 and every final database byte for byte. Release 1.3's figures come from E6, T17 and F8, its stage, sign-off with `--release` and flat timing at commit ed525d5 in a copy of R6's build (`runs/metal_top.rst`).
 
-| Target | Specification | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run |
-|---|---|---|---|---|---|---|---|
-| trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | bench `workload` | 9,765.6 Hz | bench `workload` | 9,765.6 Hz | bench `workload` |
-| channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.065 ns | S6 | +0.065 ns, release 1.0's channel | S9 | +0.067 ns | S11 |
-| channel, hold at fast corner | slack not negative | +0.047 ns | S6 | +0.047 ns | S9 | +0.047 ns | S11 |
-| top, setup at slow corner | slack not negative | +0.096 ns | T5 | +0.098 ns | T9 | +0.143 ns | T12 |
-| top, hold at fast corner | slack not negative | +0.067 ns | T5 | +0.071 ns | T9 | +0.085 ns | T12 |
-| top, routing | no overflow, no violation | 0 overflow, 0 router violations, routing and drc checks pass | T5 | 0 router violations, routing and drc checks pass | T9 | 0 router violations, routing and drc checks pass | T12 |
-| flat timing, four instances, second budgets | meets in every mode and corner | worst port-group setup +1.653 ns, hold +0.102 ns; every path +0.197 / +0.043 ns | F3 | worst port-group setup +1.648 ns, hold +0.106 ns; every path +0.201 / +0.043 ns | F5 | worst port-group setup +1.633 ns, hold +0.121 ns; every path +0.207 / +0.043 ns | F7 |
-| channel cells | about 17,000 (estimate) | 17,504 at `TWIDDLE_WIDTH` 12 | S6 | unchanged | | unchanged, plus 828 spare cells | S11 |
-| top's own cells | about 11,000 (estimate) | 19,658 | T5 | 19,545 synthesized; the layout holds release 1.0's cells less 39, plus 136 | T9 | 19,549 synthesized; the layout holds release 1.1's cells less 186, plus 239 and 1,278 spare cells, three of its buffers sized up | T12 |
-| whole design | about 79,000 cells, 17 SRAMs | 89,674 cells, 17 SRAMs | S6, T5 | 89,561 cells, 17 SRAMs | T9 | 89,565 cells without spares, 17 SRAMs | T12 |
-| channel utilization | 56% | outline fixed at RTL freeze at 56.0%, die 1266.72 x 956.34 um | S6 | unchanged | | outline unchanged; spares add 1.05% of the core | S11 |
-| spare coverage, largest distance from a cell to a complete group | 200 um (plan) | | | | | channel 198.5 um, 46 groups; top 221.2 um, 71 groups (missed) | E2, E3 |
-| scan chains | each in one clock domain, about 300 flip-flops at most | channel 8 x 201, top 18 own chains of at most 288 | M1 scan check | top 18 own chains of at most 291 | M3 scan check | as release 1.1; spare flip-flops on no chain, clocks tied | R1 scan check |
-| static drop | channel 2.0%, top 1.0% | channel 0.067%, top 0.171% (estimates: ideal supplies at every top-metal pin shape) | S6, T5 | top 0.171% (estimate) | T9 | channel 0.067%, top 0.171% (estimates) | S11, T12 |
-| sign-off | SIGNOFF PASS at every level | channel: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks | S6, T5 | channel 30, top 31, ECO top 32 checks, SIGNOFF PASS with `--release` | S9, T8, T9 | channel 31, top 32 checks, SIGNOFF PASS with `--release` | S12, T13 |
-| ECO | the configuration's own goals | | | 136 cells added (at most 150), 0 moved (0), 414 nets rerouted (at most 500), 0 resized, 39 removed | T9 | channel 828 added (at most 900), 0 moved, 0 removed, 449 rerouted (at most 600); top 1,517 added (at most 1,600), 0 moved, 186 removed (the swept gates), 3 resized (at most 10), 1,964 rerouted (at most 2,200); every slack goal met at both levels | S11, T12 |
+| Target | Specification | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | bench `workload` | 9,765.6 Hz | bench `workload` | 9,765.6 Hz | bench `workload` | 9,765.6 Hz | bench `workload` |
+| channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.065 ns | S6 | +0.065 ns, release 1.0's channel | S9 | +0.067 ns | S11 | release 1.2's channel | |
+| channel, hold at fast corner | slack not negative | +0.047 ns | S6 | +0.047 ns | S9 | +0.047 ns | S11 | release 1.2's channel | |
+| top, setup at slow corner | slack not negative | +0.096 ns | T5 | +0.098 ns | T9 | +0.143 ns | T12 | +0.143 ns | T17 |
+| top, hold at fast corner | slack not negative | +0.067 ns | T5 | +0.071 ns | T9 | +0.085 ns | T12 | +0.085 ns | T17 |
+| top, routing | no overflow, no violation | 0 overflow, 0 router violations, routing and drc checks pass | T5 | 0 router violations, routing and drc checks pass | T9 | 0 router violations, routing and drc checks pass | T12 | 0 router violations in the scratch routing, routing and drc checks pass | T17 |
+| flat timing, four instances, second budgets | meets in every mode and corner | worst port-group setup +1.653 ns, hold +0.102 ns; every path +0.197 / +0.043 ns | F3 | worst port-group setup +1.648 ns, hold +0.106 ns; every path +0.201 / +0.043 ns | F5 | worst port-group setup +1.633 ns, hold +0.121 ns; every path +0.207 / +0.043 ns | F7 | as release 1.2: worst port-group setup +1.633 ns; every path +0.207 / +0.043 ns | F8 |
+| channel cells | about 17,000 (estimate) | 17,504 at `TWIDDLE_WIDTH` 12 | S6 | unchanged | | unchanged, plus 828 spare cells | S11 | release 1.2's channel | |
+| top's own cells | about 11,000 (estimate) | 19,658 | T5 | 19,545 synthesized; the layout holds release 1.0's cells less 39, plus 136 | T9 | 19,549 synthesized; the layout holds release 1.1's cells less 186, plus 239 and 1,278 spare cells, three of its buffers sized up | T12 | 20,479 synthesized; the layout holds release 1.2's cells, none added, removed, moved or sized, four spare gates joined | T17 |
+| whole design | about 79,000 cells, 17 SRAMs | 89,674 cells, 17 SRAMs | S6, T5 | 89,561 cells, 17 SRAMs | T9 | 89,565 cells without spares, 17 SRAMs | T12 | as release 1.2 | |
+| channel utilization | 56% | outline fixed at RTL freeze at 56.0%, die 1266.72 x 956.34 um | S6 | unchanged | | outline unchanged; spares add 1.05% of the core | S11 | unchanged | |
+| spare coverage, largest distance from a cell to a complete group | 200 um (plan) | | | | | channel 198.5 um, 46 groups; top 221.2 um, 71 groups (missed) | E2, E3 | as release 1.2; 4 of the top's 1,278 spares used | E6 |
+| scan chains | each in one clock domain, about 300 flip-flops at most | channel 8 x 201, top 18 own chains of at most 288 | M1 scan check | top 18 own chains of at most 291 | M3 scan check | as release 1.1; spare flip-flops on no chain, clocks tied | R1 scan check | as release 1.2 | E6 scan check |
+| static drop | channel 2.0%, top 1.0% | channel 0.067%, top 0.171% (estimates: ideal supplies at every top-metal pin shape) | S6, T5 | top 0.171% (estimate) | T9 | channel 0.067%, top 0.171% (estimates) | S11, T12 | top 0.171% (estimate) | T17 |
+| sign-off | SIGNOFF PASS at every level | channel: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks | S6, T5 | channel 30, top 31, ECO top 32 checks, SIGNOFF PASS with `--release` | S9, T8, T9 | channel 31, top 32 checks, SIGNOFF PASS with `--release` | S12, T13 | top 32 checks, SIGNOFF PASS with `--release` | T17 |
+| ECO | the configuration's own goals | | | 136 cells added (at most 150), 0 moved (0), 414 nets rerouted (at most 500), 0 resized, 39 removed | T9 | channel 828 added (at most 900), 0 moved, 0 removed, 449 rerouted (at most 600); top 1,517 added (at most 1,600), 0 moved, 186 removed (the swept gates), 3 resized (at most 10), 1,964 rerouted (at most 2,200); every slack goal met at both levels | S11, T12 | 0 cells added, removed, moved or resized (goal 0 each), 11 nets rerouted (at most 11), every slack as release 1.2's (no more than 10 ps worse); Metal1 to Metal4 and Via1 to Via3 changed, the six layers above held | T17, E6 |
 
 `TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541 at the first synthesis (17,504 now), the nearest to the estimate. The top's own logic is about 1.8 times its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports. Cell counts leave out buffers and ties added by the back end. Release 1.1's synthesized top is 113 cells smaller than release 1.0's because ABC maps the flattened top afresh after any change, but the layout is release 1.0's with the ECO's cells.
 
@@ -42,8 +42,10 @@ Closed:
 - The flow (Yosys and OpenROAD Tcl, one script per stage for both levels, checkpoints in `build/` redone by content): scan, clock trees, routing with antenna diodes at the partition edge, two ECO rounds at the top on the sign-off corners' capacitance, fill, GDS, abstract and timing views of both levels.
 - Release 1.1's ECO stage (`flow/eco.mk`) on release 1.0's final top database, with its own sign-off configuration `signoff/das_top_eco.toml`, a `[frozen]` table and goals.
 - Release 1.2's ECO stages: spare groups in the channel on release 1.0's final channel database (`flow/spares_channel.mk`), and the revision field and spare groups at the top on release 1.1's final ECO top database (`flow/spares_top.mk`), each with its own sign-off configuration (`signoff/das_channel_spares.toml`, `signoff/das_top_spares.toml`), a `[frozen]` table and goals. Each release applies its own list of patches.
-- Sign-off: `signoff` gives SIGNOFF PASS on the channel, on release 1.0's top, on release 1.1's ECO top and on both levels of release 1.2, whose figures stand in `runs/signoff.csv`; both release 1.2 levels also pass with `--release` (S12, T13).
-- The project's own checks on the final databases, all passing in M3 and R1 and, for the release 1.2 top of E4, but for its spare coverage: scan shift through every chain of both levels and of the later tops, four-state reset simulation of each release's RTL, flat timing of all four instances in both modes at the slow and fast corners on every top (F7 on E4), and the hand-off views.
+- Sign-off: `signoff` gives SIGNOFF PASS on the channel, on release 1.0's top, on release 1.1's ECO top, on both levels of release 1.2 and on release 1.3's top, whose figures stand in `runs/signoff.csv`; both release 1.2 levels (S12, T13) and the release 1.3 top (T17) also pass with `--release`.
+- Release 1.3's metal-only stage (`flow/metal_top.mk`) on release 1.2's final top database, with its own configuration `signoff/das_top_metal.toml`, a `[frozen]` table that holds every layer from Via4 up, and goals; SIGNOFF PASS with `--release` (T17), and its own checks: the revision query for metal revision 1 and the layer comparison with release 1.2's GDS, each seen to fail on a bad input.
+- Release 1.2 rebuilt from an empty build folder at its commit (R6): every level SIGNOFF PASS, every figure and database as before.
+- The project's own checks on the final databases, all passing in M3, R1 and R6 and, for the release 1.3 top of E6, but for the release 1.2 top's spare coverage: scan shift through every chain of both levels and of the later tops, four-state reset simulation of each release's RTL, flat timing of all four instances in both modes at the slow and fast corners on every top (F7 on E4), and the hand-off views.
 
 RTL freeze: RTL changes after freeze carry the report that asked for them in their commit (the merge buffer's read pointer, from the top's setup report of T4; the top's scan ports, from the chain length). Release 1.1's change is the patch `eco/sample_overflow.patch`, and `rtl/` and `tb/` are release 1.0's. The channel outline is fixed: core 1251.36 x 941.22 um, die 1266.72 x 956.34 um (1,211,415 um²).
 
@@ -51,12 +53,15 @@ Open:
 - The stricter antenna deck is not part of release 1.0's `make signoff`; on release 1.2's layouts (A5) it reads no net over 200 in the channel and four in the top (209.7, 209.2, 203.6, 200.8, all below 220), also a 'tool:' row; on M1's layout (A2) it reads three nets over the ratio of 200, at most 209.7, two at input gates of `u_code` and one in the top's logic. On release 1.1's ECO layout (A3, part of `make signoff`) it reads five, the same three and two at hold buffers whose nets the ECO's router took up again (203.6 and 202.2). The signoff command's antenna check and the flow's pass them, since both credit a driver that joins the net only above the gate's layer, so they stand in `signoff/pending` as 'tool:' rows, and `make signoff` names the check as open.
 - The top's setup margin at sign-off is +0.096 ns (release 1.0) and +0.098 ns (release 1.1) on the core reset into the channels, and +0.143 ns in release 1.2 on the same path, after three buffers of the reset and scan enable trees were sized up; the channel's is +0.065 ns (+0.067 ns in release 1.2) at a scan output in `func`.
 - Release 1.2's top misses the plan's spare coverage of 200 um (221.2 um), an own check listed in `signoff/pending` with its cause: with every cell of release 1.1 locked, some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
-- The first metal-only release is described in the Design specification (section Release 1.2) and has not been run.
-- Setup repair does not run on the top's routed database: rebuffering stops with RSZ-0074 on the reset tree's nets. Release 1.1 needed none, and release 1.2 sizes up buffers in place instead (`flow/spares_resize.tcl`), which a metal-only release cannot do, so its new wires must keep clear of the reset and scan enable trees (Design specification, section Release 1.2).
+- Setup repair does not run on the top's routed database: rebuffering stops with RSZ-0074 on the reset tree's nets. Release 1.1 needed none, and release 1.2 sizes up buffers in place instead (`flow/spares_resize.tcl`), which a metal-only release cannot do; release 1.3 keeps its new wires off the tracks beside the reset and scan enable trees and the `clk_core` port net, and lost no slack.
 - The stage `flow/spares_resize.tcl` repeats the lock, route, check and extract lines of release 1.1's repair script (the `duplicates` tool lists them), and the new release 1.2 scripts repeat others of release 1.1's; they were not merged, because release 1.1's stages sum their scripts and would be rebuilt.
-- R1, the release run from an empty build folder, ran at commit cb8d6d6, before the sizing stages. The release 1.2 top's stage from the spare groups on ran at commit b56b528 in a copy of R1's build (E4), and M6 signed off every level at commit 901ebab in a copy of that build; a run from an empty build folder at the release commit has not been made.
+- R7, `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of the release 1.3 commit ed525d5 with an empty build folder, which builds and signs off releases 1.0 to 1.3 and builds release 1.3's hand-off views, had not ended when this was written; until it does, release 1.3 rests on R6 and on E6, T17 and F8 in a copy of R6's build.
+- Release 1.3's stricter antenna deck ran on E5's GDS, which equals E6's but for its date records, not on E6's itself; in R7 it runs on R7's own layout.
+- Mutant 92 of the second draw (the code server's load condition stuck at 1, for `window_data_held`) survives release 1.3's bench: it spoils a write only if `rst_axi_n` falls in one core cycle just before an overlap of two channels' multiply windows ends, which the ports do not show (`tests/README.rst`). Mutant 111 stays a survivor, reasoned equivalent.
+- Found by a scratch run and not fixed in any release: a bus master that still holds a code-window write valid at the first `clk_axi` edge after `rst_axi_n` is asserted raises a code-window request with the bus's values, because the slave is cleared two core edges before the register file. AXI4 requires valid outputs to be low during reset, so a compliant master never does this (`tests/README.rst`).
+- Release 1.3's scripts repeat code of release 1.2 (`duplicates` lists `flow/metal_checks.mk` against `flow/spares_checks.mk` and the timing report rules of `flow/metal_top.mk` against `flow/spares_top.mk`); they were not merged, because release 1.2's stages sum `flow/spares_top.mk` and would be rebuilt.
 - Release 1.0's own ECO stage reports a hold miss of -0.127 ns on a scan input path that it times against the functional constraints with both corners loaded; the signoff command, which times that path in `shift` one corner a session, passes it. Release 1.1's ECO stage times one corner a session in each mode and agrees with sign-off.
-- What the bench cannot see (`tests/README.rst`, section on what it cannot see): a `STATUS[12]` clear that lasts two core cycles, a drop while `test_mode` is 1 (not specified), a `STATUS` write of 1 in test mode, which acts only when `axi_phase` is 1 (test-mode register behaviour is not specified), and, with two channels' code windows overlapping (outside the specified operation), a code-window access that is answered with an earlier write's acknowledge, so that a read 17 cycles after `rst_axi_n` returned a wrong word. The second mutant draw's survivors 21, 92 and 100 and the clear that wins over a report in the same core cycle are now caught by release 1.2's bench.
+- What the bench cannot see (`tests/README.rst`, section on what it cannot see): a `STATUS[12]` clear that lasts two core cycles, a drop while `test_mode` is 1 (not specified), a `STATUS` write of 1 in test mode, which acts only when `axi_phase` is 1 (test-mode register behaviour is not specified), and, in release 1.2 alone, with two channels' code windows overlapping (outside the specified operation), a code-window access that is answered with an earlier write's acknowledge, which release 1.3 fixes and its `reset_axi` tests. The second mutant draw's survivors 21, 92 and 100 and the clear that wins over a report in the same core cycle are caught by release 1.2's bench; release 1.3's catches 21 and 100, and 92 survives as listed above.
 
 ## Use
 
@@ -84,6 +89,21 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 
 `build/` is where every result goes; nothing in it is committed.
 
+## Release 1.3
+
+Release 1.3 is commit ed525d5. It changes the top in metal and vias only, on release 1.2's final top database as rebuilt from an empty build folder at the release 1.2 commit (R6), and keeps the release 1.2 channel. Its RTL and testbench are release 1.2's with `eco/code_window_request.patch` applied after the two earlier patches. In the code server the next state of `window_loaded` and of `window_acknowledge` gains an AND with `window_request`, so an access is acknowledged only while its request stands and none starts after its request has fallen, and an assertion beside the `code_valid` checks requires a request withdrawn without an acknowledge to stay low for three core cycles (Interface specification, section Code-window accesses). `ID` reads 0x4441_5331. The review findings MO-1 to MO-7 and what covers each are in the review table, section Release 1.3.
+
+- Bench: `reset_axi` gains a code-window read at the release of `rst_axi_n` while the code server holds a write during two channels' overlapping multiply windows. On release 1.2's RTL the read returns 0xE3F4_7CE4, an earlier read's word, where the memory holds 0x8AFB_CC21; on release 1.3's it returns the right word. Mutants of release 1.3's RTL: 28 of 30 in the default draw (survivors 5, 6 and 111, as release 1.2) and 30 of 30 with `--seed 2`, where mutant 92 now survives with its reason (`tests/README.rst`).
+- Stage (`flow/metal_top.mk`, E6): the cone comparison with release 1.2's synthesized netlist names exactly the three planned points. Each AND is a spare `nand2` and `inv` of group g38, the nearest complete group south of `u_code` (93 to 166 um from the two registers), joined to the old next-state net and to `net17216`, the copy of `window_request` behind a hold buffer at the code server; `window_request` itself climbs to Metal5 and keeps its wire. `ID[0]`'s load moves to the `tiehi` 5.2 um from its `tielo`. Eleven nets change. They are routed alone, on Metal1 to Metal4, in a scratch session in which every other wire is held as a special net and the long wires of the reset and scan enable trees and the `clk_core` port net are widened by a track, and their wiring is spliced into the database. No cell is added, removed, moved or sized; the four gates are dont_touch again, as is every other spare gate and tie.
+- Masks: the layer comparison with release 1.2's GDS lists Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed, in the top cell alone, and every other layer unchanged.
+- Sign-off: T17, `signoff run signoff/das_top_metal.toml --release` on E6: SIGNOFF PASS, 32 checks, frozen with the six held layers and all 14 goals among them (0 cells added, removed, moved or resized; 11 nets rerouted; every worst slack equal to release 1.2's). The goals were written from release 1.2's figures before the runs, which R6 then gave again. E5, T14 to T16 were the stage's trials on a copy of E4's databases; T14 failed routing on six min-area violations until the splice kept the router's patches. F8 flat timing, scan shift, the four-state check, the revision query (bit 0 on its `tiehi`, bits 3 to 1 on `tielo`) and the mask comparison pass on E6. The stricter antenna deck on E5's layout, equal to E6's but for GDS dates, reads release 1.2's four nets and no new one (a 'tool:' row).
+
+![release 1.3 top: group g38's four used gates in green and the nets that they join in magenta, west of the code server's registers](runs/das_top_metal_groups.png)
+
+The picture is drawn from E6's database by `make spare-picture-das_top-metal`, in the colours of the release 1.2 pictures below: the four gates used in green, and in magenta the wires of the eight nets that they join, the two old next-state nets, the request's copy, the four new nets and the revision bit's `tiehi` net (the short mark further south).
+
+Release 1.3 is signed off at the top, with the release 1.2 channel. Its stricter antenna deck's 'tool:' row and the release 1.2 top's spare coverage stand in `signoff/pending`.
+
 ## Release 1.2
 
 Release 1.2 is commit 901ebab, whose design, patches and flow are those of commit b56b528. It adds spare groups to both levels and a revision field to `ID` (Interface specification, section Identification), as base-layer ECOs on the released databases, with no other change of function. Its RTL and testbench are release 1.1's with `eco/revision_field.patch` applied after `eco/sample_overflow.patch`. The patch adds `das_revision`, which keeps both tie cells of each bit of `ID[3:0]` for synthesis, sets `ID` to 0x4441_5330, and brings in the bench's tests for the second mutant draw's survivors and for a clear that wins over a report in the same core cycle. The review findings of the change and what covers each are in the review table, section Release 1.2.
@@ -92,7 +112,7 @@ Release 1.2 is commit 901ebab, whose design, patches and flow are those of commi
 - Top (`flow/spares_top.mk`, E4): on release 1.1's final ECO top database, the revision field by release 1.1's cone method with release 1.1's synthesized netlist as the old one (6 changed read-data points, 231 cone cells and 8 named ties added, 186 gates and hold buffers swept), then 71 spare groups (1,278 cells), incremental routing, two sizing stages and repair. The revision query shows each bit of `ID[3:0]` on a `tielo` with its `tiehi` within 7.2 um and a path of five gates to `s_axi_rdata[k]_reg`. Without the sizing stages (E3), the revision cones' new nets and the router's detours added 5 to 7 fF beside the reset and scan enable trees, whose smallest buffers drive 0.1 pF or more, and setup at the slow corner fell to +0.066 ns in `func` and +12.726 ns in `shift`, below the goals of at most 10 ps lost (T11). The sizing stages size up buffers on the failing paths in place, into free sites, until each mode is back at the start's slack: three buffers, for +0.143 and +13.004 ns. T13 (`--release`): SIGNOFF PASS, 32 checks, after T12 (`--record`) had met every goal and failed only on the two pending rows that no longer applied; frozen and all 16 goals met (1,517 added, 0 moved, 186 removed, 3 resized, 1,964 nets rerouted, every slack no worse than release 1.1's). Spare coverage is 221.2 um, above the plan's 200 um, because with every cell locked some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
 - `make signoff`: R1 (2 h 27 min on a fresh clone of cb8d6d6 with an empty build folder, on a replaced machine) built and signed off releases 1.0 and 1.1 and the release 1.2 channel (SIGNOFF PASS at each, every figure equal to the record), and the release 1.2 top as E3 (SIGNOFF OPEN on the two slack goals). E4, T12 and T13 then ran at commit b56b528 and 901ebab in a copy of R1's build. M6, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 901ebab in a copy of that build, in which make found every stage up to date, ended in 70 min in `make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-eco antenna-strict-spares spare-coverage-das_top`, with all five levels passing the release bars, and built release 1.2's hand-off views with both spare lists (`runs/spares_top.rst`).
 
-The pictures below are drawn by `runs/spare_groups.py` from release 1.2's final databases of E4, in the copy of R1's build (`make spare-pictures`, about 10 s for both). The script reads a database under `openroad -python` and draws it with KLayout's Python module. Standard cells are grey on light grey rows, and memories are pale blue boxes with their names. Each spare group is a blue box around its members, which are filled blue. A red square marks a cell that `scripts/spare_coverage.py` finds more than 200 um from a complete group (x plus y to the group's farthest member). North is at the top. For a metal-only release, `SPARE_TOP_USED` adds the spares used as green squares and the wires of the nets that they join in magenta.
+The pictures below are drawn by `runs/spare_groups.py` from release 1.2's final databases (`make spare-pictures`, about 10 s for both); drawn from R6's databases and from E4's they are the same, byte for byte. The script reads a database under `openroad -python` and draws it with KLayout's Python module. Standard cells are grey on light grey rows, and memories are pale blue boxes with their names. Each spare group is a blue box around its members, which are filled blue. A red square marks a cell that `scripts/spare_coverage.py` finds more than 200 um from a complete group (x plus y to the group's farthest member). North is at the top. For a metal-only release, `SPARE_TOP_USED` adds the spares used as green squares and the wires of the nets that they join in magenta.
 
 ![release 1.2 channel: 46 spare groups, in blue](runs/das_channel_spares_groups.png)
 
