@@ -586,7 +586,7 @@ Each bit of ``ID[3:0]`` is a net driven by a tie cell of ``das_revision`` (``u_r
 Release 1.3
 -----------
 
-Release 1.3 changes the top in metal and vias only, on release 1.2's final top database, and keeps the release 1.2 channel. The outline, ports, pins and their order, the power grid, the clock tree, the scan chains and every cell with its place are release 1.2's, fill included, which the ``frozen`` check holds against release 1.2's database (T15). The integrator sees these differences:
+Release 1.3 changes the top in metal and vias only, on release 1.2's final top database, and keeps the release 1.2 channel. The outline, ports, pins and their order, the power grid, the clock tree, the scan chains and every cell with its place are release 1.2's, fill included, which the ``frozen`` check holds against release 1.2's database (T17). The integrator sees these differences:
 
 * ``ID`` reads 0x4441_5331, metal revision 1 (Interface specification, section Identification).
 * A code-window access that ``rst_axi_n`` clears before its acknowledge is abandoned, or, if it started in the core cycle of the clear, may still change the memory without an acknowledge. The next access gets an acknowledge of its own (Interface specification, section Code-window accesses). This can be seen only while two channels' code windows overlap, outside the specified operation.
@@ -627,8 +627,8 @@ Hand-off views
      - ``das_top``, release 1.3
      - Flat, four instances
    * - worst setup slack, slow corner, ``func``
-     - +0.143 ns (T15), as release 1.2
-     - +0.207 ns, every path
+     - +0.143 ns (T17), as release 1.2
+     - +0.207 ns, every path (F8)
    * - worst hold slack, fast corner
-     - +0.085 ns (T15), as release 1.2
-     - +0.043 ns, every path
+     - +0.085 ns (T17), as release 1.2
+     - +0.043 ns, every path (F8)
