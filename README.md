@@ -93,7 +93,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 
 Release 1.3 is commit ed525d5. It changes the top in metal and vias only, on release 1.2's final top database as rebuilt from an empty build folder at the release 1.2 commit (R6), and keeps the release 1.2 channel. Its RTL and testbench are release 1.2's with `eco/code_window_request.patch` applied after the two earlier patches. In the code server the next state of `window_loaded` and of `window_acknowledge` gains an AND with `window_request`, so an access is acknowledged only while its request stands and none starts after its request has fallen, and an assertion beside the `code_valid` checks requires a request withdrawn without an acknowledge to stay low for three core cycles (Interface specification, section Code-window accesses). `ID` reads 0x4441_5331. The review findings MO-1 to MO-7 and what covers each are in the review table, section Release 1.3.
 
-- Bench: `reset_axi` gains a code-window read at the release of `rst_axi_n` while the code server holds a write during two channels' overlapping multiply windows. On release 1.2's RTL the read returns 0xE3F4_7CE4, an earlier read's word, where the memory holds 0x8AFB_CC21; on release 1.3's it returns the right word. Mutants of release 1.3's RTL: 28 of 30 in the default draw (survivors 5, 6 and 111, as release 1.2) and 30 of 30 with `--seed 2`, where mutant 92 now survives with its reason (`tests/README.rst`).
+- Bench: `reset_axi` gains a code-window read at the release of `rst_axi_n` while the code server holds a write during two channels' overlapping multiply windows. On release 1.2's RTL the read returns 0xE3F4_7CE4, an earlier read's word, where the memory holds 0x8AFB_CC21; on release 1.3's it returns the right word. Mutants of release 1.3's RTL: the default draw catches 28 of 30 and 19 of 20 in control logic (survivors 5, 6 and 111, as in release 1.2), and `--seed 2` 30 of 30 and 19 of 20, its control mutant 92 now surviving with its reason (`tests/README.rst`).
 - Stage (`flow/metal_top.mk`, E6): the cone comparison with release 1.2's synthesized netlist names exactly the three planned points. Each AND is a spare `nand2` and `inv` of group g38, the nearest complete group south of `u_code` (93 to 166 um from the two registers), joined to the old next-state net and to `net17216`, the copy of `window_request` behind a hold buffer at the code server; `window_request` itself climbs to Metal5 and keeps its wire. `ID[0]`'s load moves to the `tiehi` 5.2 um from its `tielo`. Eleven nets change. They are routed alone, on Metal1 to Metal4, in a scratch session in which every other wire is held as a special net and the long wires of the reset and scan enable trees and the `clk_core` port net are widened by a track, and their wiring is spliced into the database. No cell is added, removed, moved or sized; the four gates are dont_touch again, as is every other spare gate and tie.
 - Masks: the layer comparison with release 1.2's GDS lists Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed, in the top cell alone, and every other layer unchanged.
 - Sign-off: T17, `signoff run signoff/das_top_metal.toml --release` on E6: SIGNOFF PASS, 32 checks, frozen with the six held layers and all 14 goals among them (0 cells added, removed, moved or resized; 11 nets rerouted; every worst slack equal to release 1.2's). The goals were written from release 1.2's figures before the runs, which R6 then gave again. E5, T14 to T16 were the stage's trials on a copy of E4's databases; T14 failed routing on six min-area violations until the splice kept the router's patches. F8 flat timing, scan shift, the four-state check, the revision query (bit 0 on its `tiehi`, bits 3 to 1 on `tielo`) and the mask comparison pass on E6. The stricter antenna deck on E5's layout, equal to E6's but for GDS dates, reads release 1.2's four nets and no new one (a 'tool:' row).
