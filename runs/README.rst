@@ -479,3 +479,14 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - as E5
      - metal_top.rst
+   * - R7
+     - all six
+     - ed525d5
+     - make signoff with --record on a fresh clone of the release 1.3 commit with an empty build folder: every level SIGNOFF PASS, own checks passed, open as listed; record values unchanged, release 1.3's database byte for byte E6's; 3 h 33 min on a shared machine
+     - +0.065 / +0.096 / +0.098 / +0.067 / +0.143 / +0.143
+     - 0
+     - +0.047 / +0.067 / +0.071 / +0.047 / +0.085 / +0.085
+     - 0
+     - 0
+     - as R6 and E6
+     - metal_top.rst

@@ -1,5 +1,5 @@
-Release 1.3 at the top: the first metal-only ECO (E5, T14 to T16, E6)
-=====================================================================
+Release 1.3 at the top: the first metal-only ECO (E5, T14 to T16, E6, T17, F8, R7)
+=====================================================================================
 
 Release 1.3's stage (``flow/metal_top.mk``) starts from release 1.2's final top database ``build/das_top_spares/6_final.odb``. It synthesizes the RTL with all three patches, compares cones with release 1.2's synthesized netlist, joins the AND gates of the code server's fix from one spare group, moves ``ID[0]`` to its ``tiehi``, and routes the changed nets alone on Metal1 to Metal4 in a scratch session in which every other wire is held. E5 is the stage's development run on a copy of E4's release 1.2 databases (the same design and flow as the release 1.2 commit), with T14 and T15 its trial sign-offs and T16 the run that recorded its figures. E6 is the stage on R6, the rebuild of release 1.2 from an empty build folder at its commit.
 
@@ -139,3 +139,20 @@ Own checks on E6, in the copy of R6's build:
 - The stricter antenna deck was run on E5's GDS (A6, 19 min on two threads), which equals E6's apart from its date records: the four nets of release 1.2 (209.7, 209.2, 203.6 and 200.8) and no other, a 'tool:' row in ``signoff/pending``. It was not run again on E6's.
 
 What was not done: no sizing was possible, so the stage would have had no remedy for a slack loss; none occurred. The cone comparison's 106 copied gates are not used, and no check compares the hand mapping with them; ``equiv`` compares the final netlist with release 1.3's synthesized one and passes.
+
+R7: make signoff from an empty build folder
+-------------------------------------------
+
+R7 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of the release 1.3 commit ed525d5 with an empty build folder. It took 3 h 33 min, its first two hours beside R6 and E6's runs on the same 15 cores. Its last lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS das_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS das_channel_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS das_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS das_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS das_top_spares: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS das_top_metal: 31 passed; not applicable: rebuilt, faults, record
+   make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-eco antenna-strict-spares antenna-strict-metal spare-coverage-das_top
+
+The record rewrote ``runs/signoff.csv`` with every value as committed (only the order of two blocks of rows moved). Release 1.3's final database, DEF and netlist are byte for byte E6's, and its GDS differs only in date records. The own checks of every release passed as in R6 and E6, each failing case failed as it must, and the stricter deck on R7's release 1.3 GDS read the four nets of release 1.2 (209.7, 209.2, 203.6, 200.8). ``make handoff`` built release 1.3's views with ``das_top_masks.txt`` and ``das_top_spares_used.txt``.

@@ -10,7 +10,7 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the channel port
 
 ## Targets and results
 
-Release 1.0's figures come from the clean rebuild M1 (`make signoff` on a fresh clone of commit d88d248, runs S6, T5 and F3, `runs/closure.rst`), which its release run M2 reproduced. Release 1.1's come from M3, `make signoff` on a fresh clone of commit 2c18fd2 (runs S9, T8, T9, F5, `runs/eco_overflow.rst`). Release 1.2's channel figures come from S11 in M5 (`make signoff` with `--record` on a fresh clone of commit 18ccf23), which R1 reproduced (`make signoff` with `--record` on a fresh clone of commit cb8d6d6 with an empty build folder), and its top's from E4, T12 and T13, the top's stage and sign-off at commit b56b528 in a copy of R1's build (`runs/spares_channel.rst`, `runs/spares_top.rst`). R6, `make signoff` with `--record` on a fresh clone of the release 1.2 commit 901ebab with an empty build folder, reproduced every figure of releases 1.0 to 1.2 and every final database byte for byte. Release 1.3's figures come from E6, T17 and F8, its stage, sign-off with `--release` and flat timing at commit ed525d5 in a copy of R6's build (`runs/metal_top.rst`).
+Release 1.0's figures come from the clean rebuild M1 (`make signoff` on a fresh clone of commit d88d248, runs S6, T5 and F3, `runs/closure.rst`), which its release run M2 reproduced. Release 1.1's come from M3, `make signoff` on a fresh clone of commit 2c18fd2 (runs S9, T8, T9, F5, `runs/eco_overflow.rst`). Release 1.2's channel figures come from S11 in M5 (`make signoff` with `--record` on a fresh clone of commit 18ccf23), which R1 reproduced (`make signoff` with `--record` on a fresh clone of commit cb8d6d6 with an empty build folder), and its top's from E4, T12 and T13, the top's stage and sign-off at commit b56b528 in a copy of R1's build (`runs/spares_channel.rst`, `runs/spares_top.rst`). R6, `make signoff` with `--record` on a fresh clone of the release 1.2 commit 901ebab with an empty build folder, reproduced every figure of releases 1.0 to 1.2 and every final database byte for byte. Release 1.3's figures come from E6, T17 and F8, its stage, sign-off with `--release` and flat timing at commit ed525d5 in a copy of R6's build, and R7, `make signoff` with `--record` on a fresh clone of ed525d5 with an empty build folder, reproduced them (`runs/metal_top.rst`).
 
 | Target | Specification | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run | Release 1.3 | Run |
 |---|---|---|---|---|---|---|---|---|---|
@@ -45,18 +45,17 @@ Closed:
 - Sign-off: `signoff` gives SIGNOFF PASS on the channel, on release 1.0's top, on release 1.1's ECO top, on both levels of release 1.2 and on release 1.3's top, whose figures stand in `runs/signoff.csv`; both release 1.2 levels (S12, T13) and the release 1.3 top (T17) also pass with `--release`.
 - Release 1.3's metal-only stage (`flow/metal_top.mk`) on release 1.2's final top database, with its own configuration `signoff/das_top_metal.toml`, a `[frozen]` table that holds every layer from Via4 up, and goals; SIGNOFF PASS with `--release` (T17), and its own checks: the revision query for metal revision 1 and the layer comparison with release 1.2's GDS, each seen to fail on a bad input.
 - Release 1.2 rebuilt from an empty build folder at its commit (R6): every level SIGNOFF PASS, every figure and database as before.
+- `make signoff` from an empty build folder at the release 1.3 commit (R7, `--record`, fresh clone of ed525d5, 3 h 33 min on a shared machine): SIGNOFF PASS at all six levels (releases 1.0 to 1.3), own checks passed, open only as listed in `signoff/pending`; the record's figures unchanged, release 1.3's final database byte for byte E6's, and release 1.3's hand-off views built.
 - The project's own checks on the final databases, all passing in M3, R1 and R6 and, for the release 1.3 top of E6, but for the release 1.2 top's spare coverage: scan shift through every chain of both levels and of the later tops, four-state reset simulation of each release's RTL, flat timing of all four instances in both modes at the slow and fast corners on every top (F7 on E4), and the hand-off views.
 
 RTL freeze: RTL changes after freeze carry the report that asked for them in their commit (the merge buffer's read pointer, from the top's setup report of T4; the top's scan ports, from the chain length). Release 1.1's change is the patch `eco/sample_overflow.patch`, and `rtl/` and `tb/` are release 1.0's. The channel outline is fixed: core 1251.36 x 941.22 um, die 1266.72 x 956.34 um (1,211,415 um²).
 
 Open:
-- The stricter antenna deck is not part of release 1.0's `make signoff`; on release 1.2's layouts (A5) it reads no net over 200 in the channel and four in the top (209.7, 209.2, 203.6, 200.8, all below 220), also a 'tool:' row; on M1's layout (A2) it reads three nets over the ratio of 200, at most 209.7, two at input gates of `u_code` and one in the top's logic. On release 1.1's ECO layout (A3, part of `make signoff`) it reads five, the same three and two at hold buffers whose nets the ECO's router took up again (203.6 and 202.2). The signoff command's antenna check and the flow's pass them, since both credit a driver that joins the net only above the gate's layer, so they stand in `signoff/pending` as 'tool:' rows, and `make signoff` names the check as open.
+- The stricter antenna deck is not part of release 1.0's `make signoff`; on release 1.2's layouts (A5) it reads no net over 200 in the channel and four in the top (209.7, 209.2, 203.6, 200.8, all below 220), also a 'tool:' row, and on release 1.3's top (A6, R7) the same four and no other; on M1's layout (A2) it reads three nets over the ratio of 200, at most 209.7, two at input gates of `u_code` and one in the top's logic. On release 1.1's ECO layout (A3, part of `make signoff`) it reads five, the same three and two at hold buffers whose nets the ECO's router took up again (203.6 and 202.2). The signoff command's antenna check and the flow's pass them, since both credit a driver that joins the net only above the gate's layer, so they stand in `signoff/pending` as 'tool:' rows, and `make signoff` names the check as open.
 - The top's setup margin at sign-off is +0.096 ns (release 1.0) and +0.098 ns (release 1.1) on the core reset into the channels, and +0.143 ns in release 1.2 on the same path, after three buffers of the reset and scan enable trees were sized up; the channel's is +0.065 ns (+0.067 ns in release 1.2) at a scan output in `func`.
 - Release 1.2's top misses the plan's spare coverage of 200 um (221.2 um), an own check listed in `signoff/pending` with its cause: with every cell of release 1.1 locked, some cells south of `u_code` have no free place for a spare flip-flop within 205 um.
 - Setup repair does not run on the top's routed database: rebuffering stops with RSZ-0074 on the reset tree's nets. Release 1.1 needed none, and release 1.2 sizes up buffers in place instead (`flow/spares_resize.tcl`), which a metal-only release cannot do; release 1.3 keeps its new wires off the tracks beside the reset and scan enable trees and the `clk_core` port net, and lost no slack.
 - The stage `flow/spares_resize.tcl` repeats the lock, route, check and extract lines of release 1.1's repair script (the `duplicates` tool lists them), and the new release 1.2 scripts repeat others of release 1.1's; they were not merged, because release 1.1's stages sum their scripts and would be rebuilt.
-- R7, `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of the release 1.3 commit ed525d5 with an empty build folder, which builds and signs off releases 1.0 to 1.3 and builds release 1.3's hand-off views, had not ended when this was written; until it does, release 1.3 rests on R6 and on E6, T17 and F8 in a copy of R6's build.
-- Release 1.3's stricter antenna deck ran on E5's GDS, which equals E6's but for its date records, not on E6's itself; in R7 it runs on R7's own layout.
 - Mutant 92 of the second draw (the code server's load condition stuck at 1, for `window_data_held`) survives release 1.3's bench: it spoils a write only if `rst_axi_n` falls in one core cycle just before an overlap of two channels' multiply windows ends, which the ports do not show (`tests/README.rst`). Mutant 111 stays a survivor, reasoned equivalent.
 - Found by a scratch run and not fixed in any release: a bus master that still holds a code-window write valid at the first `clk_axi` edge after `rst_axi_n` is asserted raises a code-window request with the bus's values, because the slave is cleared two core edges before the register file. AXI4 requires valid outputs to be low during reset, so a compliant master never does this (`tests/README.rst`).
 - Release 1.3's scripts repeat code of release 1.2 (`duplicates` lists `flow/metal_checks.mk` against `flow/spares_checks.mk` and the timing report rules of `flow/metal_top.mk` against `flow/spares_top.mk`); they were not merged, because release 1.2's stages sum `flow/spares_top.mk` and would be rebuilt.
@@ -96,7 +95,8 @@ Release 1.3 is commit ed525d5. It changes the top in metal and vias only, on rel
 - Bench: `reset_axi` gains a code-window read at the release of `rst_axi_n` while the code server holds a write during two channels' overlapping multiply windows. On release 1.2's RTL the read returns 0xE3F4_7CE4, an earlier read's word, where the memory holds 0x8AFB_CC21; on release 1.3's it returns the right word. Mutants of release 1.3's RTL: the default draw catches 28 of 30 and 19 of 20 in control logic (survivors 5, 6 and 111, as in release 1.2), and `--seed 2` 30 of 30 and 19 of 20, its control mutant 92 now surviving with its reason (`tests/README.rst`).
 - Stage (`flow/metal_top.mk`, E6): the cone comparison with release 1.2's synthesized netlist names exactly the three planned points. Each AND is a spare `nand2` and `inv` of group g38, the nearest complete group south of `u_code` (93 to 166 um from the two registers), joined to the old next-state net and to `net17216`, the copy of `window_request` behind a hold buffer at the code server; `window_request` itself climbs to Metal5 and keeps its wire. `ID[0]`'s load moves to the `tiehi` 5.2 um from its `tielo`. Eleven nets change. They are routed alone, on Metal1 to Metal4, in a scratch session in which every other wire is held as a special net and the long wires of the reset and scan enable trees and the `clk_core` port net are widened by a track, and their wiring is spliced into the database. No cell is added, removed, moved or sized; the four gates are dont_touch again, as is every other spare gate and tie.
 - Masks: the layer comparison with release 1.2's GDS lists Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 changed, in the top cell alone, and every other layer unchanged.
-- Sign-off: T17, `signoff run signoff/das_top_metal.toml --release` on E6: SIGNOFF PASS, 32 checks, frozen with the six held layers and all 14 goals among them (0 cells added, removed, moved or resized; 11 nets rerouted; every worst slack equal to release 1.2's). The goals were written from release 1.2's figures before the runs, which R6 then gave again. E5, T14 to T16 were the stage's trials on a copy of E4's databases; T14 failed routing on six min-area violations until the splice kept the router's patches. F8 flat timing, scan shift, the four-state check, the revision query (bit 0 on its `tiehi`, bits 3 to 1 on `tielo`) and the mask comparison pass on E6. The stricter antenna deck on E5's layout, equal to E6's but for GDS dates, reads release 1.2's four nets and no new one (a 'tool:' row).
+- Sign-off: T17, `signoff run signoff/das_top_metal.toml --release` on E6: SIGNOFF PASS, 32 checks, frozen with the six held layers and all 14 goals among them (0 cells added, removed, moved or resized; 11 nets rerouted; every worst slack equal to release 1.2's). The goals were written from release 1.2's figures before the runs, which R6 then gave again. E5, T14 to T16 were the stage's trials on a copy of E4's databases; T14 failed routing on six min-area violations until the splice kept the router's patches. F8 flat timing, scan shift, the four-state check, the revision query (bit 0 on its `tiehi`, bits 3 to 1 on `tielo`) and the mask comparison pass on E6. The stricter antenna deck reads release 1.2's four nets and no new one (a 'tool:' row).
+- `make signoff`: R7, `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of ed525d5 with an empty build folder, ended after 3 h 33 min (on a machine shared with R6's last hour) in `make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-eco antenna-strict-spares antenna-strict-metal spare-coverage-das_top`, with SIGNOFF PASS at das_channel (29 checks), das_top (30), das_top_eco (31), das_channel_spares (30), das_top_spares (31) and das_top_metal (31). It left the record's figures as they were, its release 1.3 database, DEF and netlist are byte for byte E6's, and it built release 1.3's hand-off views with the changed masks and the spares used.
 
 ![release 1.3 top: group g38's four used gates in green and the nets that they join in magenta, west of the code server's registers](runs/das_top_metal_groups.png)
 
