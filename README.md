@@ -58,7 +58,7 @@ Open:
 - The stage `flow/spares_resize.tcl` repeats the lock, route, check and extract lines of release 1.1's repair script (the `duplicates` tool lists them), and the new release 1.2 scripts repeat others of release 1.1's; they were not merged, because release 1.1's stages sum their scripts and would be rebuilt.
 - Mutant 92 of the second draw (the code server's load condition stuck at 1, for `window_data_held`) survives release 1.3's bench: it spoils a write only if `rst_axi_n` falls in one core cycle just before an overlap of two channels' multiply windows ends, which the ports do not show (`tests/README.rst`). Mutant 111 stays a survivor, reasoned equivalent.
 - Found by a scratch run and not fixed in any release: a bus master that still holds a code-window write valid at the first `clk_axi` edge after `rst_axi_n` is asserted raises a code-window request with the bus's values, because the slave is cleared two core edges before the register file. AXI4 requires valid outputs to be low during reset, so a compliant master never does this (`tests/README.rst`).
-- Release 1.3's scripts repeat code of release 1.2 (`duplicates` lists `flow/metal_checks.mk` against `flow/spares_checks.mk` and the timing report rules of `flow/metal_top.mk` against `flow/spares_top.mk`); they were not merged, because release 1.2's stages sum `flow/spares_top.mk` and would be rebuilt.
+- Release 1.3's scripts repeat code of release 1.2 (`duplicates` lists `flow/metal_checks.mk` against `flow/spares_checks.mk` and the timing report rules of `flow/metal_top.mk` against `flow/spares_top.mk`, and the database opening of `runs/spare_groups.py` against `scripts/spare_coverage.py`); the make files were not merged, because release 1.2's stages sum `flow/spares_top.mk` and would be rebuilt.
 - Release 1.0's own ECO stage reports a hold miss of -0.127 ns on a scan input path that it times against the functional constraints with both corners loaded; the signoff command, which times that path in `shift` one corner a session, passes it. Release 1.1's ECO stage times one corner a session in each mode and agrees with sign-off.
 - What the bench cannot see (`tests/README.rst`, section on what it cannot see): a `STATUS[12]` clear that lasts two core cycles, a drop while `test_mode` is 1 (not specified), a `STATUS` write of 1 in test mode, which acts only when `axi_phase` is 1 (test-mode register behaviour is not specified), and, in release 1.2 alone, with two channels' code windows overlapping (outside the specified operation), a code-window access that is answered with an earlier write's acknowledge, which release 1.3 fixes and its `reset_axi` tests. The second mutant draw's survivors 21, 92 and 100 and the clear that wins over a report in the same core cycle are caught by release 1.2's bench; release 1.3's catches 21 and 100, and 92 survives as listed above.
 
