@@ -60,8 +60,27 @@ spares-function: das_top_spares-sources
 metal-function: das_top_metal-sources
 	$(SIGNOFF) run signoff/das_top_metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/das_top_metal-function
 
+# release 2.0's sources: release 1.3's bench, whose expected ID the design
+# file sets, at both levels with the checks that need only the sources
+.PHONY: r2-function r2-id-bad
+r2-function:
+	$(SIGNOFF) run signoff/das_channel_r2.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/ci/das_channel_r2-function
+	$(SIGNOFF) run signoff/das_top_r2.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/ci/das_top_r2-function
+
+# a design file without DAS_ID_VALUE must not build the bench
+r2_id_bad_dir := build/ci/r2_id_bad
+r2-id-bad:
+	@rm -rf $(r2_id_bad_dir); mkdir -p $(r2_id_bad_dir)
+	@$(PYTHON) -c 'import json, sys; design = json.load(open("designs/das_top_r2.json")); del design["bench"]["defines"]; json.dump(design, open(sys.argv[1], "w"), indent=2)' $(r2_id_bad_dir)/das_top_r2.json
+	@sed 's#designs/das_top_r2.json#$(r2_id_bad_dir)/das_top_r2.json#' signoff/das_top_r2.toml > $(r2_id_bad_dir)/das_top_r2.toml
+	@$(SIGNOFF) run $(r2_id_bad_dir)/das_top_r2.toml --only design,bench -j $(SIGNOFF_CORES) --out $(r2_id_bad_dir)/run \
+	  > $(r2_id_bad_dir)/run.log 2>&1; status=$$?; cat $(r2_id_bad_dir)/run.log; \
+	if [ $$status -ne 0 ] && grep -q "Define or directive not defined: '\`DAS_ID_VALUE'" $(r2_id_bad_dir)/run.log; then \
+	  echo "the r2 bench did not build without DAS_ID_VALUE, as it must"; \
+	else echo "the r2 bench built without DAS_ID_VALUE"; exit 1; fi
+
 # the test command of continuous integration
-CI_STEPS := model-test cases-check function eco-function spares-function metal-function xcheck xcheck-bad xcheck-eco xcheck-spares xcheck-metal das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check function eco-function spares-function metal-function r2-function r2-id-bad xcheck xcheck-bad xcheck-eco xcheck-spares xcheck-metal das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
