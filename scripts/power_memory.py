@@ -391,7 +391,42 @@ if not sample_ungated:
     fail("no sample-rate flip-flops found at the top")
 sample_internal = sum(row[2] for row in sample_ungated) * 1e3
 sample_data = max(top_activity.get(row[0] + ".D", (0.0, 0.0))[0] for row in sample_ungated)
-emit("At the top, %d flip-flops of the NCOs, the channel sample registers and the segment timing (``g_nco``, ``channel_sample_``, ``sample_index``) change only with a sample (the busiest D pin, %.3g transitions a second, is a one-cycle valid pulse a sample), and %d of them see every core edge. Their internal power is %.3f mW, most of it on the clock pin. Clocked once every %d core cycles they would save at most %.3f mW, less the valid pulses, which must stay on the free clock. The clock buffers that feed only these flip-flops were not separated from the tree, so the tree's part is not in this figure." % (len(sample_rate), sample_data, len(sample_ungated), sample_internal, SAMPLE_DIVIDE, sample_internal * (1 - 1.0 / SAMPLE_DIVIDE)))
+sample_mean = sum(top_activity.get(row[0] + ".D", (0.0, 0.0))[0] for row in sample_ungated) / len(sample_ungated)
+netlist = open(os.path.join(top, "layout", "final.v")).read()
+cells = {}
+for found in re.finditer(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", netlist, re.M | re.S):
+    pins = dict((pin, net.strip().lstrip("\\")) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", found.group(3)))
+    cells[found.group(2).lstrip("\\")] = (found.group(1), pins)
+if not cells:
+    fail("no cells in the top's final.v")
+net_loads = {}
+for name, (cell, pins) in cells.items():
+    for pin, net in pins.items():
+        if pin not in ("X", "Y", "Q", "GCLK"):
+            net_loads.setdefault(net, []).append((name, pin))
+sample_names = set(row[0] for row in sample_ungated)
+feeds_only = {}
+
+
+def feeds_sample_only(name):
+    if name not in feeds_only:
+        loads = net_loads.get(cells[name][1].get("X", ""), [])
+        result = bool(loads)
+        for load, pin in loads:
+            kind = cells[load][0]
+            if kind.startswith("sg13g2_buf") or kind.startswith("sg13g2_inv"):
+                result = result and feeds_sample_only(load)
+            else:
+                result = result and pin == "CLK" and load in sample_names
+        feeds_only[name] = result
+    return feeds_only[name]
+
+
+top_power = {row[0]: row[3] for row in top_rows}
+clock_buffers = [name for name in cells if name.startswith("clkbuf") or name.startswith("clkload")]
+sample_buffers = [name for name in clock_buffers if feeds_sample_only(name)]
+sample_buffer_mw = sum(top_power.get(name, 0.0) for name in sample_buffers) * 1e3
+emit("At the top, %d flip-flops of the NCOs, the channel sample registers and the segment timing (``g_nco``, ``channel_sample_``, ``sample_index``) change only with a sample (the busiest D pin, %.3g transitions a second, is a one-cycle valid pulse a sample), and %d of them see every core edge. Their internal power is %.3f mW, mostly the clock pin's, since the mean D pin makes %.3g transitions a second against the clock's %.3g. Of the top's %d clock buffers (``clkbuf_``, ``clkload``), %d drive nothing but these flip-flops' clock pins, through buffers only, with %.3f mW. Clocked once every %d core cycles, flip-flops and buffers together would save at most %.3f mW, less the valid pulses, which must stay on the free clock." % (len(sample_rate), sample_data, len(sample_ungated), sample_internal, sample_mean, full_clock, len(clock_buffers), len(sample_buffers), sample_buffer_mw, SAMPLE_DIVIDE, (sample_internal + sample_buffer_mw) * (1 - 1.0 / SAMPLE_DIVIDE)))
 emit("")
 
 figures = {}
