@@ -1,0 +1,31 @@
+# release 1.3's power by consumer, from the signoff command's power check of
+# release 1.2's channel and release 1.3's top (make signoff leaves them in
+# build/signoff), and the span of the workload run
+POWER_SIGNOFF_DIR ?= build/signoff
+power_dir := build/power
+power_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+.PHONY: workload-span power-split power-memory power-report
+
+# the workload run on release 2.0's sources with each sequencer's phase printed
+workload-span:
+	rm -rf $(power_dir)/span
+	mkdir -p $(power_dir)/span
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -DFUNCTIONAL "-DDAS_ID_VALUE=32'h4441_5331" --Mdir $(power_dir)/span/obj --top-module workload_span -j 4 -o span \
+	  $(foreach macro,1P_512x16 1P_512x64 2P_512x32,$(power_sram)/verilog/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+	  $(power_sram)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(power_sram)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  tests/models/*.v r2/rtl/*.sv r2/tb/das_tb_pkg.sv r2/tb/das_top_tb.sv scripts/workload_span.sv > $(power_dir)/span/build.log 2>&1
+	$(power_dir)/span/obj/span +test=workload +period_ns=8.695 > $(power_dir)/span/run.log 2>&1
+	grep -q "^BENCH PASS" $(power_dir)/span/run.log && ! grep -q "BENCH FAIL" $(power_dir)/span/run.log
+	grep -c "^SPAN" $(power_dir)/span/run.log
+
+power-split:
+	mkdir -p $(power_dir)
+	$(PYTHON) scripts/power_split.py --signoff-dir $(POWER_SIGNOFF_DIR) --level das_channel_spares --level das_top_metal > $(power_dir)/power_split.rst
+
+power-memory:
+	mkdir -p $(power_dir)
+	$(PYTHON) scripts/power_memory.py --liberty $(power_sram)/lib --signoff $(POWER_SIGNOFF_DIR) --span-log $(power_dir)/span/run.log --out $(power_dir)/power_memory.rst
+
+power-report: power-split power-memory
