@@ -5,7 +5,7 @@ POWER_SIGNOFF_DIR ?= build/signoff
 power_dir := build/power
 power_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-.PHONY: workload-span power-split power-memory power-report
+.PHONY: workload-span power-split power-memory power-windows power-split-windows power-report
 
 # the workload run on release 2.0's sources with each sequencer's phase printed
 workload-span:
@@ -28,4 +28,17 @@ power-memory:
 	mkdir -p $(power_dir)
 	$(PYTHON) scripts/power_memory.py --liberty $(power_sram)/lib --signoff $(POWER_SIGNOFF_DIR) --span-log $(power_dir)/span/run.log --out $(power_dir)/power_memory.rst
 
-power-report: power-split power-memory
+# the power check alone over the windows of steady operation and before the
+# first trace, on the final databases that make signoff built
+POWER_WINDOWS := das_channel_spares_steady das_channel_spares_before das_top_metal_steady
+power-windows:
+	for window in $(POWER_WINDOWS); do \
+	  $(SIGNOFF) run signoff/$$window.toml --only power -j $(SIGNOFF_CORES) --out $(POWER_SIGNOFF_DIR)/$$window || exit 1; \
+	done
+
+power-split-windows:
+	mkdir -p $(power_dir)
+	$(PYTHON) scripts/power_split.py --signoff-dir $(POWER_SIGNOFF_DIR) --level das_channel_spares --level das_top_metal --suffix _steady > $(power_dir)/power_split_steady.rst
+	$(PYTHON) scripts/power_split.py --signoff-dir $(POWER_SIGNOFF_DIR) --level das_channel_spares --suffix _before > $(power_dir)/power_split_before.rst
+
+power-report: power-split power-memory power-split-windows
