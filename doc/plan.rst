@@ -630,3 +630,392 @@ The ``[frozen]`` table of ``signoff/das_top_metal.toml`` starts from ``build/das
      - no worse than release 1.2's by more than 10 ps, rounded to the stricter picosecond
 
 ``equiv`` compares the final netlist with release 1.3's synthesized netlist. The flat timing of the four instances, the scan shift check (chains unchanged, the unused spare flip-flops still tied), the four-state check, the revision query (metal revision 1) and the mask comparison run on the release 1.3 top, and the stricter antenna deck on its GDS. ``make signoff`` builds and signs off releases 1.0, 1.1, 1.2 and 1.3 in order, and ``make handoff`` gives release 1.3's views with the list of changed masks and the spares used.
+
+Power
+-----
+
+The signoff command's power check simulates the testbench's workload run on the final netlist and reads the power of every instance at the typical corner (1.20 V, 25 C) with the extracted parasitics. The figures below are release 1.3's, that is the release 1.2 channel (``das_channel_spares``) and the release 1.3 top (``das_top_metal``). The whole-run figures come from R7, ``make signoff`` at commit ed525d5. W1 to W3 ran the power check alone on R7's databases over windows of the same workload (``make power-windows``, configurations that include the release configurations unchanged and add a ``[power]`` window). ``make power-report`` splits each figure by consumer from the check's per-instance table (``scripts/power_split.py``) and sets Liberty estimates beside the memories (``scripts/power_memory.py``). Its outputs for these runs stand in ``runs/power_split.rst``, ``runs/power_split_steady.rst``, ``runs/power_split_before.rst`` and ``runs/power_memory.rst``.
+
+Workload span
+~~~~~~~~~~~~~
+
+The workload run lasts 115,412 core cycles of 8.696 ns (1,003.6 us). Each channel makes six traces in it. ``make workload-span`` repeats the run on the RTL with each sequencer's phase printed. The power check's run on the netlists prints the same code-load time and trace counts.
+
+.. list-table:: Workload run, from the span run
+   :header-rows: 1
+
+   * - Event
+     - Core cycle
+     - Time (us)
+   * - code spectrum loaded
+     - 12,348
+     - 107.4
+   * - first segment start of channels 0, 1, 2 and 3
+     - 36,245, 39,189, 42,132 and 45,076
+     - 315.2 to 392.0
+   * - last trace of channel 0 complete
+     - 106,422
+     - 925.4
+   * - end of the run
+     - 115,412
+     - 1,003.6
+
+Segment starts of one channel are 11,775 or 11,776 cycles apart. A trace keeps the sequencer busy for 11,300 of them: 5,144 in the forward transform, with its raw-buffer write slots, 1,024 in the multiply, 5,124 in the inverse transform and 8 of drain. Six trace periods are 61% of the run, so the whole-run figure is an average over a run that is idle for 39% of the time. Steady operation is therefore measured over a window of whole trace periods.
+
+.. list-table:: Windows of the power check
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Window (ns)
+     - What it holds
+   * - R7
+     - both
+     - 0 to 1,003,627
+     - the whole workload run
+   * - W1
+     - channel
+     - 315,191 to 827,191
+     - five trace periods of channel 0 from its first segment start
+   * - W2
+     - channel
+     - 107,383 to 315,191
+     - from the code load to channel 0's first segment start, with samples written to the raw buffers and no trace
+   * - W3
+     - top
+     - 391,985 to 801,585
+     - four trace periods from channel 3's first segment start, in which every channel runs traces
+
+Levels
+~~~~~~
+
+.. list-table:: Power by level (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Channel, whole run (R7)
+     - Channel, steady (W1)
+     - Channel, before the first trace (W2)
+     - Top, whole run (R7)
+     - Top, steady (W3)
+   * - ``power_mw``
+     - 19.658
+     - 34.130
+     - 5.014
+     - 105.591
+     - 106.803
+   * - internal
+     - 15.376
+     - 27.728
+     - 4.071
+     - 20.882
+     - 21.695
+   * - switching
+     - 4.277
+     - 6.397
+     - 0.938
+     - 6.068
+     - 6.467
+   * - leakage
+     - 0.005
+     - 0.005
+     - 0.005
+     - 0.011
+     - 0.011
+   * - clock
+     - 5.532
+     - 7.138
+     - 2.996
+     - 15.792
+     - 15.859
+   * - sequential
+     - 5.708
+     - 8.027
+     - 1.976
+     - 9.944
+     - 10.513
+   * - combinational
+     - 3.046
+     - 4.963
+     - 0.027
+     - 1.092
+     - 1.547
+   * - macro
+     - 5.372
+     - 14.002
+     - 0.015
+     - 78.763
+     - 78.885
+
+The top counts each channel instance with the 19.658 mW of the channel's whole run, and its internal, switching and leakage figures leave the channels out. The top's own power is therefore 26.960 mW over the whole run and 28.173 mW in W3, ``u_code`` included. In steady operation the whole design draws 28.17 + 4 × 34.13 = 164.7 mW (estimate, from W1 and W3 together).
+
+At 9,765.6 traces a second a channel in steady operation spends 3.49 uJ a trace. Of this, 0.51 uJ is what it draws at W2's rate with no trace running (the free-running clock buffers and the registers on the ungated clock), and 2.98 uJ is the trace's own work. The whole design spends 16.9 uJ in every trace period, in which each of the four channels makes one trace (estimate).
+
+Channel
+~~~~~~~
+
+.. list-table:: Channel power by consumer (mW)
+   :header-rows: 1
+
+   * - Consumer
+     - Whole run (R7)
+     - Steady (W1)
+     - Share of W1
+   * - frame banks, both macros and the cells at their pins
+     - 5.470
+     - 14.159
+     - 41.5%
+   * - clock tree
+     - 5.532
+     - 7.138
+     - 20.9%
+   * - butterfly
+     - 4.160
+     - 6.664
+     - 19.5%
+   * - data registers at the banks and the lag port
+     - 1.271
+     - 2.047
+     - 6.0%
+   * - sequencer
+     - 1.508
+     - 1.654
+     - 4.8%
+   * - spectral multiplier
+     - 0.712
+     - 1.143
+     - 3.4%
+   * - twiddle generator
+     - 0.441
+     - 0.705
+     - 2.1%
+   * - sample writer
+     - 0.384
+     - 0.394
+     - 1.2%
+   * - memory wrappers
+     - 0.118
+     - 0.134
+     - 0.4%
+   * - raw buffers, both macros and the cells at their pins
+     - 0.051
+     - 0.082
+     - 0.2%
+   * - reset hold
+     - 0.010
+     - 0.010
+     - 0.0%
+   * - total
+     - 19.658
+     - 34.130
+     - 100%
+
+Registers and macros are named in the netlist. The other cells are given to a consumer through the netlist, to the named registers that their fan-out reaches, shared equally where it reaches several. This attribution is an estimate for 15% of the channel's power and 1% of the top's. The clock tree holds the clock buffers and the seven clock gates. In W1, the 146 buffers ahead of the gates draw 2.98 mW, as they do in W2, and the 366 behind them 4.13 mW.
+
+.. list-table:: Memory instances (mW)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Whole run (R7)
+     - Steady (W1 or W3)
+   * - ``u_bank0``, ``u_bank1``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2.673, 2.674
+     - 6.979, 6.979
+   * - ``u_raw0``, ``u_raw1``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 0.013, 0.013
+     - 0.021, 0.023
+   * - ``u_code`` (top)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 0.132
+     - 0.254
+
+Top
+~~~
+
+.. list-table:: Top power by consumer (mW)
+   :header-rows: 1
+
+   * - Consumer
+     - Whole run (R7)
+     - Steady (W3)
+   * - channel 0, 1, 2 and 3, each
+     - 19.66
+     - 19.66 in the top's figure, 34.13 in steady operation (W1)
+   * - clock tree
+     - 15.781
+     - 15.848
+   * - NCOs with their tables, all four
+     - 3.328
+     - 3.469
+   * - trace merge
+     - 2.914
+     - 3.437
+   * - registers, AXI4-Lite slave, event counters and channel configuration
+     - 2.853
+     - 2.929
+   * - code server
+     - 0.796
+     - 0.853
+   * - skid buffer
+     - 0.479
+     - 0.560
+   * - sample FIFO
+     - 0.191
+     - 0.208
+   * - ``u_code`` and the cells at its pins
+     - 0.166
+     - 0.299
+   * - segment timing
+     - 0.147
+     - 0.147
+   * - clock divider and multiplexer, reset synchronizers
+     - 0.116
+     - 0.116
+   * - top cells at the channels' pins, four channels together
+     - 0.186
+     - 0.302
+   * - own power of the top
+     - 26.960
+     - 28.173
+
+The clock tree is 59% of the top's own power. Of its 2,133 cells, 1,901 are ``sg13g2_buf_16``, and the 693 buffers of ``clk_core`` ahead of any gate draw 13.86 mW. The ``clk_axi`` tree draws 0.91 mW, the ``clk_smp`` tree 0.15 mW and the 1,142 buffers behind the top's clock gates 0.79 mW.
+
+Memories against the Liberty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the kit's typical Liberty a port access of the frame bank costs 36.01 pJ for a read and 42.32 pJ for a write, and one of the raw buffer 19.57 pJ and 23.47 pJ. A port with its enables low costs nothing. The schedule gives each frame bank 10,240 reads and 10,240 writes a trace, and each raw buffer 512 reads and about 256 sample writes. The workload's enable duties hold exactly that: ``A_MEN`` and ``B_MEN`` of each bank are high in 61,440 cycles, six traces' worth.
+
+.. list-table:: Frame bank accesses a trace, each bank
+   :header-rows: 1
+
+   * - Phase
+     - Reads
+     - Writes
+   * - loading, the first forward stage, which reads the raw buffers
+     - 0
+     - 512
+   * - forward stages 2 to 10
+     - 4,608
+     - 4,608
+   * - multiply
+     - 512
+     - 512
+   * - inverse stages 1 to 9
+     - 4,608
+     - 4,608
+   * - output, the last inverse stage, which drives ``lag_data``
+     - 512
+     - 0
+   * - total
+     - 10,240
+     - 10,240
+
+A bank therefore spends 802.1 nJ a trace, 7.83 mW in steady operation, and the two banks 15.67 mW, as the plan estimated (estimate, typical corner).
+
+.. list-table:: Channel macro power, Liberty estimate against the power check (mW)
+   :header-rows: 1
+
+   * - Window
+     - Liberty with the access counts (estimate)
+     - Power check
+     - Difference
+   * - whole run (R7), each frame bank
+     - 4.795
+     - 2.673
+     - -44%
+   * - whole run, all four macros
+     - 9.805
+     - 5.372
+     - -45%
+   * - steady (W1), each frame bank
+     - 7.833
+     - 6.979
+     - -11%
+   * - steady, all four macros
+     - 15.98
+     - 14.00
+     - -12%
+
+Two causes make up the difference in the whole run. The run is idle for 39% of its span, which lowers a bank's average from 7.83 to 4.80 mW. The rest comes from how the power check's engine (OpenSTA) weighs the internal power of a macro. Each access energy in the Liberty holds under a ``when`` condition of the port's enables, and the engine takes the probability of that condition as the product of the pins' duties. ``A_MEN`` and ``A_REN`` of a frame bank are one net, and so are ``B_MEN`` and ``B_WEN``, so a read or a write holds with the enable's duty d but is counted at d squared. Over the whole run d is 0.532, and the product gives 2.58 mW a bank, to which the address and data pins add the rest of the measured 2.67 mW. A scratch session on the macro alone gave the product with both enables at that duty, and the full duty with ``A_MEN`` held at 1. In W1 d is 0.870, so the check reads 11% low there, within the 20% that needs no further account. The raw buffers read far lower than their accesses (0.02 against 0.16 mW each in W1), for the same reason at a ``MEN`` duty of a few percent.
+
+Because of this the check's macro figure does not add up over windows. The whole run, with six traces of each channel, gives the channel's macros 5.39 uJ, less than the 7.17 uJ of W1, which holds five of them. A change in a bank's access duty also moves the check's figure about twice as much as the energy it saves. The frame banks are 41% of a channel in steady operation, not the 80% that the plan's estimate gave against the whole-run average, and memory savings are judged on the access counts with the Liberty energies, beside the check's figure.
+
+Candidate savings
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Candidate savings in steady operation (estimates, typical corner)
+   :header-rows: 1
+
+   * - Candidate
+     - Each channel (mW)
+     - Whole design (mW)
+     - Core cycles a trace
+     - Arithmetic
+   * - two radix-2 stages a pass
+     - 7.05 less 0.46 of its own, 6.59
+     - 26.4
+     - about 11,300, as now
+     - 2 × 4,608 × (36.01 + 42.32) pJ = 721.9 nJ a trace at 9,765.6 a second; 128 flip-flops and 192 multiplexer bits at 0.0034 and 0.0002 mW each
+   * - multiply joined to an adjacent pass
+     - 0.78
+     - 3.1
+     - 512 fewer
+     - 2 × 512 × 78.33 pJ = 80.2 nJ a trace
+   * - memory enables held low when idle
+     - 0
+     - 0
+     - as now
+     - the bank enables are already low in every cycle without an access; the raw buffers' shared ``WEN`` costs about 2 uW
+   * - top logic on the sample rate clocked once a sample
+     -
+     - at most 3.7
+     - as now
+     - 741 flip-flops (NCOs, channel sample registers, segment timing) with 2.99 mW and 38 buffers that feed only them with 0.89 mW, clocked in 1 of 23 core cycles, less the one-cycle valid pulses
+   * - clock buffers of the next smaller size where slew allows
+     - at most 1.0
+     - at most 8.1
+     - as now
+     - a ``sg13g2_buf_16`` on the free-running ``clk_core`` draws 15.6 uW of internal power at the top and 12.0 uW in the channel, a ``sg13g2_buf_8`` 8.4 uW; 578 such buffers at the top and 276 active ones in each channel
+   * - channel registers on the free clock gated between traces
+     - 0.08
+     - 0.3
+     - as now
+     - 411 flip-flops with 1.91 mW, idle in 476 of 11,776 cycles
+
+The two-stage pass works on groups of four words, i, i + h/2, i + h and i + 3h/2 for a decimation-in-frequency stage at distance h, which are closed under both stages. Stage scaling is fixed per stage, so the operands, twiddles and rounding are those of the radix-2 stages and every output bit is unchanged. The forward transform becomes five passes, the first of which still reads the raw buffers. The inverse transform keeps its last stage as a pass of its own, because a fused last pass would send lags j and j + 256 in neighbouring beats and change the trace's order, and has nine stages left for four fused passes and one single. A bank then makes 5,632 reads and 5,632 writes a trace instead of 10,240 each. With the multiply joined to the fused pass of inverse stages 1 and 2, which the same groups close, a bank makes 5,120 of each and a trace gains 1,024 cycles. The multiply's code requests then come at another rate, so the code server's arbitration and the code-window timing of the Interface specification must be reviewed with it.
+
+The schedule keeps one butterfly a cycle. An access is issued, read a cycle later and written eight cycles after issue, with four register stages of the butterfly between. A first-stage result can be taken from the write-data register five cycles after its issue and fed back to the operand register, so three groups are interleaved, their six first-stage butterflies and then their six second-stage butterflies. A result waits at most two cycles for its partner, so four 32-bit words are held (128 flip-flops) with 192 multiplexer bits for the operand select. Each group lies two words in each bank and each butterfly of either stage takes one word from each bank, so a bank still makes at most one read and one write a cycle, and no row is read and written in one cycle within a pass. The butterfly still issues 10,240 operations and the multiply 1,024 bins a trace, and 12 passes drain at fewer boundaries than today's 21, so a trace stays at about 11,300 of its 11,776 cycles. The first pass reads a raw-buffer row below 256 later than now, so the sample writer's hold rule must follow the new order. This schedule is worked out on paper and not simulated.
+
+The clock tree figures are upper bounds from the per-instance table. A smaller buffer changes the tree's slew, latency and hold, and needs a trial tree. In the channel, gating more registers between traces saves little in steady operation, because a trace keeps the sequencer busy for 11,300 of its 11,776 cycles, although the whole-run average would show up to 0.74 mW.
+
+Release 2.0 (in preparation)
+----------------------------
+
+Release 2.0 is a power recovery, a new implementation of both levels from RTL in the same channel outline and pins, floorplan, clocks, modes and limits, with every output bit unchanged. Its sources are full trees and not a fourth patch. ``r2/rtl`` and ``r2/tb`` were made once from ``rtl/`` and ``tb/`` with the three patches in the order in which make applies them for release 1.3:
+
+.. code-block:: sh
+
+   mkdir r2 && cp -r rtl tb r2/ && for p in eco/sample_overflow.patch eco/revision_field.patch eco/code_window_request.patch; do patch -p1 --no-backup-if-mismatch -d r2 < $p; done
+
+``diff -r r2 build/das_top_metal/src`` against R7's build copy of release 1.3's sources then showed only ``patches.txt``, which make writes there, and after the bench's change it shows that file and the one line of ``r2/tb/das_tb_pkg.sv`` in which the expected ``ID`` became the macro ``DAS_ID_VALUE``. The design files ``designs/das_channel_r2.json`` and ``designs/das_top_r2.json`` set it through the bench's ``defines``, with no default, so a design file without it cannot build the bench (Testbench, section Release 2.0 bench). Until the recovery changes the base layers, ``r2/`` is release 1.3 and its design files set 0x4441_5331. Release 2.0 will read 0x4441_5340 (base-layer revision 4, metal revision 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - Signoff configuration
+     - Build folder
+   * - channel, release 2.0
+     - ``r2/rtl``, the bench of ``r2/tb`` with all twelve runs
+     - ``signoff/das_channel_r2.toml``, which includes ``das_channel.limits.toml`` unchanged
+     - ``build/das_channel_r2``
+   * - top, release 2.0
+     - ``r2/rtl`` and ``r2/tb``
+     - ``signoff/das_top_r2.toml``, which includes ``das_top.limits.toml`` unchanged
+     - ``build/das_top_r2``
+
+The configurations hold only what the checks that need the sources read. Releases 1.0 to 1.3 keep their trees, patches, scripts and configurations, and ``make signoff`` and ``make handoff`` build them as before. Once ``r2/tb`` has landed, the bench and the case data that it reads are locked before any power change is made, because power is measured on the bench's workload run. The recovery is planned from the measurements under Power and reviewed before the RTL changes.

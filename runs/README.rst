@@ -490,3 +490,47 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - as R6 and E6
      - metal_top.rst
+   * - B1, B2, B3
+     - das_channel_r2, das_top_r2
+     - e6b0367
+     - design, bench and coverage on release 2.0's sources: every item passed at both levels; the bench fails to build without DAS_ID_VALUE (B2) and fails ``registers`` and ``reset_core`` with 0x4441_5340 (B3)
+     - not timed
+     -
+     -
+     - not built
+     -
+     -
+     - power_r13.rst
+   * - N1
+     - das_top, release 1.3 RTL as r2/
+     - e6b0367
+     - make workload-span: the workload run with each sequencer's phase, BENCH PASS, first segment starts at core cycles 36,245 to 45,076
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - power_r13.rst
+   * - W1, W2, W3
+     - das_channel_spares, das_top_metal
+     - ed525d5
+     - the power check alone on R7's databases over windows of the workload: channel 34.13 mW in steady operation, 5.01 mW before the first trace; top 106.80 mW in steady operation with each channel at its whole-run 19.66 mW
+     - as R7
+     -
+     -
+     -
+     -
+     - as R7
+     - power_r13.rst
+   * - A7
+     - all four tops
+     - ed525d5
+     - the antenna check alone (signoff 1.6d) on R7's tops: PASS on each; the 'tool:' rows stand
+     - as R7
+     -
+     -
+     -
+     -
+     - as R7
+     - power_r13.rst
