@@ -2,7 +2,7 @@
 
 The correlation engine of a four-fiber distributed acoustic sensing interrogator, in IHP SG13G2 at 115 MHz. Each fiber delivers 8-bit I/Q at 5 MS/s. Every 512 samples, each channel correlates the last 1,024 samples against the 1,024-chip Frank code that modulates the laser (forward FFT, multiply by the conjugate code spectrum, inverse FFT) and returns a complex Rayleigh trace of 1,024 lags, 9.77 kHz per fiber. The design has two levels: the channel partition `das_channel` (two 512x16 raw buffers, two 512x32 frame banks, one shared radix-2 butterfly), hardened once and placed four times, and the top `das_top` (sample FIFO, NCO derotation, the 512x64 code-spectrum memory, trace merge, AXI4-Lite registers).
 
-Release 1.1 adds a sample-overflow flag (`STATUS[12]`, `IRQ_ENABLE[12]`): a sample that the front end offers while the sample FIFO is full is still dropped, as in release 1.0, but the drop is now reported to the host. It was made as a functional ECO on release 1.0's final top database, and the channel is unchanged. Release 1.2 adds spare cell groups at both levels, so that a later fix can be made in metal alone, and a revision field in `ID` (0x4441_5330), each as a base-layer ECO on the released database of its level. Release 1.3 is the first metal-only release: the code server abandons a code-window access whose request falls before its acknowledge, and `ID` reads 0x4441_5331, made from four spare gates and a revision tie of release 1.2's top with Metal1 to Metal4 and Via1 to Via3 alone.
+Release 1.1 adds a sample-overflow flag (`STATUS[12]`, `IRQ_ENABLE[12]`): a sample that the front end offers while the sample FIFO is full is still dropped, as in release 1.0, but the drop is now reported to the host. It was made as a functional ECO on release 1.0's final top database, and the channel is unchanged. Release 1.2 adds spare cell groups at both levels, so that a later fix can be made in metal alone, and a revision field in `ID` (0x4441_5330), each as a base-layer ECO on the released database of its level. Release 1.3 is the first metal-only release: the code server abandons a code-window access whose request falls before its acknowledge, and `ID` reads 0x4441_5331, made from four spare gates and a revision tie of release 1.2's top with Metal1 to Metal4 and Via1 to Via3 alone. Release 2.0, a power recovery of both levels from RTL, is in preparation: its sources stand in `r2/` as release 1.3's full trees, and release 1.3's power is split by consumer.
 
 ![das_top of release 1.2, routed: four channel copies around the central column, u_code at its north end](runs/das_top_spares_routed.png)
 
@@ -46,6 +46,7 @@ Closed:
 - Release 1.3's metal-only stage (`flow/metal_top.mk`) on release 1.2's final top database, with its own configuration `signoff/das_top_metal.toml`, a `[frozen]` table that holds every layer from Via4 up, and goals; SIGNOFF PASS with `--release` (T17), and its own checks: the revision query for metal revision 1 and the layer comparison with release 1.2's GDS, each seen to fail on a bad input.
 - Release 1.2 rebuilt from an empty build folder at its commit (R6): every level SIGNOFF PASS, every figure and database as before.
 - `make signoff` from an empty build folder at the release 1.3 commit (R7, `--record`, fresh clone of ed525d5, 3 h 33 min on a shared machine): SIGNOFF PASS at all six levels (releases 1.0 to 1.3), own checks passed, open only as listed in `signoff/pending`; the record's figures unchanged, release 1.3's final database byte for byte E6's, and release 1.3's hand-off views built.
+- Release 2.0's groundwork: `r2/` as release 1.3's full sources with the bench's `ID` from the design file, the r2 configurations at both levels passing design, bench and coverage (B1) and run in CI, and release 1.3's power split by consumer over the whole workload and in steady operation (R7, W1 to W3), with the memories set against the kit's Liberty and the candidate savings estimated (Design specification, section Power).
 - The project's own checks on the final databases, all passing in M3, R1 and R6 and, for the release 1.3 top of E6, but for the release 1.2 top's spare coverage: scan shift through every chain of both levels and of the later tops, four-state reset simulation of each release's RTL, flat timing of all four instances in both modes at the slow and fast corners on every top (F7 on E4), and the hand-off views.
 
 RTL freeze: RTL changes after freeze carry the report that asked for them in their commit (the merge buffer's read pointer, from the top's setup report of T4; the top's scan ports, from the chain length). Release 1.1's change is the patch `eco/sample_overflow.patch`, and `rtl/` and `tb/` are release 1.0's. The channel outline is fixed: core 1251.36 x 941.22 um, die 1266.72 x 956.34 um (1,211,415 um²).
@@ -57,6 +58,8 @@ Open:
 - Setup repair does not run on the top's routed database: rebuffering stops with RSZ-0074 on the reset tree's nets. Release 1.1 needed none, and release 1.2 sizes up buffers in place instead (`flow/spares_resize.tcl`), which a metal-only release cannot do; release 1.3 keeps its new wires off the tracks beside the reset and scan enable trees and the `clk_core` port net, and lost no slack.
 - The stage `flow/spares_resize.tcl` repeats the lock, route, check and extract lines of release 1.1's repair script (the `duplicates` tool lists them), and the new release 1.2 scripts repeat others of release 1.1's; they were not merged, because release 1.1's stages sum their scripts and would be rebuilt.
 - Mutant 92 of the second draw (the code server's load condition stuck at 1, for `window_data_held`) survives release 1.3's bench: it spoils a write only if `rst_axi_n` falls in one core cycle just before an overlap of two channels' multiply windows ends, which the ports do not show (`tests/README.rst`). Mutant 111 stays a survivor, reasoned equivalent.
+- The signoff command's power check weighs a memory's access energy by the product of its enable pins' duties, and the frame banks' enables are one net, so over the whole workload it reads a bank at 2.67 mW where its accesses cost 4.80 mW by the kit's Liberty, and in steady operation 6.98 against 7.83 mW; its figure for a window is not the sum of smaller windows. It stands in `signoff/pending` as a 'tool:' row, and for release 2.0 the Liberty estimate from the access counts (`make power-memory`) stands beside it.
+- The antenna check of the signoff command was tried again on all four tops of R7 (A7, signoff 1.6d): it still passes them, so the stricter deck's 'tool:' rows stand.
 - Found by a scratch run and not fixed in any release: a bus master that still holds a code-window write valid at the first `clk_axi` edge after `rst_axi_n` is asserted raises a code-window request with the bus's values, because the slave is cleared two core edges before the register file. AXI4 requires valid outputs to be low during reset, so a compliant master never does this (`tests/README.rst`).
 - Release 1.3's scripts repeat code of release 1.2 (`duplicates` lists `flow/metal_checks.mk` against `flow/spares_checks.mk` and the timing report rules of `flow/metal_top.mk` against `flow/spares_top.mk`, and the database opening of `runs/spare_groups.py` against `scripts/spare_coverage.py`); the make files were not merged, because release 1.2's stages sum `flow/spares_top.mk` and would be rebuilt.
 - Release 1.0's own ECO stage reports a hold miss of -0.127 ns on a scan input path that it times against the functional constraints with both corners loaded; the signoff command, which times that path in `shift` one corner a session, passes it. Release 1.1's ECO stage times one corner a session in each mode and agrees with sign-off.
@@ -85,8 +88,30 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 | `make spare-picture-das_top-metal` | release 1.3's top with the spares used and the nets that they join, in `build/pictures/das_top_metal_groups.png` |
 | `make signoff` | release 1.0's channel and top, release 1.1's ECO top, release 1.2's channel and top, then release 1.3's top, each to GDS and through `signoff`, then the own checks and release 1.3's hand-off views |
 | `make handoff`, `make handoff-compare` | release 1.3's hand-off views in `build/handoff` with their manifest, the spare lists, the spares used and the changed layers (`HANDOFF_RELEASE=1.2`, `1.1` or `1.0` gives an earlier release's); two builds' views compared file by file |
+| `make r2-function`, `make r2-id-bad` | release 2.0's sources: lock, design, bench and coverage at both r2 levels; the r2 bench must fail to build from a design file without `DAS_ID_VALUE` |
+| `make power-report` | release 1.3's power by consumer and the memories against the kit's Liberty, in `build/power`, from `POWER_SIGNOFF_DIR` (`build/signoff` by default, as `make signoff` leaves it); it needs `make workload-span` (the workload run with each sequencer's phase) and `make power-windows` (the power check alone over the windows of steady operation and before the first trace) first |
 
 `build/` is where every result goes; nothing in it is committed.
+
+## Release 2.0 (in preparation)
+
+Release 2.0 will be a new implementation of both levels from RTL that draws less power, in the same channel outline and pins, floorplan, clocks, modes and limits, with every output bit unchanged. What stands so far, at commit b16b1c2 and after it:
+
+- Sources: `r2/rtl` and `r2/tb` are release 1.3's RTL and bench as full trees, made from `rtl/` and `tb/` with the three patches in make's order for release 1.3 (the command is in the Design specification, section Release 2.0). They differ from R7's build copy of release 1.3's sources in one line: the bench's expected `ID` is the macro `DAS_ID_VALUE`, which the design file sets and which has no default. `designs/das_channel_r2.json` and `designs/das_top_r2.json` set it to 0x4441_5331 until the recovery; `signoff/das_channel_r2.toml` and `signoff/das_top_r2.toml` include their levels' locked limits unchanged.
+- Bench (B1 to B3, `tests/README.rst`): design, bench (all twelve runs) and coverage pass at both r2 levels; without `DAS_ID_VALUE` the bench does not build, and with 0x4441_5340 it fails `registers` and `reset_core`. CI runs both, and took 15 min 40 s in all on a fresh clone of 21de7d1 ("ci: 21 passed, 0 failed").
+- Power of release 1.3 (Design specification, section Power; `runs/power_r13.rst`), at the typical corner on the workload run of 115,412 core cycles in which each channel makes six traces, its first starting at cycle 36,245:
+
+| Level | Whole run (R7) | Steady operation | Before the first trace (W2) |
+|---|---|---|---|
+| channel | 19.66 mW: internal 15.38, switching 4.28, leakage 0.005; clock 5.53, sequential 5.71, combinational 3.05, macro 5.37 | 34.13 mW (W1): clock 7.14, sequential 8.03, combinational 4.96, macro 14.00; 3.49 uJ a trace | 5.01 mW |
+| top, its own logic | 26.96 mW of 105.59: internal 20.88, switching 6.07, leakage 0.011; clock 15.79, sequential 9.94, combinational 1.09, `u_code` 0.13 | 28.17 mW (W3) | |
+| whole design | 105.59 mW | 164.7 mW (estimate: W3's top and W1's channel four times) | |
+
+- The frame banks are 5.47 mW of the channel's whole-run 19.66 mW (28%) and 14.16 of its steady 34.13 mW (41%). The kit's Liberty gives 7.83 mW a bank in steady operation (the check reads 6.98, -11%) and 4.80 mW over the whole run (the check reads 2.67, -44%, because the check's engine weighs each access by the product of the enable duties, which are one net; a 'tool:' row).
+- Clock trees: 5.53 mW of the channel (7.14 steady) and 15.79 mW of the top's own 26.96 mW, 13.86 mW of it in the 693 free-running `clk_core` buffers, nearly all `sg13g2_buf_16`.
+- Candidate savings in steady operation (estimates, Liberty at the typical corner): two radix-2 stages a pass 7.05 mW a channel less 0.46 mW of its own registers (26.4 mW for the design, 5,632 instead of 10,240 reads and writes a bank a trace, a trace still about 11,300 of 11,776 cycles); the multiply joined to an adjacent pass 0.78 mW a channel and 512 cycles; memory enables held low when idle nothing, since they already are; the top's sample-rate logic clocked once a sample at most 3.7 mW; smaller clock buffers where slew allows at most 8.1 mW for the design; channel registers gated between traces 0.08 mW a channel.
+
+Open for release 2.0: the two-stage schedule rests on paper (registers and cycles as above), the bench and its case data are not locked yet, and the power check's memory figure stands beside the Liberty estimate until its 'tool:' row is settled.
 
 ## Release 1.3
 
