@@ -91,7 +91,7 @@ The split by consumer (``make power-report``, 3 s a level) matches every class f
 Memories against the Liberty
 ----------------------------
 
-``scripts/power_memory.py`` reads the kit's typical Liberty and R7's activity. The enable duties give each frame bank 61,440 reads and 61,440 writes, six traces of 10,240, and each raw buffer 3,072 reads. By the Liberty the accesses cost 4.80 mW a bank over the whole run, where the check gives 2.67 mW, because its engine weighs a ``when`` condition by the product of its pins' duties and ``A_MEN`` and ``A_REN`` (``B_MEN`` and ``B_WEN``) are one net. A scratch OpenSTA session on the macro alone, with the duties set by hand, gave 3.009 mW for a bank with both enables at duty 0.532 and 4.031 mW with ``A_MEN`` at 1. In W1, at a duty of 0.870, the check reads 6.98 mW against the Liberty's 7.83 mW (-11%).
+``scripts/power_memory.py`` reads the kit's typical Liberty and R7's activity. The enable duties give each frame bank 61,440 reads and 61,440 writes, six traces of 10,240, and each raw buffer 3,072 reads. By the Liberty the accesses cost 4.80 mW a bank over the whole run, where the check gives 2.67 mW, because its engine weighs a ``when`` condition by the product of its pins' duties and ``A_MEN`` and ``A_REN`` (``B_MEN`` and ``B_WEN``) are one net. A scratch OpenSTA session on the macro alone, with the duties set by hand, gave 3.009 mW for a bank with both enables at duty 0.532 and 4.031 mW with ``A_MEN`` at 1. In W1, at a duty of 0.870, the check reads 6.98 mW against the Liberty's 7.83 mW (-11%). Given a span log with its ``SPAN`` lines removed, the script stops with "power_memory: no SPAN lines in /tmp/nospan.log" and exit status 1.
 
 Antenna retry
 -------------
