@@ -638,20 +638,20 @@ Power in steady operation
 
 The signoff command's power and static drop figures rest on the whole workload run, which is idle for 39% of its span. In steady operation, with every channel making a trace every 102.4 us, release 1.3 draws more (Design specification, section Power). All figures are at the typical corner, 1.20 V and 25 C.
 
-.. list-table:: Power of release 1.3
+.. list-table:: Power and static drop of release 1.3
    :header-rows: 1
 
    * - Level
      - Whole workload run
      - Steady operation
    * - ``das_channel`` (release 1.2)
-     - 19.66 mW (R7)
-     - 34.13 mW (W1)
+     - 19.66 mW, drop 0.067% (R7)
+     - 34.13 mW (W1), drop 0.085% (W4)
    * - ``das_top``, its own logic and ``u_code``
      - 26.96 mW (R7)
      - 28.17 mW (W3)
    * - whole block, four channels
-     - 105.59 mW (R7)
-     - 164.7 mW, 137 mA from ``VDD`` (estimate from W1 and W3)
+     - 105.59 mW, drop 0.171% at the top (R7)
+     - 164.69 mW, 137 mA from ``VDD``, drop 0.181% at the top (W5, estimate: each channel set to W1's power)
 
-The static drop grows in proportion to the current. Scaled from the signed-off figures, it is about 0.12% in a channel and 0.27% at the top in steady operation (estimates), within the 2.0% and 1.0% shares. A chip that feeds the TopMetal2 straps only at their ends adds about 8.6 mV (0.71%) at the middle of a strap at 137 mA (estimate), which with the top's own 0.27% comes to about 0.98% and leaves almost nothing of the top's 1.0%. Such a chip should feed the straps along their length, or at both ends and the middle.
+The top's worst drop lies at the same clock buffer in both runs and grows little, because the top's own logic draws nearly the same in steady operation and the channels' current enters the grid at their own pins. A chip that feeds the TopMetal2 straps only at their ends adds about 8.6 mV (0.71%) at the middle of a strap at 137 mA, by the estimate of the section Power grid scaled to that current, which with the top's own 0.18% comes to about 0.89% of the top's 1.0% (estimate). Such a chip should feed the straps along their length, or at both ends and the middle.

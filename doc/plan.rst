@@ -685,6 +685,14 @@ Segment starts of one channel are 11,775 or 11,776 cycles apart. A trace keeps t
      - top
      - 391,985 to 801,585
      - four trace periods from channel 3's first segment start, in which every channel runs traces
+   * - W4
+     - channel
+     - as W1
+     - W1 with the static drop
+   * - W5
+     - top
+     - as W3
+     - W3 with each channel at W1's power, and the static drop
 
 Levels
 ~~~~~~
@@ -747,7 +755,7 @@ Levels
      - 78.763
      - 78.885
 
-The top counts each channel instance with the 19.658 mW of the channel's whole run, and its internal, switching and leakage figures leave the channels out. The top's own power is therefore 26.960 mW over the whole run and 28.173 mW in W3, ``u_code`` included. In steady operation the whole design draws 28.17 + 4 × 34.13 = 164.7 mW (estimate, from W1 and W3 together).
+The top counts each channel instance with the 19.658 mW of the channel's whole run, and its internal, switching and leakage figures leave the channels out. The top's own power is therefore 26.960 mW over the whole run and 28.173 mW in W3, ``u_code`` included. In steady operation the whole design draws 28.17 + 4 × 34.13 = 164.7 mW. W5 repeated W3 with each channel set to W1's 34.13 mW (``signoff/das_top_metal_steady_drop.toml``), and the check gave 164.69 mW, an estimate in its own words because the channels' power is what the configuration states. The static drop in steady operation is 0.085% in a channel (W4, W1 with the ``ir`` check) and 0.181% at the top (W5), against 0.067% and 0.171% on the whole run.
 
 At 9,765.6 traces a second a channel in steady operation spends 3.49 uJ a trace. Of this, 0.51 uJ is what it draws at W2's rate with no trace running (the free-running clock buffers and the registers on the ungated clock), and 2.98 uJ is the trace's own work. The whole design spends 16.9 uJ in every trace period, in which each of the four channels makes one trace (estimate).
 

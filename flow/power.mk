@@ -29,11 +29,16 @@ power-memory:
 	$(PYTHON) scripts/power_memory.py --liberty $(power_sram)/lib --signoff $(POWER_SIGNOFF_DIR) --span-log $(power_dir)/span/run.log --out $(power_dir)/power_memory.rst
 
 # the power check alone over the windows of steady operation and before the
-# first trace, on the final databases that make signoff built
-POWER_WINDOWS := das_channel_spares_steady das_channel_spares_before das_top_metal_steady
+# first trace, on the final databases that make signoff built, and the static
+# drop in steady operation with every channel at its steady power
+POWER_WINDOWS := das_channel_spares_before das_top_metal_steady
+POWER_DROP_WINDOWS := das_channel_spares_steady das_top_metal_steady_drop
 power-windows:
 	for window in $(POWER_WINDOWS); do \
 	  $(SIGNOFF) run signoff/$$window.toml --only power -j $(SIGNOFF_CORES) --out $(POWER_SIGNOFF_DIR)/$$window || exit 1; \
+	done
+	for window in $(POWER_DROP_WINDOWS); do \
+	  $(SIGNOFF) run signoff/$$window.toml --only power,ir -j $(SIGNOFF_CORES) --out $(POWER_SIGNOFF_DIR)/$$window || exit 1; \
 	done
 
 power-split-windows:

@@ -534,3 +534,14 @@ One row a run that decided something. Each has a short record beside this table.
      -
      - as R7
      - power_r13.rst
+   * - W4, W5
+     - das_channel_spares, das_top_metal
+     - ed525d5
+     - the power and drop checks alone in steady operation: channel 34.13 mW, drop 0.085%; top with each channel at 34.13 mW, 164.69 mW, drop 0.181% (an estimate by the check's note)
+     - as R7
+     -
+     -
+     -
+     -
+     - as R7
+     - power_r13.rst

@@ -1,4 +1,4 @@
-Release 1.3's power by consumer, and release 2.0's sources (B1 to B3, N1, W1 to W3, A7)
+Release 1.3's power by consumer, and release 2.0's sources (B1 to B3, N1, W1 to W5, A7)
 =======================================================================================
 
 Release 2.0 is a power recovery. Its groundwork is release 1.3's sources as the full trees ``r2/rtl`` and ``r2/tb``, the bench's expected ``ID`` from the design file, and release 1.3's power split by consumer. The power figures come from R7, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of ed525d5 with an empty build folder, whose power check ran on the release 1.2 channel (``das_channel_spares``) and the release 1.3 top (``das_top_metal``). Every run below read R7's build and changed none of its databases.
@@ -86,6 +86,20 @@ W1 to W3 ran the power check alone on R7's databases with the configurations ``s
      -
      -
 
+W4 repeated W1 with the static drop (``--only power,ir``), and W5 repeated W3 with ``macro_mw.das_channel`` set to W1's 34.13 mW (``signoff/das_top_metal_steady_drop.toml``), so that the top's drop is found at the whole block's steady current:
+
+.. code-block:: text
+
+   W4  PASS  power  3 of 3 items passed, 180 s   PASS  ir  2 of 2 items passed, 211 s   power_mw=34.13
+       drop/VDD 0.080167 % (at most 2), 0.962 mV at clkbuf_leaf_27_clk_butterfly (703.44, 586.407)
+       drop/VSS 0.084583 % (at most 2), 1.02 mV at fanout8056 (676.765, 589.892)
+   W5  PASS  power  4 of 4 items passed, 188 s   PASS  ir  2 of 2 items passed, 258 s   power_mw=164.69
+       note: the power of das_channel is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+       drop/VDD 0.18058 % (at most 1), 2.17 mV at delaybuf_19_clk_core (1795.92, 1867.83)
+       drop/VSS 0.12542 % (at most 1), 1.51 mV at clkbuf_leaf_8_clk_core (1848.24, 1628.79)
+
+R7 gave 0.171% (``VDD``, at the same buffer) at the top and 0.067% in the channel.
+
 The split by consumer (``make power-report``, 3 s a level) matches every class figure of each report to within 0.5%, and fails on an ``instances.tsv`` line cut short, on a macro power that no longer matches, and on a netlist instance missing from the table, each tried once on a scratch copy. It gives 84% of the channel's power and 99% of the top's by name, clock network or the parent signal of a register, and the rest through the netlist's fan-out (an estimate). The Design specification, section Power, has the tables.
 
 Memories against the Liberty
@@ -101,4 +115,4 @@ A7 ran ``signoff run signoff/NAME.toml --only antenna`` (signoff 1.6d, as in R7)
 Not run
 -------
 
-The two-stage pass and its schedule are worked out on paper and not simulated. The scratch OpenSTA session is not part of any make target. No power figure was taken at the slow or fast corner. The steady figure of the whole design (164.7 mW) adds W1's channel four times to W3's top, because the top's check counts each channel with the channel's whole-run figure.
+The two-stage pass and its schedule are worked out on paper and not simulated. The scratch OpenSTA session is not part of any make target. No power figure was taken at the slow or fast corner. W5's whole-design figure (164.69 mW, equal to W3's top with W1's channel four times) rests on a channel power that the configuration states, so the check calls it an estimate.

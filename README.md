@@ -59,7 +59,7 @@ Open:
 - The stage `flow/spares_resize.tcl` repeats the lock, route, check and extract lines of release 1.1's repair script (the `duplicates` tool lists them), and the new release 1.2 scripts repeat others of release 1.1's; they were not merged, because release 1.1's stages sum their scripts and would be rebuilt.
 - Mutant 92 of the second draw (the code server's load condition stuck at 1, for `window_data_held`) survives release 1.3's bench: it spoils a write only if `rst_axi_n` falls in one core cycle just before an overlap of two channels' multiply windows ends, which the ports do not show (`tests/README.rst`). Mutant 111 stays a survivor, reasoned equivalent.
 - The signoff command's power check weighs a memory's access energy by the product of its enable pins' duties, and the frame banks' enables are one net, so over the whole workload it reads a bank at 2.67 mW where its accesses cost 4.80 mW by the kit's Liberty, and in steady operation 6.98 against 7.83 mW; its figure for a window is not the sum of smaller windows. It stands in `signoff/pending` as a 'tool:' row, and for release 2.0 the Liberty estimate from the access counts (`make power-memory`) stands beside it.
-- Power and static drop are signed off on the whole workload run, whose average is 64% of steady operation (105.6 against 164.7 mW, estimate). Scaled to steady operation the drop is about 0.12% in a channel and 0.27% at the top (estimates, within 2.0% and 1.0%), but a chip that feeds the top's TopMetal2 straps only at their ends would come to about 0.98% of the top's 1.0% (integration notes, section Power in steady operation).
+- Power and static drop are signed off on the whole workload run, whose average is 64% of steady operation (105.59 against 164.69 mW, W5, an estimate by the check's own note because it takes each channel at the power its configuration states). The drop in steady operation is 0.085% in a channel (W4) and 0.181% at the top (W5), within 2.0% and 1.0%; a chip that feeds the top's TopMetal2 straps only at their ends would come to about 0.89% of the top's 1.0% (estimate, integration notes, section Power in steady operation).
 - The antenna check of the signoff command was tried again on all four tops of R7 (A7, signoff 1.6d): it still passes them, so the stricter deck's 'tool:' rows stand.
 - Found by a scratch run and not fixed in any release: a bus master that still holds a code-window write valid at the first `clk_axi` edge after `rst_axi_n` is asserted raises a code-window request with the bus's values, because the slave is cleared two core edges before the register file. AXI4 requires valid outputs to be low during reset, so a compliant master never does this (`tests/README.rst`).
 - Release 1.3's scripts repeat code of release 1.2 (`duplicates` lists `flow/metal_checks.mk` against `flow/spares_checks.mk` and the timing report rules of `flow/metal_top.mk` against `flow/spares_top.mk`, and the database opening of `runs/spare_groups.py` against `scripts/spare_coverage.py`); the make files were not merged, because release 1.2's stages sum `flow/spares_top.mk` and would be rebuilt.
@@ -106,7 +106,7 @@ Release 2.0 will be a new implementation of both levels from RTL that draws less
 |---|---|---|---|
 | channel | 19.66 mW: internal 15.38, switching 4.28, leakage 0.005; clock 5.53, sequential 5.71, combinational 3.05, macro 5.37 | 34.13 mW (W1): clock 7.14, sequential 8.03, combinational 4.96, macro 14.00; 3.49 uJ a trace | 5.01 mW |
 | top, its own logic | 26.96 mW of 105.59: internal 20.88, switching 6.07, leakage 0.011; clock 15.79, sequential 9.94, combinational 1.09, `u_code` 0.13 | 28.17 mW (W3) | |
-| whole design | 105.59 mW | 164.7 mW (estimate: W3's top and W1's channel four times) | |
+| whole design | 105.59 mW | 164.69 mW (W5, estimate: W3 with each channel at W1's power); static drop 0.181% at the top, 0.085% in a channel (W4) | |
 
 - The frame banks are 5.47 mW of the channel's whole-run 19.66 mW (28%) and 14.16 of its steady 34.13 mW (41%). The kit's Liberty gives 7.83 mW a bank in steady operation (the check reads 6.98, -11%) and 4.80 mW over the whole run (the check reads 2.67, -44%, because the check's engine weighs each access by the product of the enable duties, which are one net; a 'tool:' row).
 - Clock trees: 5.53 mW of the channel (7.14 steady) and 15.79 mW of the top's own 26.96 mW, 13.86 mW of it in the 693 free-running `clk_core` buffers, nearly all `sg13g2_buf_16`.
