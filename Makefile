@@ -81,7 +81,7 @@ r2-id-bad:
 	else echo "the r2 bench built without DAS_ID_VALUE"; exit 1; fi
 
 # the test command of continuous integration
-CI_STEPS := model-test cases-check function eco-function spares-function metal-function r2-function r2-id-bad xcheck xcheck-bad xcheck-eco xcheck-spares xcheck-metal das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check two-stage-model two-stage-model-bad function eco-function spares-function metal-function r2-function r2-id-bad xcheck xcheck-bad xcheck-eco xcheck-spares xcheck-metal das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

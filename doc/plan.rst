@@ -965,12 +965,12 @@ Candidate savings
    * - two radix-2 stages a pass
      - 7.05 less 0.46 of its own, 6.59
      - 26.4
-     - about 11,300, as now
-     - 2 × 4,608 × (36.01 + 42.32) pJ = 721.9 nJ a trace at 9,765.6 a second; 128 flip-flops and 192 multiplexer bits at 0.0034 and 0.0002 mW each
+     - 11,309 in the schedule model, against 11,273 now
+     - 2 × 4,608 × (36.01 + 42.32) pJ = 721.9 nJ a trace at 9,765.6 a second; 128 flip-flops and 192 multiplexer bits at 0.0034 and 0.0002 mW each, the four words allowed for (the model holds at most two at once)
    * - multiply joined to an adjacent pass
      - 0.78
      - 3.1
-     - 512 fewer
+     - 10,292 with the two-stage pass, in the schedule model
      - 2 × 512 × 78.33 pJ = 80.2 nJ a trace
    * - memory enables held low when idle
      - 0
@@ -993,9 +993,13 @@ Candidate savings
      - as now
      - 411 flip-flops with 1.91 mW, idle in 476 of 11,776 cycles
 
-The two-stage pass works on groups of four words, i, i + h/2, i + h and i + 3h/2 for a decimation-in-frequency stage at distance h, which are closed under both stages. Stage scaling is fixed per stage, so the operands, twiddles and rounding are those of the radix-2 stages and every output bit is unchanged. The forward transform becomes five passes, the first of which still reads the raw buffers. The inverse transform keeps its last stage as a pass of its own, because a fused last pass would send lags j and j + 256 in neighbouring beats and change the trace's order, and has nine stages left for four fused passes and one single. A bank then makes 5,632 reads and 5,632 writes a trace instead of 10,240 each. With the multiply joined to the fused pass of inverse stages 1 and 2, which the same groups close, a bank makes 5,120 of each and a trace gains 1,024 cycles. The multiply's code requests then come at another rate, so the code server's arbitration and the code-window timing of the Interface specification must be reviewed with it.
+The two-stage pass works on groups of four words that are closed under two consecutive stages. For a forward stage at span h followed by one at h/2 they are i, i + h/2, i + h and i + 3h/2, with i mod 2h below h/2. The inverse transform runs its spans upward, so for spans h and 2h they are i, i + h, i + 2h and i + 3h, with i mod 4h below h. Stage scaling is fixed per stage, so the operands, twiddles and rounding are those of the radix-2 stages and every output bit is unchanged. The forward transform becomes five passes, the first of which still reads the raw buffers. The inverse transform keeps its last stage as a pass of its own, because a fused last pass would send lags j and j + 256 in neighbouring beats and change the trace's order, and has nine stages left for four fused passes and one single. A bank then makes 5,632 reads and 5,632 writes a trace instead of 10,240 each.
 
-The schedule keeps one butterfly a cycle. An access is issued, read a cycle later and written eight cycles after issue, with four register stages of the butterfly between. A first-stage result can be taken from the write-data register five cycles after its issue and fed back to the operand register, so three groups are interleaved, their six first-stage butterflies and then their six second-stage butterflies. A result waits at most two cycles for its partner, so four 32-bit words are held (128 flip-flops) with 192 multiplexer bits for the operand select. Each group lies two words in each bank and each butterfly of either stage takes one word from each bank, so a bank still makes at most one read and one write a cycle, and no row is read and written in one cycle within a pass. The butterfly still issues 10,240 operations and the multiply 1,024 bins a trace, and 12 passes drain at fewer boundaries than today's 21, so a trace stays at about 11,300 of its 11,776 cycles. The first pass reads a raw-buffer row below 256 later than now, so the sample writer's hold rule must follow the new order. This schedule is worked out on paper and not simulated.
+In the RTL an access drives the bank's pins one cycle after its issue, its read data reaches the butterfly's first stage at issue + 3, the write-data register and the write pins are loaded at issue + 8 and a lag beat leaves at issue + 9. A first-stage result can therefore serve a second-stage butterfly issued five cycles later, if it is fed from the write-data register into the butterfly's first stage. Fed into the read-data register, it would take six cycles and put logic ahead of that register, which the section Memories rules out. Three groups are interleaved, their six first-stage butterflies and then their six second-stage butterflies, so the butterfly keeps one operation a cycle. Each group lies two words in each bank and each butterfly of either stage takes one word from each bank, so a bank still makes at most one read and one write a cycle.
+
+``model/two_stage_schedule.py`` builds this schedule cycle by cycle for a whole trace at those latencies. It fails on a second read or write of a bank in one cycle, a read and a write of one row in one cycle, a read that does not see the stage before, a feedback shorter than five cycles, more held words than allowed and lag beats out of order. It then runs frames from the cases and random frames and scale schedules through the schedule with the reference model's arithmetic, and compares the forward transform, the multiply and all 1,024 lags bit for bit with the reference model. With the multiply as a pass of its own every check passes, and every output equals the model's. At most two words are held at once (64 flip-flops), within the four that the estimate above allows for. A trace takes 11,309 cycles from the first issue to the last lag beat, of its 11,776, with no drain between passes and 36 empty issue slots, because 256 groups a pass are not a multiple of three. Today's schedule gives 11,273 cycles in the same model. The first two forward stages leave the raw buffers free in 516 of their 1,028 cycles, but a raw row below 256 is read later than now, so the sample writer's hold rule must follow the new order. Continuous integration runs the model and sees it fail with a feedback of four cycles.
+
+With the multiply joined to the fused pass of inverse stages 1 and 2, which the same groups close, a bank makes 5,120 reads and 5,120 writes a trace and a trace takes 10,292 cycles. The multiplier makes one product a cycle while the first-stage butterflies take two operands a cycle in bursts, so the three-group order then holds seven words at once. An order in which each group's first-stage pair follows the previous group's second-stage pair holds four (128 flip-flops) and passes every check. The joined pass also needs a product register into the butterfly's first stage, since the write-data register would otherwise take two results in some cycles. The multiply's code requests then come at another rate, so the code server's arbitration and the code-window timing of the Interface specification must be reviewed with it. Raw-buffer write slots, ``lag_ready`` stalls and the code server are not modelled.
 
 The clock tree figures are upper bounds from the per-instance table. A smaller buffer changes the tree's slew, latency and hold, and needs a trial tree. In the channel, gating more registers between traces saves little in steady operation, because a trace keeps the sequencer busy for 11,300 of its 11,776 cycles, although the whole-run average would show up to 0.74 mW.
 

@@ -47,3 +47,16 @@ power-split-windows:
 	$(PYTHON) scripts/power_split.py --signoff-dir $(POWER_SIGNOFF_DIR) --level das_channel_spares --suffix _before > $(power_dir)/power_split_before.rst
 
 power-report: power-split power-memory power-split-windows
+
+# release 2.0's two-stage pass: schedule and arithmetic against the model, and
+# the check must reject a feedback one cycle short
+.PHONY: two-stage-model two-stage-model-bad
+two-stage-model:
+	$(PYTHON) model/two_stage_schedule.py
+
+two-stage-model-bad:
+	@mkdir -p build/ci
+	@$(PYTHON) model/two_stage_schedule.py --assume-feedback 4 > build/ci/two_stage_bad.log 2>&1; status=$$?; tail -3 build/ci/two_stage_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^SCHEDULE FAIL" build/ci/two_stage_bad.log; then \
+	  echo "the schedule model rejected a feedback one cycle short, as it must"; \
+	else echo "the schedule model took a feedback one cycle short"; exit 1; fi

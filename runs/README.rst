@@ -545,3 +545,14 @@ One row a run that decided something. Each has a short record beside this table.
      -
      - as R7
      - power_r13.rst
+   * - Q1
+     - das_channel, release 2.0 plan
+     - 7dd7d78
+     - the two-stage pass's schedule model: SCHEDULE PASS, 11,309 cycles a trace, 5,632 reads and writes a bank, at most two words held, every output equal to the reference model's
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - power_r13.rst

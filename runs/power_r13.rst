@@ -1,5 +1,5 @@
-Release 1.3's power by consumer, and release 2.0's sources (B1 to B3, N1, W1 to W5, A7)
-=======================================================================================
+Release 1.3's power by consumer, and release 2.0's sources (B1 to B3, N1, W1 to W5, Q1, A7)
+===========================================================================================
 
 Release 2.0 is a power recovery. Its groundwork is release 1.3's sources as the full trees ``r2/rtl`` and ``r2/tb``, the bench's expected ``ID`` from the design file, and release 1.3's power split by consumer. The power figures come from R7, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of ed525d5 with an empty build folder, whose power check ran on the release 1.2 channel (``das_channel_spares``) and the release 1.3 top (``das_top_metal``). Every run below read R7's build and changed none of its databases.
 
@@ -107,6 +107,39 @@ Memories against the Liberty
 
 ``scripts/power_memory.py`` reads the kit's typical Liberty and R7's activity. The enable duties give each frame bank 61,440 reads and 61,440 writes, six traces of 10,240, and each raw buffer 3,072 reads. By the Liberty the accesses cost 4.80 mW a bank over the whole run, where the check gives 2.67 mW, because its engine weighs a ``when`` condition by the product of its pins' duties and ``A_MEN`` and ``A_REN`` (``B_MEN`` and ``B_WEN``) are one net. A scratch OpenSTA session on the macro alone, with the duties set by hand, gave 3.009 mW for a bank with both enables at duty 0.532 and 4.031 mW with ``A_MEN`` at 1. In W1, at a duty of 0.870, the check reads 6.98 mW against the Liberty's 7.83 mW (-11%). Given a span log with its ``SPAN`` lines removed, the script stops with "power_memory: no SPAN lines in /tmp/nospan.log" and exit status 1.
 
+Two-stage schedule
+------------------
+
+Q1 is ``python3 model/two_stage_schedule.py`` (``make two-stage-model``), the cycle-by-cycle schedule of one trace with two radix-2 stages a pass at the RTL's latencies, its arithmetic compared with the reference model:
+
+.. code-block:: text
+
+   bank 0: 5632 reads, 5632 writes a trace
+   raw buffers free in 516 of the 1028 cycles of forward stages 0 and 1, every raw row r read by cycle 23 r + 1
+   words held at once: 2, 64 flip-flops
+   saturate channel 1 sequence 3: forward, multiply and 1024 lags equal the model, saturated stages ['inverse 9']
+   SCHEDULE PASS
+
+A trace takes 11,309 cycles from the first issue to the last lag beat, with 36 empty issue slots, and 11,273 in the model's radix-2 mode, today's schedule. A scratch simulation of ``das_sequencer`` alone gave 11,272 cycles from the first issue to the last lag beat, with read pins at issue + 1 and write pins at issue + 8. The variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Options
+     - Result
+   * - ``--multiply joined``
+     - FAIL, 7 words are held at once, more than the 4 claimed; 10,296 cycles, 5,120 reads and writes a bank
+   * - ``--multiply joined --pattern pipelined``
+     - PASS, 4 words, 10,292 cycles
+   * - ``--groups 4``
+     - FAIL, 6 words held, 11,273 cycles
+   * - ``--groups 2``
+     - PASS with bubbles, 13,577 cycles, over the trace period
+   * - ``--assume-feedback 4`` (``make two-stage-model-bad``)
+     - FAIL, 9 problems, such as inverse 5 taking address 1007 four cycles after inverse 4 issued it
+   * - ``--fuse-last``
+     - FAIL, lag beats leave out of order
+
 Antenna retry
 -------------
 
@@ -115,4 +148,4 @@ A7 ran ``signoff run signoff/NAME.toml --only antenna`` (signoff 1.6d, as in R7)
 Not run
 -------
 
-The two-stage pass and its schedule are worked out on paper and not simulated. The scratch OpenSTA session is not part of any make target. No power figure was taken at the slow or fast corner. W5's whole-design figure (164.69 mW, equal to W3's top with W1's channel four times) rests on a channel power that the configuration states, so the check calls it an estimate.
+The two-stage pass is checked in the schedule model only, without raw-buffer write slots, ``lag_ready`` stalls or the code server. The scratch OpenSTA session is not part of any make target. No power figure was taken at the slow or fast corner. W5's whole-design figure (164.69 mW, equal to W3's top with W1's channel four times) rests on a channel power that the configuration states, so the check calls it an estimate.

@@ -110,9 +110,9 @@ Release 2.0 will be a new implementation of both levels from RTL that draws less
 
 - The frame banks are 5.47 mW of the channel's whole-run 19.66 mW (28%) and 14.16 of its steady 34.13 mW (41%). The kit's Liberty gives 7.83 mW a bank in steady operation (the check reads 6.98, -11%) and 4.80 mW over the whole run (the check reads 2.67, -44%, because the check's engine weighs each access by the product of the enable duties, which are one net; a 'tool:' row).
 - Clock trees: 5.53 mW of the channel (7.14 steady) and 15.79 mW of the top's own 26.96 mW, 13.86 mW of it in the 693 free-running `clk_core` buffers, nearly all `sg13g2_buf_16`.
-- Candidate savings in steady operation (estimates, Liberty at the typical corner): two radix-2 stages a pass 7.05 mW a channel less 0.46 mW of its own registers (26.4 mW for the design, 5,632 instead of 10,240 reads and writes a bank a trace, a trace still about 11,300 of 11,776 cycles); the multiply joined to an adjacent pass 0.78 mW a channel and 512 cycles; memory enables held low when idle nothing, since they already are; the top's sample-rate logic clocked once a sample at most 3.7 mW; smaller clock buffers where slew allows at most 8.1 mW for the design; channel registers gated between traces 0.08 mW a channel.
+- Candidate savings in steady operation (estimates, Liberty at the typical corner): two radix-2 stages a pass 7.05 mW a channel less 0.46 mW of its own registers (26.4 mW for the design, 5,632 instead of 10,240 reads and writes a bank a trace, a trace 11,309 of its 11,776 cycles in a cycle-by-cycle schedule model whose outputs equal the reference model's bit for bit, against 11,273 now); the multiply joined to an adjacent pass 0.78 mW a channel, 10,292 cycles a trace with the two-stage pass; memory enables held low when idle nothing, since they already are; the top's sample-rate logic clocked once a sample at most 3.7 mW; smaller clock buffers where slew allows at most 8.1 mW for the design; channel registers gated between traces 0.08 mW a channel.
 
-Open for release 2.0: the two-stage schedule rests on paper (registers and cycles as above), the bench and its case data are not locked yet, and the power check's memory figure stands beside the Liberty estimate until its 'tool:' row is settled.
+Open for release 2.0: the two-stage pass is checked in the schedule model (`make two-stage-model`, in CI) and not yet in RTL, and the model leaves out the raw-buffer write slots, `lag_ready` stalls and the code server; the bench and its case data are not locked yet, and the power check's memory figure stands beside the Liberty estimate until its 'tool:' row is settled.
 
 ## Release 1.3
 
