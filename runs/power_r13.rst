@@ -102,6 +102,8 @@ R7 gave 0.171% (``VDD``, at the same buffer) at the top and 0.067% in the channe
 
 The split by consumer (``make power-report``, 3 s a level) matches every class figure of each report to within 0.5%, and fails on an ``instances.tsv`` line cut short, on a macro power that no longer matches, and on a netlist instance missing from the table, each tried once on a scratch copy. It gives 84% of the channel's power and 99% of the top's by name, clock network or the parent signal of a register, and the rest through the netlist's fan-out (an estimate). The Design specification, section Power, has the tables.
 
+``make power-windows SIGNOFF_CORES=4`` and then ``make power-report`` on R7's build at commit 54aaf28 ran W1 to W5 again by the make targets (six checks passed) and wrote the four tables in ``runs/`` byte for byte as committed.
+
 Memories against the Liberty
 ----------------------------
 
