@@ -96,7 +96,7 @@ Tools the project needs, on PATH: `signoff` (the sign-off command; only its SIGN
 
 ## Release 2.0 (in preparation)
 
-Release 2.0 will be a new implementation of both levels from RTL that draws less power, in the same channel outline and pins, floorplan, clocks, modes and limits, with every output bit unchanged. What stands so far is below. Its figures come from R7 (`make signoff` at ed525d5), from the runs of the power check alone on R7's databases (W1 to W5), from B1 to B3 on the r2 sources of commit e6b0367, N1 and Q1 (commit 7dd7d78), all recorded in `runs/power_r13.rst`.
+Release 2.0 will be a new implementation of both levels from RTL that draws less power, in the same channel outline and pins, floorplan, clocks, modes and limits, with every output bit unchanged. What stands so far is below. Its figures come from R7 (`make signoff` at ed525d5), from the runs of the power check alone on R7's databases (W1 to W5), from B1 to B3 and N1 on the r2 sources of commit e6b0367, and from Q1 (commit 7dd7d78), all recorded in `runs/power_r13.rst`.
 
 - Sources: `r2/rtl` and `r2/tb` are release 1.3's RTL and bench as full trees, made from `rtl/` and `tb/` with the three patches in make's order for release 1.3 (the command is in the Design specification, section Release 2.0). They differ from R7's build copy of release 1.3's sources in one line: the bench's expected `ID` is the macro `DAS_ID_VALUE`, which the design file sets and which has no default. `designs/das_channel_r2.json` and `designs/das_top_r2.json` set it to 0x4441_5331 until the recovery; `signoff/das_channel_r2.toml` and `signoff/das_top_r2.toml` include their levels' locked limits unchanged.
 - Bench (B1 to B3, `tests/README.rst`): design, bench (all twelve runs) and coverage pass at both r2 levels; without `DAS_ID_VALUE` the bench does not build, and with 0x4441_5340 it fails `registers` and `reset_core`. CI runs both, and the two-stage schedule model with its failing case; on a fresh clone of 54aaf28 it took 16 min 9 s in all ("ci: 23 passed, 0 failed"), with the machine shared with a run of the power checks.
