@@ -16,6 +16,7 @@ module das_sample_fifo (
 
   logic       core_in_smp_n;
   logic       smp_in_core_n;
+  logic       smp_in_core_hold_n;
   logic       write_rst_n;
   logic       read_rst_n;
   logic [3:0] write_binary;
@@ -55,8 +56,17 @@ module das_sample_fifo (
     .rst_n_sync (smp_in_core_n)
   );
 
+  // the read side feeds core logic that the sample reset leaves running, so
+  // it takes a copy of that reset asserted on a clk_core edge
+  das_reset_hold u_hold_smp_core (
+    .clk        (clk_core),
+    .rst_n      (smp_in_core_n),
+    .test_mode  (test_mode),
+    .rst_n_hold (smp_in_core_hold_n)
+  );
+
   assign write_rst_n = rst_smp_n & core_in_smp_n;
-  assign read_rst_n = rst_core_n & smp_in_core_n;
+  assign read_rst_n = rst_core_n & smp_in_core_hold_n;
 
   // write side
   assign full = write_gray == {~read_gray_smp[3:2], read_gray_smp[1:0]};
@@ -135,8 +145,10 @@ module das_sample_fifo (
   end
 
   // overflow report, a two-phase handshake into the core domain
-  // full is 0 while the write side is in reset, so no drop is counted there
-  assign drop = smp_valid & full;
+  // the two pointers clear through different buffers and can read as full
+  // between their clears, so a drop counts only while the sample reset's
+  // synchronizer, ahead of both clears, is high
+  assign drop = smp_valid & full & rst_smp_n;
   assign overflow_idle = overflow_request == overflow_acknowledge_smp;
 
   // the request side is cleared by the core reset alone, so that a sample
