@@ -23,3 +23,9 @@ set clock_balance_buffer sg13g2_buf_8
 set clock_balance_step 0.12
 set tree_setup_margin 0.2
 set slow_capacitance_scale 1.12
+
+# routing
+# antennas repaired to a ratio 30% below the kit's, since the stricter deck
+# credits no driver that joins a net above the gate's layer and read a frame
+# bank's address input at 204.8 in release 2.0's first channel
+set antenna_margin 30

@@ -4,7 +4,9 @@
 r2_channel_dir := build/das_channel_r2
 das_channel_r2_rtl := $(call rtl_files,das_channel_r2)
 r2_channel_settings := flow/das_channel_r2_settings.tcl flow/das_channel_settings.tcl
-r2_channel_env = LEVEL=das_channel_r2 BUILD_DIR=$(r2_channel_dir) SDC_FILE=$(das_channel_sdc)
+r2_channel_flow_sdc := flow/das_channel_r2_flow.sdc
+r2_channel_env = LEVEL=das_channel_r2 BUILD_DIR=$(r2_channel_dir) SDC_FILE=$(r2_channel_flow_sdc)
+r2_channel_view_env = LEVEL=das_channel_r2 BUILD_DIR=$(r2_channel_dir) SDC_FILE=$(das_channel_sdc)
 
 $(r2_channel_dir)/1_synth.sum: flow/synth.tcl $(r2_channel_settings) $(das_channel_r2_rtl) designs/das_channel_r2.json FORCE
 	$(write_sum)
@@ -12,7 +14,7 @@ $(r2_channel_dir)/1_synth.sum: flow/synth.tcl $(r2_channel_settings) $(das_chann
 $(r2_channel_dir)/1_synth.v: $(r2_channel_dir)/1_synth.sum
 	$(call run_stage,1_synth,$(r2_channel_env) RTL_FILES="$(das_channel_r2_rtl)" $(YOSYS) -q -c flow/synth.tcl)
 
-$(r2_channel_dir)/2_floorplan.sum: $(r2_channel_dir)/1_synth.sum flow/level.tcl flow/load.tcl flow/floorplan.tcl flow/floorplan_channel.tcl $(das_channel_sdc) FORCE
+$(r2_channel_dir)/2_floorplan.sum: $(r2_channel_dir)/1_synth.sum flow/level.tcl flow/load.tcl flow/floorplan.tcl flow/floorplan_channel.tcl $(das_channel_sdc) $(r2_channel_flow_sdc) FORCE
 	$(write_sum)
 
 $(r2_channel_dir)/2_floorplan.odb: $(r2_channel_dir)/2_floorplan.sum | $(r2_channel_dir)/1_synth.v
@@ -24,7 +26,7 @@ $(eval $(call stage_rules,$(r2_channel_dir),4_place,3_pdn,flow/place.tcl,flow/sc
 $(eval $(call stage_rules,$(r2_channel_dir),5_cts,4_place,flow/cts.tcl,flow/groups.tcl flow/r2_clock_branches.tcl flow/r2_slow_rc.tcl flow/r2_clock_tree.tcl flow/clock_branches_channel.tcl,$(r2_channel_env)))
 $(eval $(call stage_rules,$(r2_channel_dir),6_route,5_cts,flow/route.tcl,flow/groups.tcl,$(r2_channel_env) ROUTE_IN=5_cts))
 $(eval $(call final_rules,$(r2_channel_dir),6_route,$(r2_channel_env),))
-$(eval $(call view_rules,$(r2_channel_dir),das_channel,$(r2_channel_env)))
+$(eval $(call view_rules,$(r2_channel_dir),das_channel,$(r2_channel_view_env)))
 
 r2_channel_views = $(call level_views,$(r2_channel_dir),das_channel)
 
