@@ -65,11 +65,4 @@ set_max_delay -ignore_clock_latency 40.0 -from $resets
 set_false_path -hold -from $resets
 
 # sample fifo
-# the Gray-coded pointers cross into two-stage synchronizers and the fifo words are read only after their pointer has crossed, so each direction is bounded to one core period to keep pointer bits within one update of each other
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_smp] -to [get_clocks clk_core]
-# same bound for the read pointer into clk_smp
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_core] -to [get_clocks clk_smp]
-# clk_smp is asynchronous to clk_core, so hold between them has no meaning behind a synchronizer
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
-# same for the read pointer
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# clk_smp and clk_core come from the tester at one period and are pulsed from one tester edge at capture, so the paths between them are timed for setup and hold like paths on one clock, with no exception
