@@ -1,4 +1,18 @@
-Release 1.4: the sample FIFO's read side on a copy of the sample reset asserted on a clk_core edge, and the drop count shut off by the sample reset ahead of the pointers' clear (RTL against release 1.3)
+Release 1.4: the sample FIFO's read side on a copy of the sample reset asserted on a clk_core edge, the drop count shut off by the sample reset ahead of the pointers' clear, and base-layer revision 5 for the new layout, ID 0x4441_5350 (RTL and testbench against release 1.3)
+diff --git a/rtl/das_registers.sv b/rtl/das_registers.sv
+--- a/rtl/das_registers.sv
++++ b/rtl/das_registers.sv
+@@ -29,8 +29,8 @@
+ 
+   // identification: "DAS", then the base-layer and metal revisions
+   localparam logic [23:0] IDENTIFIER = 24'h44_4153;
+-  localparam logic [3:0]  BASE_REVISION = 4'h3;
+-  localparam logic [3:0]  METAL_REVISION = 4'h1;
++  localparam logic [3:0]  BASE_REVISION = 4'h5;
++  localparam logic [3:0]  METAL_REVISION = 4'h0;
+ 
+   logic [3:0]  metal_revision;
+ 
 diff --git a/rtl/das_sample_fifo.sv b/rtl/das_sample_fifo.sv
 --- a/rtl/das_sample_fifo.sv
 +++ b/rtl/das_sample_fifo.sv
@@ -42,3 +56,15 @@ diff --git a/rtl/das_sample_fifo.sv b/rtl/das_sample_fifo.sv
    assign overflow_idle = overflow_request == overflow_acknowledge_smp;
  
    // the request side is cleared by the core reset alone, so that a sample
+diff --git a/tb/das_tb_pkg.sv b/tb/das_tb_pkg.sv
+--- a/tb/das_tb_pkg.sv
++++ b/tb/das_tb_pkg.sv
+@@ -17,7 +17,7 @@
+   localparam logic [12:0] ADDR_SAMPLE_INDEX = 13'h010;
+   localparam logic [12:0] ADDR_CODE = 13'h1000;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4441_5331;
++  localparam logic [31:0] ID_VALUE = 32'h4441_5350;
+   localparam logic [31:0] SCALE_RESET = 32'h03FF_03FF;
+   localparam logic [31:0] SCALE_MASK = 32'h03FF_03FF;
+ 

@@ -3,7 +3,7 @@
 
 r2_top_dir := build/das_top_r2
 das_top_r2_rtl := $(call rtl_files,das_top_r2)
-r2_top_settings := flow/das_top_r2_settings.tcl flow/das_top_settings.tcl
+r2_top_settings := flow/das_top_r2_settings.tcl flow/das_top_settings.tcl flow/revision_ties.tcl
 
 # release 2.0's channel views and layout, read by content and never built
 # from here; development runs may name release 1.2's channel
