@@ -16,6 +16,7 @@ include flow/metal_checks.mk
 include flow/power.mk
 include flow/r2.mk
 include flow/r2_top.mk
+include flow/r14_top.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff handoff
 
@@ -34,17 +35,18 @@ cases-check:
 	$(PYTHON) model/generate_cases.py --out build/ci/cases --twiddle-width $(TWIDDLE_WIDTH) > /dev/null
 	for name in workload saturate reflector; do diff -r -q tests/cases/$$name build/ci/cases/$$name || exit 1; done
 
-# function checks of signoff at both levels; coverage joined them at RTL freeze
+# function checks of signoff at both levels of release 1.4, whose channel rtl
+# is release 1.0's; coverage joined them at RTL freeze
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 12
-function:
+function: das_top_r14-sources
 	$(SIGNOFF) run signoff/das_channel.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/das_channel-function
-	$(SIGNOFF) run signoff/das_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/das_top-function
+	$(SIGNOFF) run signoff/das_top_r14.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/das_top_r14-function
 
 # constraints and taps before routing, at both levels
-early: das_channel-place das_top-synth
+early: das_channel-place das_top_r14-synth
 	$(SIGNOFF) run signoff/das_channel.toml --early build/das_channel/4_place.odb -j $(SIGNOFF_CORES) --out build/ci/das_channel-early
-	$(SIGNOFF) run signoff/das_top.toml --early build/das_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/das_top-early
+	$(SIGNOFF) run signoff/das_top_r14.toml --early build/das_top_r14/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/das_top_r14-early
 
 # release 1.1's bench on the patched rtl, with the configuration's lock and
 # design checks
@@ -82,24 +84,24 @@ r2-id-bad:
 	  echo "the r2 bench did not build without DAS_ID_VALUE, as it must"; \
 	else echo "the r2 bench built without DAS_ID_VALUE"; exit 1; fi
 
-# release 2.0 against release 1.3 at every port of the top and of its four
-# channels, in every core cycle of the r2 bench's twelve runs. release 1.3's
-# rtl is the metal top's patched copy of rtl/, equal to r2/ as first made, and
-# a monitor bound into the bench records both builds. the ID read differs by
-# design, and release 2.0's value comes from its design file
+# release 2.0 against release 1.4 at every port of the top and of its four
+# channels, in every core cycle of the r2 bench's twelve runs. release 1.4's
+# rtl is its top's patched copy of rtl/, and a monitor bound into the bench
+# records both builds. the ID read differs by design, and release 2.0's value
+# comes from its design file
 R2_TESTS := workload backpressure slow_sink toggle_ready saturate reset_smp reset_core reset_axi registers reflector overflow overflow_reset
-R13_ID := 32'h4441_5331
+R14_ID := 32'h4441_5350
 r2_id = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/das_top_r2.json"))["bench"]["defines"]["DAS_ID_VALUE"])')
 port_dir := build/ci/port_compare
-port_compare = $(PYTHON) scripts/compare_ports.py --old $(port_dir)/r13 --new $(port_dir)/r2 --old-id "$(R13_ID)" --new-id "$(r2_id)"
+port_compare = $(PYTHON) scripts/compare_ports.py --old $(port_dir)/r14 --new $(port_dir)/r2 --old-id "$(R14_ID)" --new-id "$(r2_id)"
 .PHONY: port-records port-compare port-compare-bad
-port-records: das_top_metal-sources
+port-records: das_top_r14-sources
 	@rm -rf $(port_dir); mkdir -p $(port_dir)
-	$(PYTHON) scripts/port_monitor.py --rtl $(metal_top_dir)/src/rtl --rtl r2/rtl --out $(port_dir)/das_port_record.sv
-	@scripts/port_runs.sh $(port_dir)/r13 $(metal_top_dir)/src/rtl "$(R13_ID)" $(port_dir)/das_port_record.sv $(R2_TESTS) > $(port_dir)/r13.log 2>&1 & old_run=$$!; \
+	$(PYTHON) scripts/port_monitor.py --rtl $(r14_top_dir)/src/rtl --rtl r2/rtl --out $(port_dir)/das_port_record.sv
+	@scripts/port_runs.sh $(port_dir)/r14 $(r14_top_dir)/src/rtl "$(R14_ID)" $(port_dir)/das_port_record.sv $(R2_TESTS) > $(port_dir)/r14.log 2>&1 & old_run=$$!; \
 	scripts/port_runs.sh $(port_dir)/r2 r2/rtl "$(r2_id)" $(port_dir)/das_port_record.sv $(R2_TESTS) > $(port_dir)/r2.log 2>&1; new_status=$$?; \
 	wait $$old_run; old_status=$$?; \
-	echo "release 1.3:"; cat $(port_dir)/r13.log; echo "release 2.0:"; cat $(port_dir)/r2.log; \
+	echo "release 1.4:"; cat $(port_dir)/r14.log; echo "release 2.0:"; cat $(port_dir)/r2.log; \
 	[ $$old_status -eq 0 ] && [ $$new_status -eq 0 ]
 
 port-compare: port-records
@@ -108,7 +110,7 @@ port-compare: port-records
 # a channel output one cycle late must be reported with its port and cycle
 port-compare-bad: port-records
 	@$(port_compare) --delay-port dut.u_ch2.lag_last workload > $(port_dir)/bad.log 2>&1; status=$$?; cat $(port_dir)/bad.log; \
-	if [ $$status -ne 0 ] && grep -q "^DIFF workload dut.u_ch2.lag_last cycle [0-9]*: release 1.3 1, release 2.0 0" $(port_dir)/bad.log \
+	if [ $$status -ne 0 ] && grep -q "^DIFF workload dut.u_ch2.lag_last cycle [0-9]*: release 1.4 1, release 2.0 0" $(port_dir)/bad.log \
 	  && [ "$$(grep -c "^DIFF" $(port_dir)/bad.log)" = "$$(grep -c "^DIFF workload dut.u_ch2.lag_last[ :]" $(port_dir)/bad.log)" ]; then \
 	  echo "the port comparison reported the late lag_last, as it must"; \
 	else echo "the port comparison did not report the late lag_last alone"; exit 1; fi
@@ -184,75 +186,57 @@ two-stage-model-fused-first-bad:
 
 
 # the test command of continuous integration
-CI_STEPS := model-test cases-check two-stage-model two-stage-model-bad two-stage-model-fused-first-bad function eco-function spares-function metal-function r2-function r2-id-bad port-compare port-compare-bad channel-check channel-check-bad assertion-check survivor-check xcheck xcheck-bad xcheck-eco xcheck-spares xcheck-metal das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check two-stage-model two-stage-model-bad two-stage-model-fused-first-bad function r2-function r2-id-bad port-compare port-compare-bad channel-check channel-check-bad assertion-check survivor-check xcheck-das_top_r14 xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# the sign-off: every level rebuilt to GDS from the committed files, release
-# 1.0's channel and top, release 1.1's eco top, release 1.2's channel and top,
-# then release 1.3's metal-only top, the signoff command whole at each, then
-# the project's own checks on the final databases and the hand-off views of
-# release 1.3. a channel's run goes on while the next top is built, and a
-# top's run waits for its channel's, since its levels check reads the
-# channel's verdict. release 1.3's run waits for release 1.2's top run, so
-# that at most three tops are judged at once. every step runs, and the target
-# fails if any of them did, but for an own check whose miss stands in
-# signoff/pending, which is named as open. SIGNOFF_FLAGS passes --record or
-# --release to every run. the recipe runs sub-makes, so make -n runs it too
+# the sign-off: every level of releases 1.4 and 2.0 rebuilt to GDS from the
+# committed files, with the signoff command whole at each level, the project's
+# own checks and release 1.4's hand-off views. release 1.4's channel is release
+# 1.0's channel flow with release 1.2's spare groups as an eco on it, and its
+# top is laid out anew. release 2.0 builds alongside. a top's run waits for its
+# channel's, since its levels check reads the channel's verdict, and the flat
+# timing and hand-off wait for the top's run, whose extraction they read.
+# every step runs, and the target fails if any of them did, but for an own
+# check whose miss stands in signoff/pending, which is named as open.
+# SIGNOFF_FLAGS passes --record or --release to every run. the recipe runs
+# sub-makes, so make -n runs it too
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CHANNEL_CORES ?= 6
-SIGNOFF_TOP_CORES ?= 5
+SIGNOFF_CHANNEL_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 4
 SIGNOFF_FLAGS ?=
-final_scan_dbs := SCAN_CHANNEL_DB=$(channel_dir)/6_final.odb SCAN_TOP_DB=$(top_dir)/6_final.odb
-eco_scan_dbs := SCAN_CHANNEL_DB=$(channel_dir)/6_final.odb SCAN_TOP_DB=$(eco_dir)/6_final.odb
 signoff_verdict = tail -n 1 $(SIGNOFF_OUT)-$(1).log; tail -n 1 $(SIGNOFF_OUT)-$(1).log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/$(1)"
 signoff_start = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)-$(1).log 2>&1
 # an own check whose miss stands in signoff/pending under its key is open
 pending_check = $(MAKE) $(1) || { grep -q "^$(2) " signoff/pending && open="$$open $(1)" || failed="$$failed $(1)"; }
+R14_CHANNEL_CHECKS := das_channel_spares-abstract-compare das_channel_spares-liberty-compare views-compare-bad \
+  spare-coverage-das_channel spare-coverage-bad scan-check-das_channel-spares
+R14_TOP_CHECKS := scan-check-das_top_r14 xcheck-das_top_r14 spare-coverage-das_top_r14 revision-query-das_top_r14
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); failed=""; open=""; \
+	$(MAKE) signoff-r2 > $(SIGNOFF_OUT)-r2.log 2>&1 & r2_run=$$!; \
 	$(MAKE) das_channel-views || failed="$$failed das_channel-views"; \
-	$(call signoff_start,das_channel,$(SIGNOFF_CHANNEL_CORES)) & channel_run=$$!; \
-	$(MAKE) das_top-final || failed="$$failed das_top-final"; \
-	$(MAKE) das_top_eco-final || failed="$$failed das_top_eco-final"; \
 	$(MAKE) das_channel_spares-views || failed="$$failed das_channel_spares-views"; \
-	wait $$channel_run; $(call signoff_verdict,das_channel); \
-	$(call signoff_start,das_channel_spares,$(SIGNOFF_CHANNEL_CORES)) & spares_channel_run=$$!; \
-	$(MAKE) das_top_spares-final || failed="$$failed das_top_spares-final"; \
-	$(MAKE) das_top_metal-final || failed="$$failed das_top_metal-final"; \
-	$(call signoff_start,das_top,$(SIGNOFF_TOP_CORES)) & top_run=$$!; \
-	$(call signoff_start,das_top_eco,$(SIGNOFF_TOP_CORES)) & eco_run=$$!; \
-	wait $$spares_channel_run; $(call signoff_verdict,das_channel_spares); \
-	$(call signoff_start,das_top_spares,$(SIGNOFF_TOP_CORES)) & spares_top_run=$$!; \
-	$(call pending_check,antenna-strict-eco,top_eco_antenna_stricter_deck); \
-	$(call pending_check,antenna-strict-spares,spares_antenna_stricter_deck); \
-	$(call pending_check,antenna-strict-metal,metal_antenna_stricter_deck); \
-	wait $$top_run; $(call signoff_verdict,das_top); \
-	wait $$eco_run; $(call signoff_verdict,das_top_eco); \
-	wait $$spares_top_run; $(call signoff_verdict,das_top_spares); \
-	$(call signoff_start,das_top_metal,$(SIGNOFF_TOP_CORES)) & metal_top_run=$$!; \
-	for check in flat-timing scan-check-das_channel scan-check-das_top xcheck; do \
-	  $(MAKE) $$check $(final_scan_dbs) || failed="$$failed $$check"; \
-	done; \
-	for check in flat-timing-eco scan-check-das_top-eco xcheck-eco; do \
-	  $(MAKE) $$check $(eco_scan_dbs) || failed="$$failed $$check"; \
-	done; \
-	$(call pending_check,spare-coverage-das_top,top_spare_coverage); \
-	for check in $(SPARES_CHECKS); do \
+	$(call signoff_start,das_channel_spares,$(SIGNOFF_CHANNEL_CORES)) & channel_run=$$!; \
+	$(MAKE) das_top_r14-final || failed="$$failed das_top_r14-final"; \
+	wait $$channel_run; $(call signoff_verdict,das_channel_spares); \
+	$(call signoff_start,das_top_r14,$(SIGNOFF_TOP_CORES)) & top_run=$$!; \
+	for check in $(R14_CHANNEL_CHECKS) $(R14_TOP_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	wait $$metal_top_run; $(call signoff_verdict,das_top_metal); \
-	for check in $(METAL_CHECKS) handoff; do \
+	$(call pending_check,antenna-strict-das_top_r14,r14_top_antenna_stricter_deck); \
+	wait $$top_run; $(call signoff_verdict,das_top_r14); \
+	for check in flat-timing-das_top_r14 handoff; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) signoff-r2 || failed="$$failed signoff-r2"; \
+	wait $$r2_run || failed="$$failed signoff-r2"; tail -n 1 $(SIGNOFF_OUT)-r2.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level SIGNOFF PASS, own checks passed$${open:+, open as listed in signoff/pending:$$open}"
 
 # release 2.0 alone: both levels from rtl to gds, through signoff, and their
 # own checks
 R2_CHANNEL_CHECKS := das_channel_r2-abstract-compare scan-check-das_channel_r2 spare-coverage-das_channel_r2
-R2_TOP_CHECKS := scan-check-das_top_r2 flat-timing-das_top_r2 spare-coverage-das_top_r2 revision-query-das_top_r2 xcheck-das_top_r2
+R2_TOP_CHECKS := scan-check-das_top_r2 spare-coverage-das_top_r2 revision-query-das_top_r2 xcheck-das_top_r2
 .PHONY: signoff-r2
 signoff-r2:
 	@mkdir -p $(SIGNOFF_OUT); failed=""; open=""; \
@@ -267,6 +251,7 @@ signoff-r2:
 	$(call pending_check,antenna-strict-das_channel_r2,r2_channel_antenna_stricter_deck); \
 	$(call pending_check,antenna-strict-das_top_r2,r2_top_antenna_stricter_deck); \
 	wait $$top_run; $(call signoff_verdict,das_top_r2); \
+	$(MAKE) flat-timing-das_top_r2 || failed="$$failed flat-timing-das_top_r2"; \
 	if [ -n "$$failed" ]; then echo "make signoff-r2: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-r2: both levels SIGNOFF PASS, own checks passed$${open:+, open as listed in signoff/pending:$$open}"
 
@@ -275,46 +260,17 @@ signoff-r2:
 # corner, netlist, SPEF by corner, SDC by mode, the flat timing reports of the
 # four instances, and a manifest with each file's size and SHA-256. the
 # project's SDC reads the signoff command's procedures, so each mode also
-# comes as the command's resolved constraints at each corner. release 1.3's
-# views are release 1.2's channel and the metal-only top, with the list of
-# every spare cell at each level, the spares that release 1.3 uses and the
-# layers that it changes against release 1.2. HANDOFF_RELEASE=1.2 gives
-# release 1.2's (both eco databases, with the spare lists), 1.1 release 1.1's
-# (release 1.0's channel and the eco top), 1.0 release 1.0's
-HANDOFF_RELEASE ?= 1.3
-$(eval $(call view_rules,$(eco_dir),das_top,$(eco_env)))
-$(eval $(call view_rules,$(spares_top_dir),das_top,$(spares_top_env)))
-$(eval $(call view_rules,$(metal_top_dir),das_top,$(metal_env)))
+# comes as the command's resolved constraints at each corner. release 1.4's
+# views are release 1.2's channel and the new top, with the list of every
+# spare cell at each level
 handoff_channel_dir := $(spares_channel_dir)
 handoff_channel_run := $(SIGNOFF_OUT)/das_channel_spares
-handoff_spare_lists := $(spares_channel_dir)/spares.txt $(spares_top_dir)/spares.txt
-handoff_metal :=
-ifeq ($(HANDOFF_RELEASE),1.0)
-handoff_channel_dir := $(channel_dir)
-handoff_channel_run := $(SIGNOFF_OUT)/das_channel
-handoff_top_dir := $(top_dir)
-handoff_top_run := $(SIGNOFF_OUT)/das_top
-handoff_flat_dir := $(checks_dir)/flat
-handoff_spare_lists :=
-else ifeq ($(HANDOFF_RELEASE),1.1)
-handoff_channel_dir := $(channel_dir)
-handoff_channel_run := $(SIGNOFF_OUT)/das_channel
-handoff_top_dir := $(eco_dir)
-handoff_top_run := $(SIGNOFF_OUT)/das_top_eco
-handoff_flat_dir := $(checks_dir)/flat_eco
-handoff_spare_lists :=
-else ifeq ($(HANDOFF_RELEASE),1.2)
-handoff_top_dir := $(spares_top_dir)
-handoff_top_run := $(SIGNOFF_OUT)/das_top_spares
-handoff_flat_dir := $(checks_dir)/flat_spares
-else ifeq ($(HANDOFF_RELEASE),1.3)
-handoff_top_dir := $(metal_top_dir)
-handoff_top_run := $(SIGNOFF_OUT)/das_top_metal
-handoff_flat_dir := $(checks_dir)/flat_metal
-handoff_metal := 1
-else
-$(error HANDOFF_RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
-endif
+handoff_top_dir := $(r14_top_dir)
+handoff_top_run := $(SIGNOFF_OUT)/das_top_r14
+handoff_flat_dir := $(checks_dir)/flat_das_top_r14
+handoff_channel_spares := $(spares_channel_dir)/spares.txt
+handoff_top_spares := $(spares_checks_dir)/das_top_r14.txt
+handoff_spare_lists := $(handoff_channel_spares) $(handoff_top_spares)
 handoff_dir := build/handoff
 handoff_corners := slow typ fast
 handoff: $(call level_views,$(handoff_channel_dir),das_channel) $(handoff_channel_dir)/6_final.gds $(handoff_top_dir)/6_final.gds $(call level_views,$(handoff_top_dir),das_top) $(handoff_spare_lists)
@@ -345,12 +301,9 @@ handoff: $(call level_views,$(handoff_channel_dir),das_channel) $(handoff_channe
 	  grep -q "^flat timing .*: PASS" $(handoff_flat_dir)/$$session.log || { echo "no passing flat timing $$session in $(handoff_flat_dir)"; exit 1; }; \
 	  cp $(handoff_flat_dir)/$$session.log $(handoff_dir)/flat_timing/$$session.rpt; \
 	done
-	$(if $(handoff_spare_lists),cp $(spares_channel_dir)/spares.txt $(handoff_dir)/das_channel/das_channel_spares.txt)
-	$(if $(handoff_spare_lists),cp $(spares_top_dir)/spares.txt $(handoff_dir)/das_top/das_top_spares.txt)
-	$(if $(handoff_metal),$(MAKE) mask-compare-metal metal-spares-used)
-	$(if $(handoff_metal),cp $(metal_masks) $(handoff_dir)/das_top/das_top_masks.txt)
-	$(if $(handoff_metal),cp $(metal_spares_used) $(handoff_dir)/das_top/das_top_spares_used.txt)
-	echo "release $(HANDOFF_RELEASE)" > $(handoff_dir)/release.txt
+	cp $(handoff_channel_spares) $(handoff_dir)/das_channel/das_channel_spares.txt
+	cp $(handoff_top_spares) $(handoff_dir)/das_top/das_top_spares.txt
+	echo "release 1.4" > $(handoff_dir)/release.txt
 	cd $(handoff_dir) && find . -type f ! -name manifest.txt | sort | while read -r file; do \
 	  printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$${file#./}"; \
 	done > manifest.txt
