@@ -236,7 +236,7 @@ Every port is on ``clk_core`` and is registered inside the channel next to its p
    * - ``clk_core``, ``rst_core_n``
      - in
      - 1 each
-     - clock; reset, active low, already synchronized by the top
+     - clock; reset, active low, already synchronized by the top. The first sample may come at the third rising edge at which ``rst_core_n`` is high.
    * - ``sample_data``
      - in
      - 16
@@ -337,9 +337,9 @@ Channel segments
 
 Channel k counts every ``sample_first`` it receives since ``rst_core_n`` in a 16-bit sequence counter j (0, 1, 2 …), enabled or not. The segment started by the j-th ``sample_first`` holds the 1,024 samples before it, n = 128k + 512(j-2) to 128k + 512j - 1. Its start index is s = (128k + 512j) mod 1024, and a lag l of its trace belongs to fiber bin (l + s) mod 1024, so a fixed reflector stays in one bin from trace to trace and channel to channel.
 
-A channel with ``cfg_enable`` 0 writes no samples and starts no trace. Once enabled, it writes samples from the next ``sample_first`` on, and starts a trace at the third ``sample_first`` after it was enabled, and at every one after that. A trace in progress always completes, even if ``cfg_enable`` falls.
+A channel with ``cfg_enable`` 0 writes no samples and starts no trace. Once enabled, it writes samples from the next ``sample_first`` on (one in the cycle in which ``cfg_enable`` rises counts), and starts a trace at the third ``sample_first`` after it was enabled, and at every one after that. A trace in progress always completes, even if ``cfg_enable`` falls.
 
-A channel is busy from the ``sample_first`` that starts a trace until the last beat of that trace has left it. A ``sample_first`` that arrives while the channel is busy is a late segment start. That segment gets no trace, the sequence number still counts it, and ``status_late`` is set for the trace being computed, so that its trailer carries the mark. The next segment is processed normally.
+A channel is busy from the ``sample_first`` that starts a trace until the last beat of that trace has left it. A ``sample_first`` that would start a trace but arrives while the channel is busy is a late segment start. That segment gets no trace, the sequence number still counts it, and ``status_late`` is set for the trace being computed, so that its trailer carries the mark. The next segment is processed normally.
 
 Sample overflow
 ~~~~~~~~~~~~~~~
@@ -426,7 +426,7 @@ Lag stream
 
 Beat j of a trace (j = 0 to 511) is ``lag_data = {Q(j+512), I(j+512), Q(j), I(j)}``, 16 bits each, and ``lag_last`` is 1 on beat 511. With ``lag_ready`` high, beats leave at one a cycle.
 
-``lag_ready`` is a stop request, not a per-beat handshake. The top takes every beat with ``lag_valid`` high. The channel issues no new beat while it sees ``lag_ready`` low, and at most 12 beats leave the channel after the first rising edge at which ``lag_ready`` is low at its pin. ``status_readout`` goes to 1 when a trace's last inverse stage is due, and falls with the beat that carries ``lag_last``. The status outputs that describe a trace (``status_sequence``, ``status_saturated``, ``status_late``, ``status_code_miss``) are valid, for that trace, in the cycle of its ``lag_last`` beat.
+``lag_ready`` is a stop request, not a per-beat handshake. The top takes every beat with ``lag_valid`` high. The channel issues no new beat while it sees ``lag_ready`` low, and at most 12 beats leave the channel after the first rising edge at which ``lag_ready`` is low at its pin. ``status_readout`` goes to 1 when a trace's last inverse stage is due, and is 0 from the cycle of the beat that carries ``lag_last``. The status outputs that describe a trace (``status_sequence``, ``status_saturated``, ``status_late``, ``status_code_miss``) are valid, for that trace, in the cycle of its ``lag_last`` beat.
 
 With ``lag_ready`` high throughout and samples at the nominal rate, the last beat of a trace leaves the channel at most 11,400 cycles after the ``sample_first`` that started it. A trace period is 11,776 core cycles at 5 MS/s. Each sample that arrives during the first forward stage costs that stage one cycle, so samples delivered faster than the nominal rate lengthen the trace.
 
@@ -510,12 +510,12 @@ When one trace is complete, the merge serves the lowest-numbered channel whose `
 Least acceptance rate
 ~~~~~~~~~~~~~~~~~~~~~
 
-No trace is lost while ``trc_ready`` is 1 in at least 60% of the cycles in which a trace is being sent, with the sample clock within 1% of its nominal rate. A random pattern with ``trc_ready`` low in 40% of cycles meets this. The header and 512 lag beats of a trace then leave within the channel's spare cycles before its next segment start. Below that rate a channel is still busy when its next segment starts. That segment is dropped as a late segment start, the trailer of the trace that was late carries the late mark, the trace of the dropped segment is never sent, its sequence number is skipped, and ``DROPS`` counts the late trace. No trace is ever sent in part, except when ``rst_core_n`` cuts the stream.
+No trace is lost while ``trc_ready`` is 1 in at least 60% of the cycles in which a trace is being sent, with the sample clock within 1% of its nominal rate. The header and 512 lag beats of a trace then leave within the channel's spare cycles before its next segment start. The share counts for each trace, so a sink that is ready at random in 60% of cycles on average can lose a trace. Below that rate a channel is still busy when its next segment starts. That segment is dropped as a late segment start, the trailer of the trace that was late carries the late mark, the trace of the dropped segment is never sent, its sequence number is skipped, and ``DROPS`` counts the late trace. No trace is ever sent in part, except when ``rst_core_n`` cuts the stream.
 
 Registers
 ---------
 
-Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable byte. A read of an unmapped address returns 0 and a write to one is ignored, both with OKAY. The slave handles one transfer at a time. When a write address and a read address are both offered, the write is served first. A write's response is sent after the write has taken effect.
+Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable byte. A read of an unmapped address returns 0 and a write to one is ignored, both with OKAY. Bits that the tables do not list read 0 and ignore writes. The slave handles one transfer at a time. When a write address and a read address are both offered, the write is served first. A write's response is sent after the write has taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -599,12 +599,8 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
      - sample overflow
      - a report of a drop at the sample FIFO (section Sample overflow)
      - 1.1; in release 1.0 both bits read 0 and ignore writes
-   * - [31:13]
-     - none
-     - read 0, writes ignored
-     - 1.0 and 1.1
 
-``STATUS``, ``TRACES``, ``DROPS`` and ``SAMPLE_INDEX`` live on ``clk_core`` and are cleared by ``rst_core_n``, not by ``rst_axi_n``. A ``STATUS`` bit that is set and cleared in the same cycle stays set. A write of 1 to a ``STATUS`` bit clears it once, whatever the phase of ``clk_axi``. ``CONTROL``, ``IRQ_ENABLE``, ``SCALE`` and ``FREQ`` are cleared by ``rst_axi_n`` only, and reach the channels and NCOs within 3 core cycles of the write. A channel takes its ``SCALE`` at the ``sample_first`` that starts a trace, so neither a write nor ``rst_axi_n`` changes a trace in progress.
+``STATUS``, ``TRACES``, ``DROPS`` and ``SAMPLE_INDEX`` live on ``clk_core`` and are cleared by ``rst_core_n``, not by ``rst_axi_n``. A trailer sets its marks in ``STATUS`` at the first rising ``clk_core`` edge after the sink takes it, and ``TRACES`` and ``DROPS`` count it at the second. A ``STATUS`` bit that is set and cleared in the same cycle stays set. A write of 1 to a ``STATUS`` bit clears it once, whatever the phase of ``clk_axi``. ``CONTROL``, ``IRQ_ENABLE``, ``SCALE`` and ``FREQ`` are cleared by ``rst_axi_n`` only, and reach the channels and NCOs within 3 core cycles of the write. A channel takes its ``SCALE`` at the ``sample_first`` that starts a trace, so neither a write nor ``rst_axi_n`` changes a trace in progress.
 
 A code-window access waits for the code server. While ``rst_core_n`` is asserted it waits until the core domain is out of reset, and a write that was already carried out when the reset came may be carried out again, with the same data. An access that ``rst_axi_n`` clears before its acknowledge ends as section Code-window accesses gives.
 
