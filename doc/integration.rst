@@ -293,7 +293,7 @@ The three resets are active low, asserted asynchronously and released through a 
    * - ``rst_axi_n``
      - ``clk_axi``
      - the AXI4-Lite slave and the configuration registers
-     - the slave serves a transfer from the first bus cycle out of reset
+     - the first transfer after the release is taken at the fifth rising ``clk_axi`` edge at which the pin is high (the slave samples its valid at the fourth)
    * - ``rst_smp_n``
      - ``clk_smp``, and on ``clk_core`` for the FIFO's read side
      - the sample FIFO

@@ -55,7 +55,7 @@ Each reset is active low and asserted asynchronously. Each is released through a
    * - ``rst_axi_n``
      - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables; with ``CONTROL`` at 0 no channel starts a new trace, and with ``FREQ`` at 0 the NCOs stop turning until the registers are written again
      - sample path, channels, traces in progress (each keeps the schedules it started with), counters and sticky flags, code memory contents
-     - the AXI4-Lite ready and valid outputs are 0; ``clk_axi`` keeps running; a code-window access that the code server has not yet acknowledged ends as section Code-window accesses gives for each release
+     - the AXI4-Lite ready and valid outputs are 0; ``clk_axi`` keeps running; a code-window access that the code server has not yet acknowledged ends as section Code-window accesses gives for each release; the first transfer after the release is taken at the fifth rising ``clk_axi`` edge at which the pin is high (the slave samples its valid at the fourth)
      - ``IRQ_ENABLE[12]`` is cleared and ``irq`` falls. ``STATUS[12]`` and a report in flight are kept, and a drop during the reset is still reported.
 
 The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. Either reset alone leaves ``clk_axi`` running in phase.
