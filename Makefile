@@ -150,6 +150,42 @@ assertion-check:
 survivor-check:
 	scripts/channel_edits.sh survivors build/ci/survivor_edits
 
+# the sample FIFO with rst_smp_n asserted alone between clock edges, on r2/rtl
+# and on release 1.4's copy of rtl/ with its four patches
+sample_reset_dir := build/ci/sample_reset
+sample_reset_r14_dir := build/sample_reset_r14
+SAMPLE_RESET_R14_PATCHES := $(METAL_TOP_PATCHES) eco/sample_reset.patch
+$(eval $(call patched_sources,$(sample_reset_r14_dir),$(SAMPLE_RESET_R14_PATCHES)))
+
+.PHONY: sample-reset-check sample-reset-check-bad
+sample-reset-check: $(sample_reset_r14_dir)/src/patches.txt
+	scripts/sample_reset_test.sh $(sample_reset_dir)/r2 r2/rtl
+	scripts/sample_reset_test.sh $(sample_reset_dir)/r14 $(sample_reset_r14_dir)/src/rtl
+
+# release 1.3's FIFO must fail on the read side and on the drop alone, and a
+# copy of r2/rtl whose read side ignores the sample reset must fail the
+# scoreboard alone
+sample_reset_bad_log := $(sample_reset_dir)/bad.log
+sample-reset-check-bad: das_top_metal-sources
+	@rm -rf $(sample_reset_dir)/r13 $(sample_reset_dir)/own_reset $(sample_reset_dir)/own_reset_rtl
+	@mkdir -p $(sample_reset_dir)/own_reset_rtl
+	@cp r2/rtl/*.sv $(sample_reset_dir)/own_reset_rtl/
+	@sed -i 's/^  assign read_rst_n = rst_core_n & smp_in_core_hold_n;$$/  assign read_rst_n = rst_core_n;/' $(sample_reset_dir)/own_reset_rtl/das_sample_fifo.sv
+	@grep -q "^  assign read_rst_n = rst_core_n;$$" $(sample_reset_dir)/own_reset_rtl/das_sample_fifo.sv || { echo "the read side's reset edit did not apply"; exit 1; }
+	@scripts/sample_reset_test.sh $(sample_reset_dir)/r13 $(metal_top_dir)/src/rtl > $(sample_reset_bad_log) 2>&1; old_status=$$?; \
+	scripts/sample_reset_test.sh $(sample_reset_dir)/own_reset $(sample_reset_dir)/own_reset_rtl > $(sample_reset_bad_log).own 2>&1; own_status=$$?; \
+	cat $(sample_reset_bad_log) $(sample_reset_bad_log).own; \
+	old_kinds=$$(grep "^ERRORS" $(sample_reset_dir)/r13/vvp.log | sed 's/^ERRORS [0-9]* of kind //' | LC_ALL=C sort | tr '\n' ','); \
+	own_kinds=$$(grep "^ERRORS" $(sample_reset_dir)/own_reset/vvp.log | sed 's/^ERRORS [0-9]* of kind //' | LC_ALL=C sort | tr '\n' ','); \
+	if [ $$old_status -ne 0 ] && grep -q "^ERROR read side: u_fifo.sample_valid changed .* with rst_core_n high" $(sample_reset_bad_log) \
+	  && grep -q "^ERROR write side: u_fifo.drop rose" $(sample_reset_bad_log) \
+	  && grep -q "^ERROR write side: a drop counted at the clk_smp edge while the write side is in reset" $(sample_reset_bad_log) \
+	  && [ "$$old_kinds" = "drop between edges,drop counted,overflow,overflow_request,status,u_fifo.read_binary,u_fifo.read_gray,u_fifo.sample_valid,u_fifo.u_sync_write_pointer.q," ] \
+	  && [ $$own_status -ne 0 ] && grep -q "^ERROR scoreboard: sample [0-9]* repeats word" $(sample_reset_bad_log).own \
+	  && [ "$$own_kinds" = "scoreboard," ]; then \
+	  echo "release 1.3's FIFO failed on the read side and on the drop, and a read side without the sample reset failed the scoreboard, as they must"; \
+	else echo "the sample reset test did not fail release 1.3's FIFO and the read side without the sample reset as expected"; exit 1; fi
+
 # the bench's sample streams at the channel ports, taken by a monitor compiled
 # beside the locked bench, for the schedule model
 streams_dir := build/streams
@@ -184,7 +220,7 @@ two-stage-model-fused-first-bad:
 
 
 # the test command of continuous integration
-CI_STEPS := model-test cases-check two-stage-model two-stage-model-bad two-stage-model-fused-first-bad function eco-function spares-function metal-function r2-function r2-id-bad port-compare port-compare-bad channel-check channel-check-bad assertion-check survivor-check xcheck xcheck-bad xcheck-eco xcheck-spares xcheck-metal das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check two-stage-model two-stage-model-bad two-stage-model-fused-first-bad function eco-function spares-function metal-function r2-function r2-id-bad port-compare port-compare-bad channel-check channel-check-bad sample-reset-check sample-reset-check-bad assertion-check survivor-check xcheck xcheck-bad xcheck-eco xcheck-spares xcheck-metal das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
