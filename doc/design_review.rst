@@ -117,7 +117,7 @@ The sample overflow report of release 1.1 changes the architecture, so it was re
    * - ECO-2
      - serious
      - The report path is cleared with the FIFO pointers. A drop at a ``clk_smp`` edge changes the request, and ``rst_smp_n`` falls 3 ns later, before the next ``clk_core`` edge. It clears the request, its synchronizer and the edge register, while ``STATUS[12]``, which only ``rst_core_n`` clears, never learns of the drop. In the netlist the asynchronous clears of the edge register and of the synchronizer arrive through different buffers and can set ``STATUS[12]`` with no drop at all.
-     - The whole report path is cleared by the core reset alone, the ``clk_smp`` part by ``rst_core_n`` as the write side sees it. While the write side is in reset its pointers are clear, so the FIFO is not full and no drop is counted.
+     - The whole report path is cleared by the core reset alone, the ``clk_smp`` part by ``rst_core_n`` as the write side sees it. While the write side is in reset its pointers are clear, so the FIFO is not full, and from release 1.4 a drop counts only while the sample reset's synchronizer is high (R14-2).
      - ``+test=overflow_reset``: ``rst_smp_n`` asserted in the cycle after a drop, checking that ``STATUS[12]`` is set after the release, once with the request left at 1 and once at 0, because a wrong clear to 0 cannot be seen when the drop itself set 0; ``rst_core_n`` alone and ``rst_axi_n`` alone in mid-traffic
    * - ECO-3
      - minor
@@ -236,6 +236,36 @@ With the fix, a write that the code server holds over ``rst_axi_n`` is abandoned
 
 The review also checked, and found sound, that the AND leaves every normal access unchanged on both ``clk_axi`` phases, with channel requests in the same cycle and back to back; ``rst_core_n`` alone and both resets together; no new unknown value at reset; the scan chains untouched; plain D logic on both flip-flops after synthesis; that one group's two ``nand2`` and two ``inv`` cover both ANDs and that the revision bit needs only its ``tiehi`` 5.22 um away; that six held layers leave seven masks; that a jumper mends any antenna on a net wholly on Metal1 to Metal4; that a new load on ``window_request`` gets one core period; and the order of the four releases in ``make signoff``. Two points were left to the design: how ``window_request`` is routed, which the list of joined nets answers, and whether a complete group lies within 200 um of the code server south of ``u_code``. The column's coverage is 221.2 um at worst, and a group north of ``u_code`` cannot be joined below Metal5 across it. The choice of group is given in the Design specification, section Release 1.3.
 
+Release 1.4
+-----------
+
+Three faults of release 1.3 were found after its release, each by a case worked cycle by cycle through the netlist's structure. Neither reset case shows in zero-delay simulation, and the sign-off command's crossing check does not judge reset domains. Release 1.4 mends them in a new layout of the top (Design specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14-1
+     - serious
+     - Samples arrive at 5 MS/s and the read side pops a word, so ``sample_valid`` is 1 for one core cycle. ``rst_smp_n`` falls alone shortly before the ``clk_core`` edge that ends it. The read side's copy of the sample reset clears ``sample_valid``, ``read_binary`` and ``read_gray`` at once, and some of the about 270 flip-flops behind ``sample_valid`` (the sample index, the NCO phases and sample registers, ``cosine_valid``), which the sample reset does not clear, take the sample inside their setup window while others do not. From then on the sample index no longer counts the samples delivered, every later segment start, header start index and ``SAMPLE_INDEX`` is off, and a fiber's derotation takes a phase step, with no flag, until ``rst_core_n``.
+     - The read side is reset by a copy of the sample reset asserted on a ``clk_core`` edge (``das_reset_hold`` after the read side's synchronizer), so the registers behind ``sample_valid`` see it change only at an edge. A word already taken from the FIFO, and at most one more, are still delivered after the assertion.
+     - ``make sample-reset-check``, with ``make sample-reset-check-bad`` on release 1.3's FIFO, both in CI
+   * - R14-2
+     - serious
+     - Both pointers stand at 8 (Gray 1100), the FIFO is empty and ``smp_valid`` is 1 for the next ``clk_smp`` edge, just before which ``rst_smp_n`` falls. The write pointer and the read pointer's synchronizer are cleared through different buffers. While ``write_gray`` reads 0000 and ``read_gray_smp`` still 1100, ``full`` is 1, so ``drop`` is 1 at the edge. ``overflow_request`` changes, and ``STATUS[12]`` and ``irq`` report a drop that never happened.
+     - A drop counts only while the write side's sample reset synchronizer is high. Both pointer clears follow its fall, so the count is off before either pointer changes.
+     - ``make sample-reset-check`` (the later clear of the read pointer's synchronizer emulated in simulation), with ``make sample-reset-check-bad``
+   * - R14-3
+     - serious
+     - In shift and capture ``clk_core`` and ``clk_smp`` both come from the tester at 25 MHz, pulsed from one tester edge, and every register is a scan flip-flop. The shift-mode constraints copied the functional false paths for hold between the two clocks, whose reason holds only for asynchronous clocks. The ``clk_core`` tree carries the channels' insertion delay and the ``clk_smp`` tree does not, so ``u_fifo.sample_word`` can take a new ``u_fifo.g_word[*].word`` through the read multiplexer, and the pointer synchronizers a new pointer, at the same capture edge. No sign-off figure covered these hold paths.
+     - The shift-mode constraints time the paths between the two clocks as on one clock, with no exception, and the top flow's shift-mode stage puts delay cells ahead of every such endpoint below 0.2 ns of hold.
+     - the shift-mode hold of release 1.4's top at both corners, in its sign-off run
+
 Release 2.0
 -----------
 
@@ -273,7 +303,7 @@ Release 2.0 recovers power in a new implementation of both levels from RTL, with
    * - R2-5
      - minor
      - A ``make signoff`` that built only release 2.0 would no longer rebuild the ECO levels of releases 1.1 to 1.3, on which the requirements and the earlier releases rely.
-     - ``make signoff`` keeps rebuilding every release, and a separate target builds release 2.0 alone.
+     - ``make signoff`` keeps rebuilding every release that the project still builds on, and a separate target builds release 2.0 alone. Since release 1.4 lays the top out anew, the top ECOs of releases 1.1 to 1.3 are no longer among them, and ``make signoff`` at commit 20b9ebb rebuilds releases 1.0 to 1.3.
      - Not yet: the release record of 2.0, made from an empty build folder.
 
 The review also noted that ``reset_axi`` provokes overlapping multiply windows on release 1.3's timing, with one cycle of delay for each sample written in the first stage, which the locked bench cannot change. The plan therefore keeps every phase of a trace at release 1.3's cycle. The review checked, and found sound, 7.05 mW for two fused stages with 0.46 mW of held words, the groundwork's schedule model at 11,309 cycles with at most two held words and a five-cycle feedback, the channel baseline of 36.11 mW, the power check's whole-run reading of a bank at the lower enable duty, the gating bound of 3.71 mW, the trace period with its overhead, the code requests and ``lag_ready`` with the last stage alone, scan chains under 300 flip-flops with the new ones, and the value of ``ID``.

@@ -302,7 +302,7 @@ The three resets are active low, asserted asynchronously and released through a 
 The block expects the following sequence:
 
 * At power-on, ``rst_core_n`` and ``rst_axi_n`` are low together at least once, since only then are the clock divider and ``axi_phase`` cleared.
-* ``clk_core`` runs while any reset is low. The registers at memory pins and the bus registers read by core logic take a copy of the reset that asserts two rising ``clk_core`` edges after the pin falls, so ``rst_core_n`` and ``rst_axi_n`` must stay low for at least two such edges. The testbench and the reset simulation hold each reset low for at least eight core cycles, and shorter pulses are not verified.
+* ``clk_core`` runs while any reset is low. The registers at memory pins, the bus registers read by core logic and the sample FIFO's read side take a copy of the reset that asserts two rising ``clk_core`` edges after the pin falls, so ``rst_core_n`` and ``rst_axi_n`` must stay low for at least two such edges. The testbench and the reset simulation hold each reset low for at least eight core cycles, and shorter pulses are not verified.
 * ``clk_smp`` runs during the release of ``rst_smp_n`` and ``rst_core_n``, so that the FIFO's write side leaves reset.
 * The resets may be released in any order, and each may be asserted alone at any time.
 
@@ -311,7 +311,7 @@ In test mode every synchronizer and its further flip-flops are bypassed, and the
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional use. In shift both are 1, in capture ``test_mode`` is 1 and ``scan_en`` 0. In both, ``clk_core`` and ``clk_smp`` run at 25 MHz from the tester, ``clk_axi`` is replaced by ``clk_core``, and every clock gate passes its clock. The shift-mode constraints hold ``test_mode`` at 1 and leave ``scan_en`` free, so shift and capture paths are both signed off at 25 MHz.
+``test_mode`` and ``scan_en`` are 0 in functional use. In shift both are 1, in capture ``test_mode`` is 1 and ``scan_en`` 0. In both, ``clk_core`` and ``clk_smp`` run at 25 MHz from the tester, ``clk_axi`` is replaced by ``clk_core``, and every clock gate passes its clock. The tester drives ``clk_core`` and ``clk_smp`` with one waveform and pulses both from one tester edge at capture. The shift-mode constraints hold ``test_mode`` at 1 and leave ``scan_en`` free, and they time the paths between ``clk_smp`` and ``clk_core`` for setup and hold as paths on one clock, so shift and capture paths are both signed off at 25 MHz.
 
 .. list-table:: Scan chains
    :header-rows: 1

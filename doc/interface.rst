@@ -43,7 +43,7 @@ Each reset is active low and asserted asynchronously. Each is released through a
      - Ports
      - Sample overflow report (release 1.1)
    * - ``rst_smp_n``
-     - sample FIFO, both pointers and their synchronizers; samples still in the FIFO are lost
+     - sample FIFO, both pointers and their synchronizers; the read side stops at the second or third rising ``clk_core`` edge after the assertion, so a word that it has already taken from the FIFO is still delivered, and so is at most one more, and the rest are lost
      - everything else: sample index, traces in progress, registers, code memory
      - ``smp_valid`` is ignored from the assertion until the release has passed the synchronizer
      - ``STATUS[12]`` is kept. A report in flight is kept and still sets ``STATUS[12]``. No drop is counted while the write side is in reset.
@@ -60,7 +60,7 @@ Each reset is active low and asserted asynchronously. Each is released through a
 
 The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. Either reset alone leaves ``clk_axi`` running in phase.
 
-Each side of the sample FIFO also receives the other side's reset through a synchronizer of its own. While either reset is asserted both pointers and both pointer synchronizers are held clear, so the FIFO leaves any reset empty. The write side accepts a sample at a rising ``clk_smp`` edge only when it is out of reset, that is from the third rising ``clk_smp`` edge at which both ``rst_smp_n`` and ``rst_core_n`` are sampled high. A sample offered at an earlier edge is dropped and is not counted, and in release 1.1 it is not reported as a sample overflow either.
+Each side of the sample FIFO also receives the other side's reset through a synchronizer of its own. While either reset is asserted both pointers and both pointer synchronizers are held clear, the read side's from the second or third rising ``clk_core`` edge after a sample reset's assertion, so the FIFO leaves any reset empty. The write side accepts a sample at a rising ``clk_smp`` edge only when it is out of reset, that is from the third rising ``clk_smp`` edge at which both ``rst_smp_n`` and ``rst_core_n`` are sampled high. A sample offered at an earlier edge is dropped and is not counted, and in release 1.1 it is not reported as a sample overflow either.
 
 After ``rst_core_n`` is released the sample index starts again at 0 with the first sample that the FIFO delivers, every channel starts empty, and the trace stream starts with a header beat.
 

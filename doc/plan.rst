@@ -252,10 +252,14 @@ Resets
 
 The three resets, ``rst_core_n``, ``rst_axi_n`` and ``rst_smp_n``, are active low and asserted asynchronously. Each is released through a two-stage synchronizer in its own domain (``das_reset_sync``), and the logic leaves reset at the second rising edge of its clock at which the pin is high. The outcome of each reset alone, at the ports and in the registers, is given in the Interface specification, section Clocks and resets. No port accepts a transfer while the logic behind it is in reset.
 
-Asynchronous assertion alone could end a memory access inside its sampling window, or change a ``clk_axi`` register between the edges at which ``clk_core`` logic samples it. Two further flip-flops without an asynchronous clear (``das_reset_hold``) therefore follow each synchronizer and give a copy of the reset that is asserted on a clock edge. This copy resets the registers that drive the enable, write, address and data pins of a memory, all logic that feeds them, and the ``clk_axi`` registers that ``clk_core`` logic reads.
+Asynchronous assertion alone could end a memory access inside its sampling window, or change a register between the edges at which logic outside its reset samples it. Two further flip-flops without an asynchronous clear (``das_reset_hold``) therefore follow each synchronizer and give a copy of the reset that is asserted on a clock edge. This copy resets the registers that drive the enable, write, address and data pins of a memory, all logic that feeds them, the ``clk_axi`` registers that ``clk_core`` logic reads, and the read side of the sample FIFO, whose ``sample_valid`` and ``sample_word`` feed the sample index, the NCOs and their clock gates, which the sample reset does not clear.
 
 ``rst_smp_n``
-   Synchronized on ``clk_smp`` for the FIFO's write side and, through a synchronizer of its own, on ``clk_core`` for the read side. ``rst_core_n`` reaches the write side in the same way. While either pin is low, both pointers and both pointer synchronizers are held clear and ``smp_valid`` is ignored. The FIFO therefore comes out of any single reset empty with equal pointers. The rest of the design is unaffected.
+   Synchronized on ``clk_smp`` for the FIFO's write side and, through a synchronizer of its own and the further flip-flops, on ``clk_core`` for the read side. ``rst_core_n`` reaches the write side in the same way. While either pin is low, the write pointer and the read pointer's synchronizer are held clear and ``smp_valid`` is ignored, and from the second or third rising ``clk_core`` edge after the sample reset's assertion the read pointer and the write pointer's synchronizer are held clear too. The FIFO therefore comes out of any single reset empty with equal pointers. The rest of the design is unaffected.
+
+   The write pointer is cleared at the assertion, so the read side's pointer synchronizer can take the cleared value before the read side is in reset. It passes that value on one edge after taking it, and the read side's copy of the reset has been asserted by then, provided that the sample reset reaches the read side's synchronizer no later than a core period after the cleared pointer reaches the pointer synchronizer. Both paths start at the pin, and the pointer's passes two more flip-flops and a gate. The read pointer is cleared within three core cycles of the assertion, and the write side's synchronizer of it takes its first value after the release at least two ``clk_smp`` periods after the assertion, so it takes only the cleared value.
+
+   The two pointers of the write side clear through different buffers and read as full between their clears. A drop is therefore counted only while the write side's sample reset synchronizer is high, since both clears follow its fall.
 
 ``rst_core_n``
    Synchronized on ``clk_core`` in the top and passed to the four channels, which take it as already synchronized. Each channel makes a synchronously asserted copy for its memories from its ``rst_core_n`` input, and the top makes one for ``u_code`` and the code server. A core reset alone leaves ``clk_axi``, the slave and the configuration registers running, and a code-window access waits until the core is out of reset.
