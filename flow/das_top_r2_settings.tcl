@@ -38,10 +38,7 @@ set antenna_margin 30
 source flow/revision_ties.tcl
 
 # routing
-# release 2.0's channel views give rst_core_n a setup of 7.6 ns against
-# 3.7 ns in release 1.2's, an arc through the channel's test-mode reset
-# bypass that the views keep for the shift mode above, and clk_axi reads
-# about 1.5 ns early with both corners in one session. neither is repaired
-# here, so detailed routing starts below both, and the slacks of every other
-# path are judged at global route one corner a session
+# clk_axi reads about 1.5 ns early with both corners in one session, which
+# is not repaired here, so detailed routing starts below it, and the slacks
+# of every other path are judged at global route one corner a session
 set route_start_slack -2.5

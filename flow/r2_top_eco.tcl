@@ -1,8 +1,6 @@
 # the second eco round, release 1.0's with the channel reset cone held
-# release 2.0's channel views give rst_core_n a setup of 7.6 ns, an arc of
-# the channel's test-mode reset bypass, so setup repair works on the cone
-# into the four rst_core_n pins without gain, and in the second round it
-# stopped on a fanout buffer there (RSZ-0074). the cone's nets are
+# setup repair stopped in the second round on a fanout buffer of the cone
+# into the four rst_core_n pins (RSZ-0074), so the cone's nets are
 # dont_touch while setup is repaired, and free again for hold
 proc channel_reset_cone {} {
   set nets {}
