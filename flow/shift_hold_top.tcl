@@ -89,7 +89,7 @@ proc crossing_hold_misses {margin} {
       foreach path [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] \
                       -sort_by_slack -scenes $corner -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
         set name [get_full_name [get_property $path endpoint]]
-        if {$name ni $misses} {
+        if {[get_ports -quiet $name] eq {} && $name ni $misses} {
           lappend misses $name
         }
       }
@@ -98,6 +98,7 @@ proc crossing_hold_misses {margin} {
   return $misses
 }
 
+# output ports are left to the rounds above
 set crossing_inserted 0
 for {set round 0} {$round < $shift_crossing_rounds} {incr round} {
   set misses [crossing_hold_misses $shift_crossing_margin]
