@@ -275,6 +275,24 @@ foreach {slack kind} [list $setup setup $hold hold] {
   }
 }
 
+# paths between clk_smp and clk_core, bounded in func and timed as on one
+# clock in shift
+foreach {launch capture} {clk_smp clk_core clk_core clk_smp} {
+  if {[llength [get_clocks -quiet $launch]] == 0 || [llength [get_clocks -quiet $capture]] == 0} {
+    continue
+  }
+  foreach {side kind} {max setup min hold} {
+    set path_end [lindex [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
+                            -sort_by_slack -group_path_count 1] 0]
+    if {$path_end eq ""} {
+      puts "$launch to $capture $kind: no timed path"
+    } else {
+      puts [format "%s to %s %s %s ns at %s" $launch $capture $kind [show [get_property $path_end slack]] \
+              [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+}
+
 # the register nearest the mean clock arrival of an instance, which is the one the channel's own constraints count from
 proc reference_register {instance latencies} {
   set times {}
