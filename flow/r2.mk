@@ -25,7 +25,12 @@ $(eval $(call stage_rules,$(r2_channel_dir),3_pdn,2_floorplan,flow/pdn.tcl,flow/
 $(eval $(call stage_rules,$(r2_channel_dir),4_place,3_pdn,flow/place.tcl,flow/scan.tcl flow/r2_channel_scan.tcl flow/r2_channel_spares.tcl flow/r2_slow_rc.tcl,$(r2_channel_env)))
 $(eval $(call stage_rules,$(r2_channel_dir),5_cts,4_place,flow/cts.tcl,flow/groups.tcl flow/r2_clock_branches.tcl flow/r2_slow_rc.tcl flow/r2_clock_tree.tcl flow/clock_branches_channel.tcl,$(r2_channel_env)))
 $(eval $(call stage_rules,$(r2_channel_dir),6_route,5_cts,flow/route.tcl,flow/groups.tcl,$(r2_channel_env) ROUTE_IN=5_cts))
-$(eval $(call final_rules,$(r2_channel_dir),6_route,$(r2_channel_env),))
+
+# the top's repair round on the routed channel, on the extraction scaled to
+# the sign-off corners' capacitance: the flow's nominal extraction read
+# +0.20 ns where sign-off read -0.192 ns on the butterfly's operand swap
+$(eval $(call stage_rules,$(r2_channel_dir),6_2_eco,6_route,flow/eco_top.tcl,flow/groups.tcl flow/scale_spef.py,$(r2_channel_env) ECO_IN=6_route ECO_OUT=6_2_eco))
+$(eval $(call final_rules,$(r2_channel_dir),6_2_eco,$(r2_channel_env),))
 $(eval $(call view_rules,$(r2_channel_dir),das_channel,$(r2_channel_view_env)))
 
 r2_channel_views = $(call level_views,$(r2_channel_dir),das_channel)
