@@ -581,7 +581,7 @@ Revision field
 
 Each bit of ``ID[3:0]`` is a net driven by a tie cell of ``das_revision`` (``u_regs.u_revision.g_bit[k].u_low`` or ``u_high``), with the tie of the other value placed within 10 um of it, and reaches ``s_axi_rdata[k]_reg`` through gates whose structure does not depend on its value. Moving a bit to the other tie is a change of Metal1, Metal2 and their vias. ``make revision-query`` prints each bit's tie, its partner and the path on the final top database.
 
-``make handoff`` builds release 1.2's views, with the channel's views from ``build/das_channel_spares`` and the top's from ``build/das_top_spares``. ``HANDOFF_RELEASE=1.1`` and ``HANDOFF_RELEASE=1.0`` build the earlier releases' views. ``release.txt`` names the release.
+At commit 20b9ebb, ``make handoff HANDOFF_RELEASE=1.2`` builds release 1.2's views, with the channel's views from ``build/das_channel_spares`` and the top's from ``build/das_top_spares``, and ``HANDOFF_RELEASE=1.1`` and ``HANDOFF_RELEASE=1.0`` build the earlier releases' views. ``release.txt`` names the release.
 
 Release 1.3
 -----------
@@ -618,7 +618,7 @@ A later metal-only fix finds the spares still free by query of the final top dat
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` builds release 1.3's views, since ``HANDOFF_RELEASE`` is 1.3 by default, with the top's views from ``build/das_top_metal`` and the channel's from ``build/das_channel_spares``. ``HANDOFF_RELEASE=1.2``, ``1.1`` and ``1.0`` build the earlier releases' views, and ``release.txt`` names the release. Release 1.3's hand-off holds the files of release 1.2's, the changed masks from the layer comparison (``das_top/das_top_masks.txt``) and the spares used (``das_top/das_top_spares_used.txt``).
+At commit 20b9ebb, ``make handoff`` builds release 1.3's views, with the top's views from ``build/das_top_metal`` and the channel's from ``build/das_channel_spares``. Release 1.3's hand-off holds the files of release 1.2's, the changed masks from the layer comparison (``das_top/das_top_masks.txt``) and the spares used (``das_top/das_top_spares_used.txt``).
 
 .. list-table:: Sign-off figures of release 1.3's top
    :header-rows: 1
@@ -655,6 +655,18 @@ The signoff command's power and static drop figures rest on the whole workload r
      - 164.69 mW, 137 mA from ``VDD``, drop 0.181% at the top (W5, estimate: each channel set to W1's power)
 
 The top's worst drop lies at the same clock buffer in both runs and grows little, because the top's own logic draws nearly the same in steady operation and the channels' current enters the grid at their own pins. A chip that feeds the TopMetal2 straps only at their ends adds about 8.6 mV (0.71%) at the middle of a strap at 137 mA, by the estimate of the section Power grid scaled to that current, which with the top's own 0.18% comes to about 0.89% of the top's 1.0% (estimate). Such a chip should feed the straps along their length, or at both ends and the middle.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the top on the release 1.2 channel. Every mask of the top changes, while the outline, the ports, the pins and their order, the floorplan, the power grid and the channel are as in release 1.3. The integrator sees these differences:
+
+* ``ID`` reads 0x4441_5350, base-layer revision 5 and metal revision 0 (Interface specification, section Identification).
+* A sample reset alone still delivers the word that the FIFO's read side has already taken and at most one more, and no register that the sample reset keeps takes part of a sample (Interface specification, table "A reset of one domain alone").
+* No drop is counted for a FIFO that is not full while the write side enters reset.
+* In shift and capture the paths between ``clk_smp`` and ``clk_core`` are timed for setup and hold with both clocks pulsed from one tester edge (section Test).
+
+``make handoff`` builds release 1.4's views, with the top's views from ``build/das_top_r14`` and the channel's from ``build/das_channel_spares``, both spare lists (the top's from its spare coverage check) and the flat timing reports of the four instances. ``release.txt`` names the release.
 
 Release 2.0
 -----------

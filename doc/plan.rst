@@ -1007,10 +1007,37 @@ With the multiply joined to the fused pass of inverse stages 1 and 2, which the 
 
 The clock tree figures are upper bounds from the per-instance table. A smaller buffer changes the tree's slew, latency and hold, and needs a trial tree. In the channel, gating more registers between traces saves little in steady operation, because a trace keeps the sequencer busy for 11,300 of its 11,776 cycles, although the whole-run average would show up to 0.74 mW.
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of release 1.3 (review table, section Release 1.4). The sample FIFO's read side takes the sample reset through the further flip-flops, and the write side counts a drop only while its sample reset synchronizer is high (section Resets). The shift-mode constraints time the paths between ``clk_smp`` and ``clk_core``, which the tester pulses from one edge at capture. The read side needs two new flip-flops, so the top is laid out anew rather than changed in metal, and the channel is release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - Flow
+     - Signoff configuration
+   * - channel
+     - release 1.2's
+     - release 1.0's channel flow, then release 1.2's spare stage (``flow/spares_channel.mk``)
+     - ``signoff/das_channel_spares.toml``
+   * - top
+     - ``rtl/`` and ``tb/`` with ``eco/sample_overflow.patch``, ``eco/revision_field.patch``, ``eco/code_window_request.patch`` and ``eco/sample_reset.patch``, in that order, in ``build/das_top_r14/src``
+     - ``flow/r14_top.mk``: release 1.0's stage scripts with ``flow/das_top_r14_settings.tcl``, and the spare groups and revision ties placed after global placement as release 2.0's top places them
+     - ``signoff/das_top_r14.toml``, release 1.3's without the metal-only stage's frozen table and goals
+
+A new layout takes a new base-layer revision, so ``ID`` reads 0x4441_5350 (base-layer revision 5, metal revision 0). Revision 4 was already taken by release 2.0, whose layout began first. The spare groups follow release 2.0's placement, on free sites after global placement, so the top's coverage is no longer limited by the locked cells of an ECO.
+
+In the top flow's shift-mode stage, every endpoint between ``clk_smp`` and ``clk_core`` below 0.2 ns of shift-mode hold gets a delay cell (``sg13g2_dlygate4sd3_1``) ahead of it, a round at a time. The ``clk_core`` tree carries the matching delay of the channels' insertion, and a ``clk_smp`` register's path to the read multiplexer and the pointer synchronizers is short, so in run H1 69 endpoints took 277 cells, four or five each. In functional mode those paths are bounded to a core period behind a synchronizer or a qualified FIFO word, and the cells cost nothing there.
+
+The top ECOs of releases 1.1 to 1.3 (``flow/eco.mk``, ``flow/spares_top.mk``, ``flow/metal_top.mk`` and their checks) stay in the repository, but ``make signoff`` and continuous integration no longer run them. ``make signoff`` at commit 20b9ebb rebuilds releases 1.0 to 1.3.
+
 Release 2.0 (in preparation)
 ----------------------------
 
-Release 2.0 is a power recovery, a new implementation of both levels from RTL in the same channel outline and pins, floorplan, clocks, modes and limits, with every output bit unchanged. Its sources are full trees and not a fourth patch. ``r2/rtl`` and ``r2/tb`` were made once from ``rtl/`` and ``tb/`` with the three patches in the order in which make applies them for release 1.3:
+Release 2.0 is a power recovery, a new implementation of both levels from RTL in the same channel outline and pins, floorplan, clocks, modes and limits, with every output bit unchanged. Its sources are full trees and not a fourth patch, and they carry release 1.4's sample FIFO. ``r2/rtl`` and ``r2/tb`` were made once from ``rtl/`` and ``tb/`` with the three patches in the order in which make applies them for release 1.3:
 
 .. code-block:: sh
 
