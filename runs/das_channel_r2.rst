@@ -104,3 +104,52 @@ G3 met setup and hold in both modes at every corner, and every layout, deck and 
    antenna, stricter deck: 2 gate shapes over 200, worst 204.8 (Ant.b_Metal3) at 649.49 772.13 um, inside u_bank0 above its A_ADDR[5] pin
 
 The channel's RTL and netlist are G1's, whose gate simulation passed. G3's bench also carries the top's 21 new sample-rate clock gates (r2/rtl of 1d7746c), so the failing gate simulation, on the synthesized netlist as well as on the final one, points at the top's gated sample registers beside a gate-level channel, not at the layout. It is not yet diagnosed. The stricter deck passed on G2's layout and fails on G3's, so the antenna margin of the route stage (10) is too small for this net. Neither has been rerun. G3's sign-off did not pass, so its figures were not recorded and no run was made with ``--release``.
+
+G4 and S16
+----------
+
+Release 2.0's first top (U2, ``runs/das_top_r2.rst``) failed setup at the four channels' ``rst_core_n`` pins, because G3's timing views gave that pin a setup of 7.595 ns. The views drop case analysis so that the scan ports keep their arcs, so the arc runs through the reset hold's test-mode bypass, whose fanout the flow, holding ``test_mode`` at 0, had left as chains of ``sg13g2_buf_1``. G4 reads the functional constraints with ``test_mode`` free in every stage (``flow/das_channel_r2_flow.sdc``, with a zero input delay on the static pin so that the clock gates' test enables stay constrained), while the views keep the functional SDC. It also repairs antennas to a 30% margin against G3's 204.8 on the stricter deck. After the tree the worst path from ``rst_core_n`` met its 4.93 ns budget with 0.26 ns to spare, and the slow view's setup arcs at the pin are now 1.566 and 1.409 ns (3.690 and 2.996 ns in release 1.2's views).
+
+G4's route met setup by +0.20 ns on the flow's nominal extraction, and its first sign-off read a miss on the butterfly's operand swap, whose last gate drives a long net:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.19189 ns (at least 0), operand_swap_reg/Q to u_butterfly.base_imag_1[14]_reg/D; 1 of 3718 endpoints miss
+        1  116.5998    1.7517    1.4131    9.5156 ^ _31014_/Y (sg13g2_o21ai_1)
+
+The channel now runs the top's repair round (``flow/eco_top.tcl``) on its routed database, on an extraction scaled to the sign-off corners' capacitance. It read the same -0.192 ns, resized cells on 18 nets with no cell added, and ended at +0.184 ns. The repair changed the timing views by about a picosecond, so the top was built again on them.
+
+S16, ``signoff run signoff/das_channel_r2.toml --record`` on G4: SIGNOFF PASS, 29 checks, and the ``das_channel_r2`` row of ``signoff.csv`` now holds its figures.
+
+.. list-table:: G4 against G3
+   :header-rows: 1
+
+   * - Figure
+     - G3 (S13)
+     - G4 (S16)
+   * - setup, ``func``, slow / fast (ns)
+     - +0.116 / +1.357
+     - +0.184 / +1.419
+   * - hold, ``func``, slow / fast (ns)
+     - +0.252 / +0.073
+     - +0.274 / +0.066
+   * - setup, ``shift``, slow / fast (ns)
+     - +4.574 / +8.001
+     - +5.158 / +8.113
+   * - ``rst_core_n`` setup arcs, slow view (ns)
+     - 7.595
+     - 1.566, 1.409
+   * - placed cells, utilization
+     - 24,258, 60.7%
+     - 24,218, 60.7%
+   * - spare coverage
+     - 176.5 um
+     - 182.3 um, 36 groups
+   * - ``power_mw``, whole workload, of it clock
+     - 14.14, 2.64
+     - 14.19, 2.68
+   * - mutants, all / control
+     - 96.7% / 75.0%
+     - 96.7% / 75.0%, the same six survivors
+
+The abstract comparison with release 1.2 (223 pins, 320 shapes, 6 obstructions equal), the scan shift check (8 chains) and the spare coverage check pass on G4.

@@ -13,18 +13,18 @@ das_channel,synth_cells,18017
 das_channel,timed_endpoints,8590
 das_channel,wire_length_um,804670
 das_channel_r2,bench_trace_rate_hz,9765.62
-das_channel_r2,cell_area_um2,322735
+das_channel_r2,cell_area_um2,322595
 das_channel_r2,core_area_um2,1.17781e+06
 das_channel_r2,die_area_um2,1.21142e+06
 das_channel_r2,excepted_endpoints,0
 das_channel_r2,exceptions,2
-das_channel_r2,hold_slack_ns,0.072774
+das_channel_r2,hold_slack_ns,0.065865
 das_channel_r2,period_ns,8.695
-das_channel_r2,power_mw,14.144
-das_channel_r2,setup_slack_ns,0.11591
+das_channel_r2,power_mw,14.187
+das_channel_r2,setup_slack_ns,0.184052
 das_channel_r2,synth_cells,19128
 das_channel_r2,timed_endpoints,9417
-das_channel_r2,wire_length_um,870657
+das_channel_r2,wire_length_um,872624
 das_channel_spares,bench_trace_rate_hz,9765.62
 das_channel_spares,cell_area_um2,317966
 das_channel_spares,core_area_um2,1.17781e+06
