@@ -6,7 +6,6 @@ include = "signoff/das_top_r2.toml"
 [power]
 from_ns = 391985.0
 to_ns = 801585.0
-# release 1.3's W1 figure until release 2.0's W1 (das_channel_r2_steady) has
-# run; then its power_mw goes here, and power_compare.py stops while the two
-# differ
-macro_mw.das_channel = 34.13
+# release 2.0's W1 figure (das_channel_r2_steady, run W8 on G4);
+# power_compare.py stops while the two differ
+macro_mw.das_channel = 22.63

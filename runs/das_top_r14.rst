@@ -1,0 +1,41 @@
+Release 1.4 top (H1, H2, T18) on release 1.2's channel (C2, S15)
+================================================================
+
+Release 1.4's top is a new layout of release 1.3's RTL with ``eco/sample_reset.patch`` (the sample FIFO's reset mend and ``ID`` 0x4441_5350), built by ``make das_top_r14-final`` (``flow/r14_top.mk``) at four threads on release 1.2's channel, and signed off with the shift-mode constraints that now time the paths between ``clk_smp`` and ``clk_core``.
+
+Channel
+-------
+
+C2 rebuilt the channel from an empty build folder on a replaced machine: ``make das_channel-views`` (release 1.0's channel flow, 16 min) and ``make das_channel_spares-views`` (release 1.2's spare stage on it). S15, ``signoff run signoff/das_channel_spares.toml --release`` on C2: SIGNOFF PASS, 31 checks, with release 1.2's figures (S12): setup +0.067 ns and hold +0.047 ns in ``func`` at the slow and fast corners, 23,103 placed cells, 828 spare cells added and 449 nets rerouted against release 1.0's database, ``power_mw`` 19.66, drop 0.067%. S15 used signoff 1.6d, whose power check still weighs a frame bank by the product of its enable duties (the macro figure is 5.37 mW as before), so that 'tool:' row stands.
+
+Shift-mode stage
+----------------
+
+The first H1 attempt stopped in the shift-mode stage:
+
+.. code-block:: text
+
+   round 0: 70 endpoints between clk_smp and clk_core below 0.2 ns of shift-mode hold
+   round 4: 6 endpoints between clk_smp and clk_core below 0.2 ns of shift-mode hold
+   shift-mode hold: 285 delay cells between clk_smp and clk_core, 1 endpoints still below 0.2 ns
+   Error: shift_hold_top.tcl, 120 shift-mode hold between clk_smp and clk_core still below 0.2 ns at scan_out[32]
+
+``scan_out[32]`` is the output of a ``clk_smp`` chain, whose external delay refers to ``clk_core``, and an output port has no load pin to put a delay cell ahead of. The port rounds already hold output ports to their own 0.1 ns margin, so the crossing rounds now leave ports to them. H1 then put 277 cells ahead of 69 endpoints (the 64 bits of ``sample_word``, the write pointer's synchronizer and the overflow request's), four or five each, and 4 at output ports.
+
+H1
+--
+
+H1 synthesized 20,533 cells (19,634 without buffers and ties, 4,905 flip-flops, 42 clock gates), placed 74 spare groups (1,332 cells), and routed with no overflow and no router violation. Its routed database read -1.107 ns of setup at the slow corner on the extraction scaled to the sign-off corners, and the two ECO rounds ended at +0.104 ns. Both rounds read -0.261 ns of hold at the fast corner on ``scan_in[41]`` to ``access_address[4]_reg/SCD``, with ``clk_axi`` at 2.517 ns of latency: the slow corner's latency up to the divider, which a session with both corners loaded gives the fast one too, and which the signoff command, one corner a session, does not see. The revision query (metal revision 0) and the scan shift check passed on H1's final database, but the spare coverage check failed:
+
+.. code-block:: text
+
+   build/das_top_r14/6_final.odb: 74 groups, 74 complete, 1332 spare cells, 33413 standard cells to cover
+   largest distance to the nearest complete group's farthest member: 222.5 um, from the cell at 1491.6 1453.4 to g46
+   FAIL 61 cells beyond 200 um of a complete group, at most 222.5 um
+
+The spare stage had reached 168.9 um before legalization. Placement's own legalization moved 380 spare cells by up to 29 um, and every legalization from the tree on moved more, 478 cells by up to 183 um at the final database, so group g46 was spread over 120 um. Release 2.0's top (U4), with its smaller clock tree, moved them by 53 um at most and covers 180.8 um. Its sign-off was stopped after the design checks, and H2 was started with the fix below.
+
+H2
+--
+
+H2 holds the spare cells locked in every detailed placement after the placement stage, and aims the spare stage at 155 um (a 45 um margin), since placement's own legalization still moves them. It placed 90 groups (1,620 cells) at 153.8 um before legalization, and after the tree they stood exactly where placement had left them, covering 157.3 um.
