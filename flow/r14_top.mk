@@ -43,7 +43,9 @@ $(eval $(call stage_rules,$(r14_top_dir),5_1_shift,5_cts,flow/shift_hold_top.tcl
 $(eval $(call stage_rules,$(r14_top_dir),6_route,5_1_shift,flow/route.tcl,flow/groups.tcl,$(r14_top_env) ROUTE_IN=5_1_shift))
 $(eval $(call stage_rules,$(r14_top_dir),6_2_eco,6_route,flow/eco_top.tcl,flow/groups.tcl flow/scale_spef.py,$(r14_top_env) ECO_IN=6_route ECO_OUT=6_2_eco))
 $(eval $(call stage_rules,$(r14_top_dir),6_3_eco,6_2_eco,flow/eco_top.tcl,,$(r14_top_env) ECO_IN=6_2_eco ECO_OUT=6_3_eco))
-$(eval $(call final_rules,$(r14_top_dir),6_3_eco,$(r14_top_env),$(r14_top_channel_gds)))
+# nets that the extraction reads open, routed again
+$(eval $(call stage_rules,$(r14_top_dir),6_4_open,6_3_eco,flow/open_nets_route.tcl,flow/open_nets.py flow/groups.tcl,$(r14_top_env) ECO_IN=6_3_eco ECO_OUT=6_4_open))
+$(eval $(call final_rules,$(r14_top_dir),6_4_open,$(r14_top_env),$(r14_top_channel_gds)))
 $(eval $(call view_rules,$(r14_top_dir),das_top,$(r14_top_env)))
 
 .PHONY: das_top_r14-sources das_top_r14-synth das_top_r14-place das_top_r14-cts das_top_r14-route das_top_r14-final das_top_r14-views

@@ -39,7 +39,9 @@ $(eval $(call stage_rules,$(r2_top_dir),5_1_shift,5_cts,flow/shift_hold_top.tcl,
 $(eval $(call stage_rules,$(r2_top_dir),6_route,5_1_shift,flow/route.tcl,flow/groups.tcl,$(r2_top_env) ROUTE_IN=5_1_shift))
 $(eval $(call stage_rules,$(r2_top_dir),6_2_eco,6_route,flow/eco_top.tcl,flow/groups.tcl flow/scale_spef.py,$(r2_top_env) ECO_IN=6_route ECO_OUT=6_2_eco))
 $(eval $(call stage_rules,$(r2_top_dir),6_3_eco,6_2_eco,flow/r2_top_eco.tcl,flow/eco_top.tcl,$(r2_top_env) ECO_IN=6_2_eco ECO_OUT=6_3_eco))
-$(eval $(call final_rules,$(r2_top_dir),6_3_eco,$(r2_top_env),$(r2_top_channel_gds)))
+# nets that the extraction reads open, routed again
+$(eval $(call stage_rules,$(r2_top_dir),6_4_open,6_3_eco,flow/open_nets_route.tcl,flow/open_nets.py flow/groups.tcl,$(r2_top_env) ECO_IN=6_3_eco ECO_OUT=6_4_open))
+$(eval $(call final_rules,$(r2_top_dir),6_4_open,$(r2_top_env),$(r2_top_channel_gds)))
 
 .PHONY: das_top_r2-synth das_top_r2-floorplan das_top_r2-place das_top_r2-cts das_top_r2-route das_top_r2-final
 das_top_r2-synth: $(r2_top_dir)/1_synth.v
