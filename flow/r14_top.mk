@@ -45,7 +45,11 @@ $(eval $(call stage_rules,$(r14_top_dir),6_2_eco,6_route,flow/eco_top.tcl,flow/g
 $(eval $(call stage_rules,$(r14_top_dir),6_3_eco,6_2_eco,flow/eco_top.tcl,,$(r14_top_env) ECO_IN=6_2_eco ECO_OUT=6_3_eco))
 # nets that the extraction reads open, routed again
 $(eval $(call stage_rules,$(r14_top_dir),6_4_open,6_3_eco,flow/open_nets_route.tcl,flow/open_nets.py flow/groups.tcl,$(r14_top_env) ECO_IN=6_3_eco ECO_OUT=6_4_open))
-$(eval $(call final_rules,$(r14_top_dir),6_4_open,$(r14_top_env),$(r14_top_channel_gds)))
+
+# the last sign-off misses of T18, capacitance and shift-mode hold at an
+# output port, mended on the routed top
+$(eval $(call stage_rules,$(r14_top_dir),6_5_fix,6_4_open,flow/routed_fix_top.tcl,flow/open_nets.py flow/scale_spef.py constraints/das_top_shift.sdc,$(r14_top_env) SDC_FILE=constraints/das_top_shift.sdc ECO_IN=6_4_open ECO_OUT=6_5_fix))
+$(eval $(call final_rules,$(r14_top_dir),6_5_fix,$(r14_top_env),$(r14_top_channel_gds)))
 $(eval $(call view_rules,$(r14_top_dir),das_top,$(r14_top_env)))
 
 .PHONY: das_top_r14-sources das_top_r14-synth das_top_r14-place das_top_r14-cts das_top_r14-route das_top_r14-final das_top_r14-views

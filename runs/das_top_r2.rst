@@ -1,5 +1,5 @@
-Release 2.0 top from RTL (U1 and U2)
-====================================
+Release 2.0 top from RTL (U1 to U4)
+===================================
 
 U1 builds ``das_top_r2`` from ``r2/rtl`` by ``flow/r2_top.mk`` (``make das_top_r2-route R2_TOP_CHANNEL=<release 1.2's channel build>``), which runs release 1.0's top stage scripts with ``flow/das_top_r2_settings.tcl`` at four threads. The channel views are release 1.2's (``das_channel_spares``, the same outline and pins), because release 2.0's channel views are not built yet. The RTL is ``r2/`` at cb59897 with main merged at 7680a4e, which changed nothing under ``r2/``, so the NCO clock gates are not in it. U1 reached a routed database with no router violation and no antenna net by the flow's check (``6_route.odb``, 2,391 s). The ECO rounds, fill, GDS, sign-off and flat timing were not reached in this record.
 
@@ -340,3 +340,60 @@ The revision query reads the metal field only. The base-layer revision 4 is a co
 Not run on U2: flat timing of the four instances (``make flat-timing-das_top_r2``), the scan shift simulation (``make scan-check-das_top_r2``, with ``R2_TOP_CHANNEL_DB`` at the channel's final database) and the stricter antenna deck (``make antenna-strict-das_top_r2``), since none may run beside sign-off, which had not ended. The clock figures above rest on placement parasitics after the tree, and were not taken again on the extraction.
 
 The sign-off run of U2 was stopped before its bench, gate simulation, drc, power and ir checks had reported, since the setup miss at the channels' ``rst_core_n`` pins needs a new channel first. The top of commit edc019d was built the same way as run U3 (``make das_top_r2-final`` on G3's channel), to the final database, and was not signed off.
+
+U4: the top on G4's channel, signed off (T19, T20)
+--------------------------------------------------
+
+U4 builds the top from ``r2/rtl`` of commit 267b08d, with release 1.4's sample FIFO, on G4's channel views and layout, by ``make das_top_r2-final`` at four threads, with the shift-mode constraints that now time the paths between ``clk_smp`` and ``clk_core``. A first start on G4's views before their repair round was stopped in routing when the repair moved the views by about a picosecond, and U4 was built again from the floorplan. Synthesis gives 20,520 cells. The shift-mode stage put 8 delay cells at output ports and 276 ahead of the endpoints between the two clocks. Routing had no overflow and no violation. On the extraction scaled to the sign-off corners the routed database read -0.603 ns of setup, and the first ECO round ended at +0.109 ns. The channels' ``rst_core_n`` pins, which failed U2 by 2.382 ns, no longer appear among the worst paths. Spare coverage is 180.8 um with 74 groups: spare cells moved by at most 53 um from their places at the spare stage.
+
+T19, ``signoff run signoff/das_top_r2.toml --record`` on U4, failed only its parasitics check:
+
+.. code-block:: text
+
+   fail slow_1p08V_125C: 1 of 33572 loaded nets have no or partial parasitics (unrouted or open?): spare_g20_low_0
+   SIGNOFF FAIL das_top_r2 (not signed off): 29 passed; failed: parasitics; not applicable: frozen, rebuilt, faults, record
+
+``spare_g20_low_0`` ties the data, scan and clock inputs of group g20's two flip-flops. Its resistor network comes in two pieces: the driver and both ``CLK`` pins in one, the six data and scan inputs in the other. The wiring is whole (the router and lvs pass), but the branch from the driver drops onto the pins' own branch through a via that the extraction does not take as a junction. The flow's SPEF shows the same from detailed routing on, G2 and U2 had one such net each, and the net routed again at the same rule came out the same. Routed with a non-default rule of 0.3 um width and 0.42 um spacing it extracts whole. The top flows now end with a stage that lists the open nets of the last SPEF (``flow/open_nets.py``) and routes them again at that rule (``flow/open_nets_route.tcl``, stage ``6_4_open``).
+
+T20, the same sign-off on U4 after that stage: SIGNOFF PASS, 30 checks, and ``runs/signoff.csv`` holds its ``das_top_r2`` row. The stage was later given a second step for H2's net (``runs/das_top_r14.rst``), and run again on U4 it gave the same final database byte for byte.
+
+.. list-table:: Release 2.0's top (T20) against release 1.3's (T17, R7)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - setup, ``func``, slow / fast (ns)
+     - +0.143 / not listed
+     - +0.109 / +2.815
+   * - hold, ``func``, slow / fast (ns)
+     - not listed / +0.085
+     - +0.171 / +0.052
+   * - setup and hold, ``shift``, slow corner (ns)
+     - 
+     - +14.603, +0.171
+   * - placed cells at this level, all levels
+     - 
+     - 35,269, 93,806
+   * - ``power_mw`` over the whole workload, of it clock
+     - 105.59 (R7)
+     - 72.71, 7.35 (goal at most 92.0)
+   * - static drop, whole workload
+     - 0.171%
+     - 0.111%
+   * - mutants, all / control
+     - 
+     - 93.3% / 95.0%
+
+F10, ``make flat-timing-das_top_r2`` on T20's and S16's extractions: PASS in both modes at both corners. Every path meets by +0.109 ns of setup (func, slow) and +0.052 ns of hold (fast), and between ``clk_smp`` and ``clk_core`` in shift:
+
+.. code-block:: text
+
+   shift slow: clk_smp to clk_core hold 0.635 ns at g_nco[3].u_nco.in_data[3]_reg/D
+   shift slow: clk_core to clk_smp hold 2.343 ns at u_fifo.u_sync_overflow_acknowledge.stage_reg/D
+   shift fast: clk_smp to clk_core hold 0.280 ns at g_nco[3].u_nco.in_data[3]_reg/D
+   shift fast: clk_core to clk_smp hold 0.888 ns at u_fifo.u_sync_overflow_acknowledge.stage_reg/D
+
+The scan shift check (50 chains), the revision query (metal revision 0), the spare coverage and the four-state reset check of ``r2/rtl`` pass on U4's final database. The stricter antenna deck reads eight gate shapes over 200, at most 215.8, all below 220: the channel's two nets of G4 in ``u_ch0`` and two of the top's own near ``u_code``'s inputs (209.6 and 202.1), a 'tool:' row in ``signoff/pending``.
+
+Power in steady operation (W10, W11) was measured on U4's database before its open-net stage, which rerouted the one spare tie net: W10, the power check alone over W3, and W11 over W5 with every channel at W8's 22.63 mW and the static drop. ``runs/power_compare_r20.rst`` (written by ``scripts/power_compare.py`` from those windows, W8, W9 and T20) gives, like for like: top's own 18.32 mW against the target of 22.0, whole design 126.45 mW against 142, channel 27.03 mW against 30.0, and on the check's figure 17.20 and 107.72 mW, drop 0.111% at the top.
