@@ -264,7 +264,7 @@ Three faults of release 1.3 were found after its release, each by a case worked 
      - serious
      - In shift and capture ``clk_core`` and ``clk_smp`` both come from the tester at 25 MHz, pulsed from one tester edge, and every register is a scan flip-flop. The shift-mode constraints copied the functional false paths for hold between the two clocks, whose reason holds only for asynchronous clocks. The ``clk_core`` tree carries the channels' insertion delay and the ``clk_smp`` tree does not, so ``u_fifo.sample_word`` can take a new ``u_fifo.g_word[*].word`` through the read multiplexer, and the pointer synchronizers a new pointer, at the same capture edge. No sign-off figure covered these hold paths.
      - The shift-mode constraints time the paths between the two clocks as on one clock, with no exception, and the top flow's shift-mode stage puts delay cells ahead of every such endpoint below 0.2 ns of hold.
-     - the shift-mode hold of release 1.4's top at both corners, in its sign-off run
+     - shift-mode timing of release 1.4's top in its sign-off (T18) and flat timing (F9): hold from ``clk_smp`` to ``clk_core`` +0.615 ns at the slow corner and +0.136 ns at the fast, and from ``clk_core`` to ``clk_smp`` +2.091 and +0.837 ns
 
 Release 2.0
 -----------
@@ -289,17 +289,17 @@ Release 2.0 recovers power in a new implementation of both levels from RTL, with
      - serious
      - Clocking the top's registers at their own latency, about 1 ns ahead of the channel-port registers, breaks one-cycle paths between them. The flat design's worst setup endpoint, the merge's entry gate enabled from ``in_lag_valid`` (+0.197 ns, F3), goes to about -0.8 ns. The ``cfg_`` registers loaded every cycle from ``SCALE`` and ``CONTROL`` (84 bits), the NCO outputs into the sample registers (72 bits) and the merge into ``lag_ready`` miss hold by about the offset.
      - Every top register stays matched to the channels as in release 1.3. The matching delay is built once, on the trunk of the top's own subtree after the branch to the channel pins, instead of in each leaf branch.
-     - Not yet: flat timing in every mode and corner and the skew at port registers of the release 2.0 top, and its clock tree's buffer count and power against release 1.3's.
+     - Covered: flat timing of the four instances of release 2.0's top in both modes at the slow and fast corners passes (F10, on T20 and S16), with the skew at the port registers in its report, and the top signs off (T20). The clock tree's count is 492 free-running buffers in U2 against 693; its power was not split out.
    * - R2-3
      - serious
      - The like-for-like measure replaced each memory's part by its Liberty energy but left ``u_code`` at the power check's 0.254 mW, while its 4 × 512 reads of 68.9 pJ a trace period cost 1.38 mW. The top's own baseline is then 29.3 mW and the design's 173.7 mW, and the clock tree is 56% of the top's own 28.2 mW in steady operation, not 59%.
      - The baselines are restated (channel 36.1 mW, top 29.3 mW, design 173.7 mW) and the targets set from them: channel at most 30.0 mW, top at most 22.0 mW, design at most 142 mW.
-     - Not yet: the power report of release 2.0 on both measures, beside release 1.3's.
+     - Covered: ``runs/power_compare_r20.rst`` (W8 to W11, T20): channel 27.03 mW, top's own 18.32 mW, whole design 126.45 mW like for like, each within its target; release 1.3's figures stand from L1.
    * - R2-4
      - minor
      - The NCO's coefficient and product registers load in two consecutive cycles a sample, cosine then sine. A gate opened by the pop strobe alone never loads the sine coefficient or product, so every derotated sample changes.
      - Each register stage is gated by its own valid.
-     - Not yet: the locked bench's ``workload`` and ``reflector`` runs on the gated top, and the cycle-by-cycle comparison of every port of the top and of each channel instance with release 1.3.
+     - Covered: the locked bench's twelve runs pass on the gated top's RTL and netlists (T20), and the port comparison with release 1.3 (V1) and with release 1.4 (CI) finds every port equal but for the expected differences.
    * - R2-5
      - minor
      - A ``make signoff`` that built only release 2.0 would no longer rebuild the ECO levels of releases 1.1 to 1.3, on which the requirements and the earlier releases rely.

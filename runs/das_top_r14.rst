@@ -39,3 +39,14 @@ H2
 --
 
 H2 holds the spare cells locked in every detailed placement after the placement stage, and aims the spare stage at 155 um (a 45 um margin), since placement's own legalization still moves them. It placed 90 groups (1,620 cells) at 153.8 um before legalization, and after the tree they stood exactly where placement had left them, covering 157.3 um.
+
+The shift-mode stage put 4 delay cells at output ports and 276 ahead of the endpoints between ``clk_smp`` and ``clk_core``. Routing had no overflow and no violation. The routed database read -1.164 ns of setup on the scaled extraction, and the two ECO rounds ended at +0.130 ns, with the same -0.242 ns of hold at the fast corner that a session with both corners loaded reads on ``clk_axi``. The ECO's SPEF held one open net, ``spare_g74_low_0``, which stayed open when routed again at the wider rule that mended U4's (``runs/das_top_r2.rst``). The open-net stage then moves the data and scan inputs of the group's two flip-flops to the group's high tie, whose two reset pins leave room, and routes both nets again: no net of the new extraction is open. A spare flip-flop's clock stays tied low, so the value at its data inputs changes no use of the spare.
+
+The first sign-off on H2, stopped after its bench, failed two checks:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst beat_data[25]_reg/Q 309.1 fF (at most 300), fanout14470/X 302.5 fF (at most 300)
+   fail output_hold/shift/fast_1p32V_m40C: -0.010883 ns (at least 0), u_fifo.g_word[7].word[27]_reg/Q to scan_out[32]; 1 of 155 endpoints miss
+
+Repair on the scaled extraction found the two nets and changed nothing, and the flow's session with both corners loaded reads ``scan_out[32]`` met. Stage ``6_5_fix`` (``flow/routed_fix_top.tcl``) therefore mends the cells that the sign-off named: ``beat_data[25]_reg`` becomes ``sg13g2_sdfrbpq_2`` and ``fanout14470`` ``sg13g2_buf_2``, and a delay cell goes ahead of ``scan_out[32]``'s output buffer. One cell was added, 38 nets were routed again with no violation, and no net of the new extraction is open. On the final database the spare coverage is 177.4 um (90 groups, 1,620 cells, none beyond 200 um), and the revision query (metal revision 0) and the scan shift check (50 chains) pass.
