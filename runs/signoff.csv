@@ -80,6 +80,34 @@ das_top_metal,setup_slack_ns,0.14297
 das_top_metal,synth_cells,20479
 das_top_metal,timed_endpoints,28589
 das_top_metal,wire_length_um,2.6464e+06
+das_top_r14,bench_trace_rate_hz,9765.62
+das_top_r14,cell_area_um2,680935
+das_top_r14,core_area_um2,6.60601e+06
+das_top_r14,die_area_um2,6.63196e+06
+das_top_r14,excepted_endpoints,2716
+das_top_r14,exceptions,10
+das_top_r14,hold_slack_ns,0.06457
+das_top_r14,max_delays_ns,48.695
+das_top_r14,period_ns,8.695
+das_top_r14,power_mw,105.753
+das_top_r14,setup_slack_ns,0.130001
+das_top_r14,synth_cells,20528
+das_top_r14,timed_endpoints,28601
+das_top_r14,wire_length_um,2.62142e+06
+das_top_r2,bench_trace_rate_hz,9765.62
+das_top_r2,cell_area_um2,640746
+das_top_r2,core_area_um2,6.60601e+06
+das_top_r2,die_area_um2,6.63196e+06
+das_top_r2,excepted_endpoints,2742
+das_top_r2,exceptions,10
+das_top_r2,hold_slack_ns,0.052345
+das_top_r2,max_delays_ns,48.695
+das_top_r2,period_ns,8.695
+das_top_r2,power_mw,72.7145
+das_top_r2,setup_slack_ns,0.108546
+das_top_r2,synth_cells,20520
+das_top_r2,timed_endpoints,28647
+das_top_r2,wire_length_um,2.50348e+06
 das_top_spares,bench_trace_rate_hz,9765.62
 das_top_spares,cell_area_um2,668369
 das_top_spares,core_area_um2,6.60601e+06
