@@ -666,6 +666,25 @@ Release 1.4 is a new layout of the top on the release 1.2 channel. Every mask of
 * No drop is counted for a FIFO that is not full while the write side enters reset.
 * In shift and capture the paths between ``clk_smp`` and ``clk_core`` are timed for setup and hold with both clocks pulsed from one tester edge (section Test).
 
+.. list-table:: Sign-off figures of release 1.4's top
+   :header-rows: 1
+
+   * - Figure
+     - ``das_top``, release 1.4 (T18)
+     - Flat, four instances (F9)
+   * - worst setup slack, slow corner, ``func``
+     - +0.130 ns
+     - +0.154 ns, every path
+   * - worst hold slack, fast corner
+     - +0.065 ns
+     - +0.040 ns, every path
+   * - shift-mode hold, ``clk_smp`` to ``clk_core``, slow / fast
+     -
+     - +0.615 / +0.136 ns
+   * - ``power_mw`` over the whole workload, static drop at the top
+     - 105.75 mW, 0.115% (typical corner)
+     -
+
 ``make handoff`` builds release 1.4's views, with the top's views from ``build/das_top_r14`` and the channel's from ``build/das_channel_spares``, both spare lists (the top's from its spare coverage check) and the flat timing reports of the four instances. ``release.txt`` names the release.
 
 Release 2.0

@@ -667,3 +667,157 @@ One row a run that decided something. Each has a short record beside this table.
      - not run
      -
      - das_top_r2.rst
+   * - S15
+     - das_channel_spares
+     - release 1.0's channel RTL (C2: release 1.0's channel flow and release 1.2's spare stage, rebuilt from an empty folder)
+     - sign-off with ``--release``: SIGNOFF PASS, 31 checks, release 1.2's figures
+     - +0.067
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - die 1.212 mm2, 60.3%
+     - das_top_r14.rst
+   * - G4
+     - das_channel_r2
+     - 267b08d
+     - final database and views; flow with test_mode free, antennas to a 30% margin, repair round on the routed channel (+0.184 ns after it)
+     - +0.184
+     - 0
+     - +0.066
+     - 0
+     - 0 router violations
+     - die 1.212 mm2, 60.7%
+     - das_channel_r2.rst
+   * - S16
+     - das_channel_r2
+     - 267b08d
+     - sign-off of G4 with ``--record``: SIGNOFF PASS, 29 checks; rst_core_n setup arc 1.566 ns (7.595 in G3); stricter antenna deck four gate shapes over 200
+     - +0.184
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - die 1.212 mm2, 60.7%
+     - das_channel_r2.rst
+   * - W8, W9
+     - das_channel_r2
+     - 267b08d
+     - power check alone over W1 (with the static drop) and W2 on G4: 22.63 mW, drop 0.090%; 3.80 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_compare_r20.rst
+   * - U4
+     - das_top_r2
+     - 267b08d
+     - final database on G4's views; 276 shift-mode delay cells between clk_smp and clk_core; open-net stage reroutes spare_g20_low_0
+     - +0.109 (ECO's)
+     -
+     - -0.293 (ECO's, both corners in one session)
+     - 0
+     - 0 router violations
+     - die 6.632 mm2
+     - das_top_r2.rst
+   * - T19
+     - das_top_r2
+     - 267b08d
+     - sign-off of U4 before the open-net stage, ``--record``: SIGNOFF FAIL, parasitics (spare_g20_low_0 open), 29 checks passed
+     - +0.109
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 35,269 cells
+     - das_top_r2.rst
+   * - T20
+     - das_top_r2
+     - 267b08d
+     - sign-off of U4 with the open-net stage, ``--record``: SIGNOFF PASS, 30 checks; power_mw 72.71 (goal at most 92.0)
+     - +0.109
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 35,269 cells
+     - das_top_r2.rst
+   * - F10
+     - das_top_r2
+     - 267b08d
+     - flat timing of the four instances on T20 and S16, both modes, slow and fast: PASS; shift hold clk_smp to clk_core +0.635 / +0.280 ns
+     - +0.109
+     -
+     - +0.052
+     -
+     -
+     -
+     - das_top_r2.rst
+   * - W10, W11
+     - das_top_r2
+     - 267b08d
+     - power check alone over W3 and W5 (each channel at W8's figure, with the drop) on U4 before the open-net stage: top's own 17.20 mW, whole design 107.72 mW, drop 0.111%; like for like 18.32 and 126.45 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_compare_r20.rst
+   * - H1
+     - das_top_r14
+     - 6d512aa (release 1.3's RTL with eco/sample_reset.patch)
+     - final database; 277 shift-mode delay cells between clk_smp and clk_core; spare coverage 222.5 um, 61 cells beyond 200 um (missed), spare cells moved up to 183 um after the tree; sign-off stopped
+     - +0.104 (ECO's)
+     -
+     - -0.261 (ECO's, both corners in one session)
+     - 0
+     - 0 router violations
+     - die 6.632 mm2
+     - das_top_r14.rst
+   * - H2
+     - das_top_r14
+     - 6d512aa
+     - final database; spare cells locked after placement, coverage 177.4 um; open-net stage (spare_g74_low_0) and stage 6_5_fix (two drivers sized up, a delay cell at scan_out[32])
+     - +0.130
+     - 0
+     - +0.065
+     - 0
+     - 0 router violations
+     - 35,194 cells
+     - das_top_r14.rst
+   * - T21
+     - das_top_r14
+     - 6d512aa
+     - sign-off of H2 with ``--record``: SIGNOFF PASS, 30 checks; earlier runs on H2 failed capacitance and scan_out[32] hold (before 6_5_fix) and the record bar (before T21)
+     - +0.130
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 35,194 cells
+     - das_top_r14.rst
+   * - T18
+     - das_top_r14
+     - 6d512aa
+     - sign-off of H2 with ``--release``: SIGNOFF PASS, 31 checks; power_mw 105.75, drop 0.115%
+     - +0.130
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 35,194 cells
+     - das_top_r14.rst
+   * - F9
+     - das_top_r14
+     - 6d512aa
+     - flat timing of the four instances on the top's and S15's extractions, both modes, slow and fast: PASS; shift hold clk_smp to clk_core +0.615 / +0.136 ns
+     - +0.154
+     -
+     - +0.040
+     -
+     -
+     -
+     - das_top_r14.rst

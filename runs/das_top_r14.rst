@@ -50,3 +50,51 @@ The first sign-off on H2, stopped after its bench, failed two checks:
    fail output_hold/shift/fast_1p32V_m40C: -0.010883 ns (at least 0), u_fifo.g_word[7].word[27]_reg/Q to scan_out[32]; 1 of 155 endpoints miss
 
 Repair on the scaled extraction found the two nets and changed nothing, and the flow's session with both corners loaded reads ``scan_out[32]`` met. Stage ``6_5_fix`` (``flow/routed_fix_top.tcl``) therefore mends the cells that the sign-off named: ``beat_data[25]_reg`` becomes ``sg13g2_sdfrbpq_2`` and ``fanout14470`` ``sg13g2_buf_2``, and a delay cell goes ahead of ``scan_out[32]``'s output buffer. One cell was added, 38 nets were routed again with no violation, and no net of the new extraction is open. On the final database the spare coverage is 177.4 um (90 groups, 1,620 cells, none beyond 200 um), and the revision query (metal revision 0) and the scan shift check (50 chains) pass.
+
+Sign-off and flat timing
+------------------------
+
+An earlier ``--release`` run on H2 after ``6_5_fix`` passed every check but the record bar, since ``runs/signoff.csv`` had no row for ``das_top_r14``. T21, ``signoff run signoff/das_top_r14.toml --record``, then gave SIGNOFF PASS with 30 checks and wrote that row, and T18, the same with ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS das_top_r14: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table:: Release 1.4's top (T18) against release 1.3's (T17)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup, ``func``, slow / fast (ns)
+     - +0.143 / not listed
+     - +0.130 / +2.684
+   * - hold, ``func``, slow / fast (ns)
+     - not listed / +0.085
+     - +0.204 / +0.065
+   * - setup, ``shift``, slow (ns)
+     - +12.994
+     - +13.070
+   * - synthesized cells, placed cells at this level
+     - 20,479, release 1.2's cells
+     - 20,528, 35,194
+   * - spare groups, coverage
+     - 71 groups, 221.2 um
+     - 90 groups, 177.4 um
+   * - ``power_mw`` over the whole workload, static drop
+     - 105.59, 0.171%
+     - 105.75, 0.115%
+   * - mutants, all / control
+     - 93.3% / 95.0%
+     - 93.3% / 95.0%, survivors 5, 6 and 111
+
+F9, ``make flat-timing-das_top_r14`` on T18's and S15's extractions, passes in both modes at both corners (every path +0.154 / +0.040 ns in ``func``), and gives the shift-mode timing between the two clocks:
+
+.. code-block:: text
+
+   shift slow: clk_smp to clk_core hold 0.615 ns at scan_out[33]
+   shift slow: clk_core to clk_smp hold 2.091 ns at u_fifo.u_sync_read_pointer.stage[1]_reg/D
+   shift fast: clk_smp to clk_core hold 0.136 ns at scan_out[33]
+   shift fast: clk_core to clk_smp hold 0.837 ns at u_fifo.u_sync_read_pointer.stage[1]_reg/D
+
+The stricter antenna deck reads four gates over 200 on H2's layout (209.1, 207.5 and 201.9 near ``u_code``'s inputs, 200.5 in the top's logic), all below 220, a 'tool:' row in ``signoff/pending``. ``make handoff`` built release 1.4's views from H2, S15 and T18 (41 files in the manifest).
