@@ -17,6 +17,7 @@ include flow/power.mk
 include flow/r2.mk
 include flow/r2_top.mk
 include flow/r14_top.mk
+include flow/r15_top.mk
 
 .PHONY: all cases model-test cases-check function early ci signoff handoff
 
@@ -35,18 +36,18 @@ cases-check:
 	$(PYTHON) model/generate_cases.py --out build/ci/cases --twiddle-width $(TWIDDLE_WIDTH) > /dev/null
 	for name in workload saturate reflector; do diff -r -q tests/cases/$$name build/ci/cases/$$name || exit 1; done
 
-# function checks of signoff at both levels of release 1.4, whose channel rtl
+# function checks of signoff at both levels of release 1.5, whose channel rtl
 # is release 1.0's; coverage joined them at RTL freeze
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 12
-function: das_top_r14-sources
+function: das_top_r15-sources
 	$(SIGNOFF) run signoff/das_channel.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/das_channel-function
-	$(SIGNOFF) run signoff/das_top_r14.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/das_top_r14-function
+	$(SIGNOFF) run signoff/das_top_r15.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/das_top_r15-function
 
 # constraints and taps before routing, at both levels
-early: das_channel-place das_top_r14-synth
+early: das_channel-place das_top_r15-synth
 	$(SIGNOFF) run signoff/das_channel.toml --early build/das_channel/4_place.odb -j $(SIGNOFF_CORES) --out build/ci/das_channel-early
-	$(SIGNOFF) run signoff/das_top_r14.toml --early build/das_top_r14/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/das_top_r14-early
+	$(SIGNOFF) run signoff/das_top_r15.toml --early build/das_top_r15/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/das_top_r15-early
 
 # release 1.1's bench on the patched rtl, with the configuration's lock and
 # design checks
@@ -84,24 +85,24 @@ r2-id-bad:
 	  echo "the r2 bench did not build without DAS_ID_VALUE, as it must"; \
 	else echo "the r2 bench built without DAS_ID_VALUE"; exit 1; fi
 
-# release 2.0 against release 1.4 at every port of the top and of its four
-# channels, in every core cycle of the r2 bench's twelve runs. release 1.4's
+# release 2.0 against release 1.5 at every port of the top and of its four
+# channels, in every core cycle of the r2 bench's twelve runs. release 1.5's
 # rtl is its top's patched copy of rtl/, and a monitor bound into the bench
 # records both builds. the ID read differs by design, and release 2.0's value
 # comes from its design file
 R2_TESTS := workload backpressure slow_sink toggle_ready saturate reset_smp reset_core reset_axi registers reflector overflow overflow_reset
-R14_ID := 32'h4441_5350
+R15_ID := 32'h4441_5360
 r2_id = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/das_top_r2.json"))["bench"]["defines"]["DAS_ID_VALUE"])')
 port_dir := build/ci/port_compare
-port_compare = $(PYTHON) scripts/compare_ports.py --old $(port_dir)/r14 --new $(port_dir)/r2 --old-id "$(R14_ID)" --new-id "$(r2_id)"
+port_compare = $(PYTHON) scripts/compare_ports.py --old $(port_dir)/r15 --new $(port_dir)/r2 --old-id "$(R15_ID)" --new-id "$(r2_id)"
 .PHONY: port-records port-compare port-compare-bad
-port-records: das_top_r14-sources
+port-records: das_top_r15-sources
 	@rm -rf $(port_dir); mkdir -p $(port_dir)
-	$(PYTHON) scripts/port_monitor.py --rtl $(r14_top_dir)/src/rtl --rtl r2/rtl --out $(port_dir)/das_port_record.sv
-	@scripts/port_runs.sh $(port_dir)/r14 $(r14_top_dir)/src/rtl "$(R14_ID)" $(port_dir)/das_port_record.sv $(R2_TESTS) > $(port_dir)/r14.log 2>&1 & old_run=$$!; \
+	$(PYTHON) scripts/port_monitor.py --rtl $(r15_top_dir)/src/rtl --rtl r2/rtl --out $(port_dir)/das_port_record.sv
+	@scripts/port_runs.sh $(port_dir)/r15 $(r15_top_dir)/src/rtl "$(R15_ID)" $(port_dir)/das_port_record.sv $(R2_TESTS) > $(port_dir)/r15.log 2>&1 & old_run=$$!; \
 	scripts/port_runs.sh $(port_dir)/r2 r2/rtl "$(r2_id)" $(port_dir)/das_port_record.sv $(R2_TESTS) > $(port_dir)/r2.log 2>&1; new_status=$$?; \
 	wait $$old_run; old_status=$$?; \
-	echo "release 1.4:"; cat $(port_dir)/r14.log; echo "release 2.0:"; cat $(port_dir)/r2.log; \
+	echo "release 1.5:"; cat $(port_dir)/r15.log; echo "release 2.0:"; cat $(port_dir)/r2.log; \
 	[ $$old_status -eq 0 ] && [ $$new_status -eq 0 ]
 
 port-compare: port-records
@@ -110,7 +111,7 @@ port-compare: port-records
 # a channel output one cycle late must be reported with its port and cycle
 port-compare-bad: port-records
 	@$(port_compare) --delay-port dut.u_ch2.lag_last workload > $(port_dir)/bad.log 2>&1; status=$$?; cat $(port_dir)/bad.log; \
-	if [ $$status -ne 0 ] && grep -q "^DIFF workload dut.u_ch2.lag_last cycle [0-9]*: release 1.4 1, release 2.0 0" $(port_dir)/bad.log \
+	if [ $$status -ne 0 ] && grep -q "^DIFF workload dut.u_ch2.lag_last cycle [0-9]*: release 1.5 1, release 2.0 0" $(port_dir)/bad.log \
 	  && [ "$$(grep -c "^DIFF" $(port_dir)/bad.log)" = "$$(grep -c "^DIFF workload dut.u_ch2.lag_last[ :]" $(port_dir)/bad.log)" ]; then \
 	  echo "the port comparison reported the late lag_last, as it must"; \
 	else echo "the port comparison did not report the late lag_last alone"; exit 1; fi
@@ -153,13 +154,13 @@ survivor-check:
 	scripts/channel_edits.sh survivors build/ci/survivor_edits
 
 # the sample FIFO with rst_smp_n asserted alone between clock edges, on r2/rtl
-# and on release 1.4's copy of rtl/ with its four patches
+# and on release 1.5's copy of rtl/ with its five patches
 sample_reset_dir := build/ci/sample_reset
 
 .PHONY: sample-reset-check sample-reset-check-bad
-sample-reset-check: das_top_r14-sources
+sample-reset-check: das_top_r15-sources
 	scripts/sample_reset_test.sh $(sample_reset_dir)/r2 r2/rtl
-	scripts/sample_reset_test.sh $(sample_reset_dir)/r14 $(r14_top_dir)/src/rtl
+	scripts/sample_reset_test.sh $(sample_reset_dir)/r15 $(r15_top_dir)/src/rtl
 
 # release 1.3's FIFO must fail on the read side and on the drop alone, and a
 # copy of r2/rtl whose read side ignores the sample reset must fail the
@@ -184,6 +185,31 @@ sample-reset-check-bad: das_top_metal-sources
 	  && [ "$$own_kinds" = "scoreboard," ]; then \
 	  echo "release 1.3's FIFO failed on the read side and on the drop, and a read side without the sample reset failed the scoreboard, as they must"; \
 	else echo "the sample reset test did not fail release 1.3's FIFO and the read side without the sample reset as expected"; exit 1; fi
+
+# das_top with rst_axi_n alone in a write's access strobe cycle and rst_core_n
+# alone in a read of a core register, on r2/rtl and on release 1.5's copy of
+# rtl/ with its five patches
+bus_reset_dir := build/ci/bus_reset
+R14_ID := 32'h4441_5350
+
+.PHONY: bus-reset-check bus-reset-check-bad
+bus-reset-check: das_top_r15-sources
+	scripts/bus_reset_test.sh $(bus_reset_dir)/r2 r2/rtl "$(r2_id)"
+	scripts/bus_reset_test.sh $(bus_reset_dir)/r15 $(r15_top_dir)/src/rtl "$(R15_ID)"
+
+# release 1.4 must fail on the slave's access strobe under rst_axi_n and on the
+# core registers under rst_core_n, with no other kind of error
+bus_reset_bad_log := $(bus_reset_dir)/bad.log
+bus-reset-check-bad: das_top_r14-sources
+	@scripts/bus_reset_test.sh $(bus_reset_dir)/r14 $(r14_top_dir)/src/rtl "$(R14_ID)" > $(bus_reset_bad_log) 2>&1; status=$$?; \
+	cat $(bus_reset_bad_log); \
+	kinds=$$(grep "^ERRORS" $(bus_reset_dir)/r14/vvp.log | sed 's/^ERRORS [0-9]* of kind //' | LC_ALL=C sort | tr '\n' ','); \
+	if [ $$status -ne 0 ] && grep -q "^ERROR rst_axi_n alone, .*: u_axi.access changed at .* with u_regs.rst_n 1$$" $(bus_reset_bad_log) \
+	  && grep -q "^ERROR rst_core_n alone, .*: u_segment.sample_index changed at .* with u_axi.rst_n 1$$" $(bus_reset_bad_log) \
+	  && grep -q "^ERROR rst_core_n alone, .*: u_counters.traces changed at .* with u_axi.rst_n 1$$" $(bus_reset_bad_log) \
+	  && [ "$$kinds" = "u_axi.access,u_counters.drops,u_counters.status,u_counters.traces,u_regs.read_data,u_segment.sample_index," ]; then \
+	  echo "release 1.4 failed on the access strobe under rst_axi_n and on the core registers under rst_core_n, as it must"; \
+	else echo "the bus reset test did not fail release 1.4 on the access strobe and the core registers alone"; exit 1; fi
 
 # the bench's sample streams at the channel ports, taken by a monitor compiled
 # beside the locked bench, for the schedule model
@@ -219,13 +245,13 @@ two-stage-model-fused-first-bad:
 
 
 # the test command of continuous integration
-CI_STEPS := model-test cases-check two-stage-model two-stage-model-bad two-stage-model-fused-first-bad function r2-function r2-id-bad port-compare port-compare-bad channel-check channel-check-bad sample-reset-check sample-reset-check-bad assertion-check survivor-check xcheck-das_top_r14 xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
+CI_STEPS := model-test cases-check two-stage-model two-stage-model-bad two-stage-model-fused-first-bad function r2-function r2-id-bad port-compare port-compare-bad channel-check channel-check-bad sample-reset-check sample-reset-check-bad bus-reset-check bus-reset-check-bad assertion-check survivor-check xcheck-das_top_r15 xcheck-bad das_channel-place das_channel-check-floorplan floorplan-check-bad scan-check-das_channel scan-check-bad scan-check-unchained-bad handoff-compare-bad early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# the sign-off: every level of releases 1.4 and 2.0 rebuilt to GDS from the
+# the sign-off: every level of releases 1.5 and 2.0 rebuilt to GDS from the
 # committed files, with the signoff command whole at each level, the project's
-# own checks and release 1.4's hand-off views. release 1.4's channel is release
+# own checks and release 1.5's hand-off views. release 1.5's channel is release
 # 1.0's channel flow with release 1.2's spare groups as an eco on it, and its
 # top is laid out anew. release 2.0 builds alongside. a top's run waits for its
 # channel's, since its levels check reads the channel's verdict, and the flat
@@ -242,24 +268,24 @@ signoff_verdict = tail -n 1 $(SIGNOFF_OUT)-$(1).log; tail -n 1 $(SIGNOFF_OUT)-$(
 signoff_start = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)-$(1).log 2>&1
 # an own check whose miss stands in signoff/pending under its key is open
 pending_check = $(MAKE) $(1) || { grep -q "^$(2) " signoff/pending && open="$$open $(1)" || failed="$$failed $(1)"; }
-R14_CHANNEL_CHECKS := das_channel_spares-abstract-compare das_channel_spares-liberty-compare views-compare-bad \
+R15_CHANNEL_CHECKS := das_channel_spares-abstract-compare das_channel_spares-liberty-compare views-compare-bad \
   spare-coverage-das_channel spare-coverage-bad scan-check-das_channel-spares
-R14_TOP_CHECKS := scan-check-das_top_r14 xcheck-das_top_r14 spare-coverage-das_top_r14 revision-query-das_top_r14
+R15_TOP_CHECKS := scan-check-das_top_r15 xcheck-das_top_r15 spare-coverage-das_top_r15 revision-query-das_top_r15
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); failed=""; open=""; \
 	$(MAKE) signoff-r2 > $(SIGNOFF_OUT)-r2.log 2>&1 & r2_run=$$!; \
 	$(MAKE) das_channel-views || failed="$$failed das_channel-views"; \
 	$(MAKE) das_channel_spares-views || failed="$$failed das_channel_spares-views"; \
 	$(call signoff_start,das_channel_spares,$(SIGNOFF_CHANNEL_CORES)) & channel_run=$$!; \
-	$(MAKE) das_top_r14-final || failed="$$failed das_top_r14-final"; \
+	$(MAKE) das_top_r15-final || failed="$$failed das_top_r15-final"; \
 	wait $$channel_run; $(call signoff_verdict,das_channel_spares); \
-	$(call signoff_start,das_top_r14,$(SIGNOFF_TOP_CORES)) & top_run=$$!; \
-	for check in $(R14_CHANNEL_CHECKS) $(R14_TOP_CHECKS); do \
+	$(call signoff_start,das_top_r15,$(SIGNOFF_TOP_CORES)) & top_run=$$!; \
+	for check in $(R15_CHANNEL_CHECKS) $(R15_TOP_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	$(call pending_check,antenna-strict-das_top_r14,r14_top_antenna_stricter_deck); \
-	wait $$top_run; $(call signoff_verdict,das_top_r14); \
-	for check in flat-timing-das_top_r14 handoff; do \
+	$(call pending_check,antenna-strict-das_top_r15,r15_top_antenna_stricter_deck); \
+	wait $$top_run; $(call signoff_verdict,das_top_r15); \
+	for check in flat-timing-das_top_r15 handoff; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$r2_run || failed="$$failed signoff-r2"; tail -n 1 $(SIGNOFF_OUT)-r2.log; \
@@ -293,16 +319,16 @@ signoff-r2:
 # corner, netlist, SPEF by corner, SDC by mode, the flat timing reports of the
 # four instances, and a manifest with each file's size and SHA-256. the
 # project's SDC reads the signoff command's procedures, so each mode also
-# comes as the command's resolved constraints at each corner. release 1.4's
+# comes as the command's resolved constraints at each corner. release 1.5's
 # views are release 1.2's channel and the new top, with the list of every
 # spare cell at each level
 handoff_channel_dir := $(spares_channel_dir)
 handoff_channel_run := $(SIGNOFF_OUT)/das_channel_spares
-handoff_top_dir := $(r14_top_dir)
-handoff_top_run := $(SIGNOFF_OUT)/das_top_r14
-handoff_flat_dir := $(checks_dir)/flat_das_top_r14
+handoff_top_dir := $(r15_top_dir)
+handoff_top_run := $(SIGNOFF_OUT)/das_top_r15
+handoff_flat_dir := $(checks_dir)/flat_das_top_r15
 handoff_channel_spares := $(spares_channel_dir)/spares.txt
-handoff_top_spares := $(spares_checks_dir)/das_top_r14.txt
+handoff_top_spares := $(spares_checks_dir)/das_top_r15.txt
 handoff_spare_lists := $(handoff_channel_spares) $(handoff_top_spares)
 handoff_dir := build/handoff
 handoff_corners := slow typ fast
@@ -336,7 +362,7 @@ handoff: $(call level_views,$(handoff_channel_dir),das_channel) $(handoff_channe
 	done
 	cp $(handoff_channel_spares) $(handoff_dir)/das_channel/das_channel_spares.txt
 	cp $(handoff_top_spares) $(handoff_dir)/das_top/das_top_spares.txt
-	echo "release 1.4" > $(handoff_dir)/release.txt
+	echo "release 1.5" > $(handoff_dir)/release.txt
 	cd $(handoff_dir) && find . -type f ! -name manifest.txt | sort | while read -r file; do \
 	  printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$${file#./}"; \
 	done > manifest.txt

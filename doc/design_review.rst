@@ -266,6 +266,31 @@ Three faults of release 1.3 were found after its release, each by a case worked 
      - The shift-mode constraints time the paths between the two clocks as on one clock, with no exception, and the top flow's shift-mode stage puts delay cells ahead of every such endpoint below 0.2 ns of hold.
      - shift-mode timing of release 1.4's top in its sign-off (T18) and flat timing (F9): hold from ``clk_smp`` to ``clk_core`` +0.615 ns at the slow corner and +0.136 ns at the fast, and from ``clk_core`` to ``clk_smp`` +2.091 and +0.837 ns
 
+Release 1.5
+-----------
+
+Two places of release 1.4 kept the cause that R14-1 mended in the sample FIFO, each found by a case worked cycle by cycle and then shown in a four-state event-driven simulation of release 1.4's RTL. Release 1.5 mends both in a new layout of the top (Design specification, sections Resets and Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R15-1
+     - serious
+     - The slave has taken a write of ``SCALE`` of channel 0 and holds ``u_axi.access`` high, and ``u_regs`` takes the write at the next ``clk_axi`` edge. ``rst_axi_n`` falls alone 1.5 ns before that edge. The slave's synchronizer clears ``access`` at once, while ``u_regs`` runs on the copy that falls two ``clk_core`` edges later, so the write enables of the register's twenty bits fall inside their setup window, and ``SCALE``, ``FREQ`` or ``CONTROL`` can hold a value that was never written until the copy clears them. A channel whose segment starts in those cycles keeps that schedule for its trace, and an NCO that steps then steps by the mixed ``FREQ``.
+     - The slave takes the same copy as the register file, so its access strobe changes only at ``clk_axi`` edges. Its ready and valid outputs and ``s_axi_rdata`` are masked by the synchronizer, so they are 0 from the assertion as before. The write is made whole or not at all, and the registers then take their reset values.
+     - ``make bus-reset-check``, with ``make bus-reset-check-bad`` on release 1.4's RTL, both in CI
+   * - R15-2
+     - serious
+     - The slave waits for a read of ``SAMPLE_INDEX`` and loads ``s_axi_rdata`` at the next ``clk_axi`` edge. ``rst_core_n`` falls alone 1.5 ns before that edge. ``u_rst_core`` clears the sample index at once, and ``STATUS``, ``TRACES`` and ``DROPS`` with it, while the slave runs on the bus reset, so the read returns a mix of the old value and 0 that the register never held. Clearing the counters on an edge alone would not serve, since the trace merge, the skid buffer and the FIFO's read side that feed them would still change between edges.
+     - Every ``clk_core`` register of the top takes the core reset's synchronously asserted copy, as the channels already did inside, so the whole core domain is cleared at one edge. ``trc_valid`` and ``trc_last`` are masked by the synchronizer and still fall at once.
+     - ``make bus-reset-check``, with ``make bus-reset-check-bad``
+
 Release 2.0
 -----------
 

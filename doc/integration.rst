@@ -277,7 +277,7 @@ The limit is 0.5 ns for ``clk_core``, 0.52 ns for ``clk_axi`` and 0.75 ns for ``
 Resets
 ------
 
-The three resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain. The logic leaves reset at the second rising edge of its clock at which the pin is high. What each reset alone clears and keeps, and what the ports do meanwhile, is given in the Interface specification (section Clocks and resets).
+The three resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain, which is released at the second rising edge of its clock at which the pin is high. The sample FIFO's write side leaves reset with its synchronizers, and all other logic two ``clk_core`` edges later (Interface specification, section Clocks and resets). What each reset alone clears and keeps, and what the ports do meanwhile, is given in the Interface specification (section Clocks and resets).
 
 .. list-table::
    :header-rows: 1

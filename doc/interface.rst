@@ -32,7 +32,7 @@ Clocks and resets
 
 ``clk_axi`` rises on every second rising edge of ``clk_core``. The output ``axi_phase`` is a ``clk_core`` register output that is 1 in each core cycle that ends on a rising edge of ``clk_axi``. A bus master on ``clk_core`` therefore drives the AXI4-Lite inputs after a rising ``clk_core`` edge at which ``axi_phase`` goes to 1, and the slave samples them, and changes its outputs, on the next rising edge. Because ``axi_phase`` is registered, it is sampled by the bench at a rising edge with the value it had in the cycle before.
 
-Each reset is active low and asserted asynchronously. Each is released through a two-stage synchronizer in its own domain, so the logic leaves reset at the second rising edge of its clock at which the pin is high. Registers that drive a memory's enable, write, address or data pins, all logic that feeds them, and ``clk_axi`` registers that ``clk_core`` logic reads take a synchronous reset from two further flip-flops after the synchronizer. Their assertion therefore falls on a clock edge, and a memory access or a bus transfer is never cut short. In ``test_mode`` every synchronizer is bypassed.
+Each reset is active low and asserted asynchronously. Each passes a two-stage synchronizer in its own domain, which is released at the second rising edge of its clock at which the pin is high. The sample FIFO's write side is cleared from such synchronizers. Every other register, on ``clk_core`` and on ``clk_axi``, takes a synchronous reset from two further ``clk_core`` flip-flops after the synchronizer, so it is cleared on a clock edge and leaves reset two ``clk_core`` edges after the synchronizer. No register therefore changes between the edges at which another register samples it, and a memory access or a bus transfer is never cut short. The outputs that the table below names fall at the assertion, masked by the synchronizer. In release 1.4 and earlier only the registers that drive a memory's pins, the logic that feeds them, the ``clk_axi`` registers that ``clk_core`` logic reads and, in release 1.4, the FIFO's read side take the further flip-flops, and the rest is cleared straight from the synchronizer. In ``test_mode`` every synchronizer is bypassed.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -50,12 +50,12 @@ Each reset is active low and asserted asynchronously. Each is released through a
    * - ``rst_core_n``
      - sample FIFO (both sides), NCO phases, sample index, channels, code server, trace merge, counters and sticky flags
      - configuration registers, code memory contents, ``clk_axi`` and ``axi_phase`` keep running in phase
-     - ``trc_valid`` falls at once and a trace in progress is never completed; ``smp_valid`` is ignored; a code-window access waits
+     - ``trc_valid`` falls at once and a trace in progress is never completed; ``smp_valid`` is ignored; a code-window access waits; a read of ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` or ``DROPS`` that the slave takes at the assertion returns the value before the reset or 0 (release 1.5)
      - ``STATUS[12]`` and the whole report path on both clocks are cleared, so a report in flight is lost. No drop is counted while the write side is in reset.
    * - ``rst_axi_n``
      - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables; with ``CONTROL`` at 0 no channel starts a new trace, and with ``FREQ`` at 0 the NCOs stop turning until the registers are written again
      - sample path, channels, traces in progress (each keeps the schedules it started with), counters and sticky flags, code memory contents
-     - the AXI4-Lite ready and valid outputs are 0; ``clk_axi`` keeps running; a code-window access that the code server has not yet acknowledged ends as section Code-window accesses gives for each release; the first transfer after the release is taken at the fifth rising ``clk_axi`` edge at which the pin is high (the slave samples its valid at the fourth)
+     - the AXI4-Lite ready and valid outputs are 0; a write that the slave is carrying out at the assertion is made whole or not at all, and the registers then take their reset values (release 1.5); ``clk_axi`` keeps running; a code-window access that the code server has not yet acknowledged ends as section Code-window accesses gives for each release; the first transfer after the release is taken at the fifth rising ``clk_axi`` edge at which the pin is high (the slave samples its valid at the fourth)
      - ``IRQ_ENABLE[12]`` is cleared and ``irq`` falls. ``STATUS[12]`` and a report in flight are kept, and a drop during the reset is still reported.
 
 The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. Either reset alone leaves ``clk_axi`` running in phase.

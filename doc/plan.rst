@@ -250,9 +250,11 @@ Each level takes its memories' clock pins off the register tree and drives them 
 Resets
 ------
 
-The three resets, ``rst_core_n``, ``rst_axi_n`` and ``rst_smp_n``, are active low and asserted asynchronously. Each is released through a two-stage synchronizer in its own domain (``das_reset_sync``), and the logic leaves reset at the second rising edge of its clock at which the pin is high. The outcome of each reset alone, at the ports and in the registers, is given in the Interface specification, section Clocks and resets. No port accepts a transfer while the logic behind it is in reset.
+The three resets, ``rst_core_n``, ``rst_axi_n`` and ``rst_smp_n``, are active low and asserted asynchronously. Each passes a two-stage synchronizer in its own domain (``das_reset_sync``), which is released at the second rising edge of its clock at which the pin is high. The outcome of each reset alone, at the ports and in the registers, is given in the Interface specification, section Clocks and resets. No port accepts a transfer while the logic behind it is in reset.
 
-Asynchronous assertion alone could end a memory access inside its sampling window, or change a register between the edges at which logic outside its reset samples it. Two further flip-flops without an asynchronous clear (``das_reset_hold``) therefore follow each synchronizer and give a copy of the reset that is asserted on a clock edge. This copy resets the registers that drive the enable, write, address and data pins of a memory, all logic that feeds them, the ``clk_axi`` registers that ``clk_core`` logic reads, and the read side of the sample FIFO, whose ``sample_valid`` and ``sample_word`` feed the sample index, the NCOs and their clock gates, which the sample reset does not clear.
+Asynchronous assertion alone could end a memory access inside its sampling window, or change a register between the edges at which logic outside its reset samples it. Two further flip-flops without an asynchronous clear (``das_reset_hold``) therefore follow each synchronizer and give a copy of the reset that is asserted on a clock edge. The copies reset every register of the top and the channels except the sample FIFO's write side, its side of the overflow report, the synchronizers themselves and the clock divider. The logic on a copy leaves reset two ``clk_core`` edges after its synchronizer. The AXI4-Lite slave's ready and valid outputs and ``s_axi_rdata`` are masked by the bus reset's synchronizer, and ``trc_valid`` and ``trc_last`` by the core reset's, so that they fall at the assertion as the reset table gives.
+
+No register that the bus or the register file samples, and no register that feeds one, then changes between clock edges. A write that the slave carries out as ``rst_axi_n`` is asserted alone is taken by the register file whole at a ``clk_axi`` edge, or not at all, before the copy clears the registers. A read of ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` or ``DROPS`` that the slave takes as ``rst_core_n`` is asserted alone returns the value before the reset or the cleared value. Release 1.4 and earlier gave only the memories' pins, the logic that feeds them, the ``clk_axi`` registers that ``clk_core`` logic reads and, in release 1.4, the FIFO's read side the copy, so the slave's access strobe and the core registers that the bus reads could change between the edges of their samplers.
 
 ``rst_smp_n``
    Synchronized on ``clk_smp`` for the FIFO's write side and, through a synchronizer of its own and the further flip-flops, on ``clk_core`` for the read side. ``rst_core_n`` reaches the write side in the same way. While either pin is low, the write pointer and the read pointer's synchronizer are held clear and ``smp_valid`` is ignored, and from the second or third rising ``clk_core`` edge after the sample reset's assertion the read pointer and the write pointer's synchronizer are held clear too. The FIFO therefore comes out of any single reset empty with equal pointers. The rest of the design is unaffected.
@@ -262,10 +264,12 @@ Asynchronous assertion alone could end a memory access inside its sampling windo
    The two pointers of the write side clear through different buffers and read as full between their clears. A drop is therefore counted only while the write side's sample reset synchronizer is high, since both clears follow its fall.
 
 ``rst_core_n``
-   Synchronized on ``clk_core`` in the top and passed to the four channels, which take it as already synchronized. Each channel makes a synchronously asserted copy for its memories from its ``rst_core_n`` input, and the top makes one for ``u_code`` and the code server. A core reset alone leaves ``clk_axi``, the slave and the configuration registers running, and a code-window access waits until the core is out of reset.
+   Synchronized on ``clk_core`` in the top and passed to the four channels, which take it as already synchronized. Each channel makes a synchronously asserted copy for all its registers from its ``rst_core_n`` input, and the top's copy clears the top's ``clk_core`` logic, ``u_code``'s pins and the code server, so the whole core domain is cleared and released at the same edges. A core reset alone leaves ``clk_axi``, the slave and the configuration registers running, and a code-window access waits until the core is out of reset.
+
+   The write side clears its pointer at once from its own synchronizer of the pin, and the read side is cleared at the second ``clk_core`` edge after the assertion. The read side's pointer synchronizer passes a cleared or partly cleared pointer one edge after taking it, and ``sample_valid`` takes it one edge later still, so no word is popped provided that the cleared pointer reaches the pointer synchronizer no more than one core period before the core reset reaches the read side's further flip-flops. Both paths start at the pin, and the pointer's passes two synchronizer clears and a gate. The overflow request crosses to the core side in the same way.
 
 ``rst_axi_n``
-   Synchronized on ``clk_axi``. It clears the slave and the configuration registers. Those registers that ``clk_core`` logic reads (such as ``CONTROL``, ``SCALE``, ``FREQ`` and the code-window requests) take the synchronously asserted copy, so that ``clk_core`` logic sees them change only at a ``clk_axi`` edge, where the path is timed.
+   Synchronized on ``clk_axi``. The slave and the configuration registers both take the synchronously asserted copy, whose two flip-flops run on ``clk_core`` since ``clk_axi`` stops while both resets are low. The register file then sees the slave's access strobe change only at ``clk_axi`` edges, and ``clk_core`` logic sees ``CONTROL``, ``SCALE``, ``FREQ`` and the code-window requests change only at a ``clk_axi`` edge, where the path is timed.
 
 The clock divider and ``axi_phase`` are cleared only while ``rst_core_n`` and ``rst_axi_n`` are both low, and leave that state through a ``clk_core`` synchronizer. A core reset alone therefore neither cuts a ``clk_axi`` pulse short nor stops the bus clock, and an access in the first bus cycle after it is served.
 
@@ -1033,6 +1037,29 @@ A new layout takes a new base-layer revision, so ``ID`` reads 0x4441_5350 (base-
 In the top flow's shift-mode stage, every endpoint between ``clk_smp`` and ``clk_core`` below 0.2 ns of shift-mode hold gets a delay cell (``sg13g2_dlygate4sd3_1``) ahead of it, a round at a time. The ``clk_core`` tree carries the matching delay of the channels' insertion, and a ``clk_smp`` register's path to the read multiplexer and the pointer synchronizers is short, so in run H1 69 endpoints took 277 cells, four or five each. In functional mode those paths are bounded to a core period behind a synchronizer or a qualified FIFO word, and the cells cost nothing there.
 
 The top ECOs of releases 1.1 to 1.3 (``flow/eco.mk``, ``flow/spares_top.mk``, ``flow/metal_top.mk`` and their checks) stay in the repository, but ``make signoff`` and continuous integration no longer run them. ``make signoff`` at commit 20b9ebb rebuilds releases 1.0 to 1.3.
+
+Release 1.5
+-----------
+
+Release 1.5 mends a fault of release 1.4 (review table, section Release 1.5). A reset of one domain alone cleared registers whose outputs registers outside that reset sample: the slave's access strobe, which the register file samples, under ``rst_axi_n``, and ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` and ``DROPS``, which the slave's read data register samples, under ``rst_core_n``. Every register of the top but the FIFO's write side, the synchronizers and the clock divider now takes the synchronously asserted copies (section Resets), and the outputs that the reset table names are masked by the synchronizers. The mend moves most of the top's 4,905 flip-flops to another reset net and puts 39 AND gates ahead of the outputs, so the top is laid out anew, and the channel is release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - Flow
+     - Signoff configuration
+   * - channel
+     - release 1.2's
+     - release 1.0's channel flow, then release 1.2's spare stage (``flow/spares_channel.mk``)
+     - ``signoff/das_channel_spares.toml``
+   * - top
+     - release 1.4's, then ``eco/bus_reset.patch``, in ``build/das_top_r15/src``
+     - ``flow/r15_top.mk``: release 1.4's top flow and settings
+     - ``signoff/das_top_r15.toml``, release 1.4's
+
+``ID`` reads 0x4441_5360 (base-layer revision 6, metal revision 0). Release 1.4's top flow (``flow/r14_top.mk``) and its stage on the routed database (``flow/routed_fix_top.tcl``), which mends cells that T18 named, stay in the repository, and neither ``make signoff`` nor continuous integration runs them. ``make signoff`` at commit 2662e1f rebuilds release 1.4.
 
 Release 2.0 (in preparation)
 ----------------------------

@@ -75,7 +75,7 @@ def compare_run(name, old_path, new_path, old_id, new_id, delayed):
     failures = 0
     lines = []
     if old_end != new_end:
-        lines.append("DIFF %s: the run lasts %d core cycles on release 1.4 and %d on release 2.0" % (name, old_end, new_end))
+        lines.append("DIFF %s: the run lasts %d core cycles on release 1.5 and %d on release 2.0" % (name, old_end, new_end))
         failures += 1
     end = min(old_end, new_end)
     if set(old) != set(new):
@@ -98,7 +98,7 @@ def compare_run(name, old_path, new_path, old_id, new_id, delayed):
                          if stretch[0] <= last and stretch[1] >= first]
                 if not beats:
                     known += 1
-                    lines.append("KNOWN %s %s cycles %d to %d: release 1.4 %s, release 2.0 %s (status_saturated is specified "
+                    lines.append("KNOWN %s %s cycles %d to %d: release 1.5 %s, release 2.0 %s (status_saturated is specified "
                                  "only at lag_last, and no lag_last beat falls in these cycles)"
                                  % (name, port, first, last, old_value, new_value))
                     continue
@@ -109,12 +109,12 @@ def compare_run(name, old_path, new_path, old_id, new_id, delayed):
                 if not beats and any(low <= first and last <= high for low, high in test_mode):
                     test_mode_stretches += 1
                     if test_mode_stretches <= REPORTS_PER_PORT:
-                        lines.append("TEST MODE %s %s cycle %d: release 1.4 %s, release 2.0 %s (to cycle %d, test_mode 1, "
+                        lines.append("TEST MODE %s %s cycle %d: release 1.5 %s, release 2.0 %s (to cycle %d, test_mode 1, "
                                      "no lag_valid beat)" % (name, port, first, old_value, new_value, last))
                     continue
             failures += 1
             if reported < REPORTS_PER_PORT:
-                lines.append("DIFF %s %s cycle %d: release 1.4 %s, release 2.0 %s (to cycle %d)"
+                lines.append("DIFF %s %s cycle %d: release 1.5 %s, release 2.0 %s (to cycle %d)"
                              % (name, port, first, old_value, new_value, last))
             reported += 1
         if reported > REPORTS_PER_PORT:
@@ -132,7 +132,7 @@ def compare_run(name, old_path, new_path, old_id, new_id, delayed):
 
 def main():
     parser = argparse.ArgumentParser(description="compare the port records of two releases run by run")
-    parser.add_argument("--old", required=True, help="release 1.4's run folder")
+    parser.add_argument("--old", required=True, help="release 1.5's run folder")
     parser.add_argument("--new", required=True, help="release 2.0's run folder")
     parser.add_argument("--old-id", required=True)
     parser.add_argument("--new-id", required=True)
@@ -145,7 +145,7 @@ def main():
     if old_id == new_id:
         print("ID reads %s on both releases, so no difference is expected anywhere" % old_id)
     else:
-        print("expected difference: s_axi_rdata reading ID, %s on release 1.4 against %s on release 2.0; every other "
+        print("expected difference: s_axi_rdata reading ID, %s on release 1.5 against %s on release 2.0; every other "
               "port and value must be equal" % (old_id, new_id))
     total = 0
     for test in arguments.tests:
