@@ -249,11 +249,11 @@ CI_STEPS := model-test cases-check two-stage-model two-stage-model-bad two-stage
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# the sign-off: every level of releases 1.5 and 2.0 rebuilt to GDS from the
-# committed files, with the signoff command whole at each level, the project's
-# own checks and release 1.5's hand-off views. release 1.5's channel is release
-# 1.0's channel flow with release 1.2's spare groups as an eco on it, and its
-# top is laid out anew. release 2.0 builds alongside. a top's run waits for its
+# the sign-off: every level of release 1.5 rebuilt to GDS from the committed
+# files, with the signoff command whole at each level, the project's own checks
+# and release 1.5's hand-off views. release 1.5's channel is release 1.0's
+# channel flow with release 1.2's spare groups as an eco on it, and its top is
+# laid out anew. release 2.0 is make signoff-r2. a top's run waits for its
 # channel's, since its levels check reads the channel's verdict, and the flat
 # timing and hand-off wait for the top's run, whose extraction they read.
 # every step runs, and the target fails if any of them did, but for an own
@@ -273,7 +273,6 @@ R15_CHANNEL_CHECKS := das_channel_spares-abstract-compare das_channel_spares-lib
 R15_TOP_CHECKS := scan-check-das_top_r15 xcheck-das_top_r15 spare-coverage-das_top_r15 revision-query-das_top_r15
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); failed=""; open=""; \
-	$(MAKE) signoff-r2 > $(SIGNOFF_OUT)-r2.log 2>&1 & r2_run=$$!; \
 	$(MAKE) das_channel-views || failed="$$failed das_channel-views"; \
 	$(MAKE) das_channel_spares-views || failed="$$failed das_channel_spares-views"; \
 	$(call signoff_start,das_channel_spares,$(SIGNOFF_CHANNEL_CORES)) & channel_run=$$!; \
@@ -288,7 +287,6 @@ signoff:
 	for check in flat-timing-das_top_r15 handoff; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	wait $$r2_run || failed="$$failed signoff-r2"; tail -n 1 $(SIGNOFF_OUT)-r2.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level SIGNOFF PASS, own checks passed$${open:+, open as listed in signoff/pending:$$open}"
 

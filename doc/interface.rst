@@ -3,7 +3,7 @@ Interface specification
 
 The correlator has two levels. ``das_top`` takes the interleaved I/Q samples of four fibers, derotates each fiber by its own NCO, and feeds four copies of the channel partition ``das_channel``. Each channel correlates overlapping 1,024-sample segments against the code spectrum and returns a trace of 1,024 complex lags for every 512 samples. The top merges the four lag streams into one trace stream and holds the registers and the code-spectrum memory.
 
-This is the specification of release 1.4. Release 1.1 added a report of samples dropped at the full sample FIFO (``STATUS[12]`` and ``IRQ_ENABLE[12]``) to release 1.0, and release 1.2 added a revision field to ``ID`` (section Identification). Release 1.3 ends a code-window access whose request falls before it is acknowledged (section Code-window accesses) and reads metal revision 1 in ``ID``. Release 1.4 clears the sample FIFO's read side on a ``clk_core`` edge at a sample reset (section Clocks and resets) and has new base layers. The channel's function, every other register bit, every address and every port are unchanged. Where the releases differ, the row or sentence names the release it belongs to.
+This is the specification of release 1.5. Release 1.1 added a report of samples dropped at the full sample FIFO (``STATUS[12]`` and ``IRQ_ENABLE[12]``) to release 1.0, and release 1.2 added a revision field to ``ID`` (section Identification). Release 1.3 ends a code-window access whose request falls before it is acknowledged (section Code-window accesses) and reads metal revision 1 in ``ID``. Release 1.4 clears the sample FIFO's read side on a ``clk_core`` edge at a sample reset (section Clocks and resets) and has new base layers. Release 1.5 clears every other register of the top on a clock edge too, so that a reset of one domain alone never cuts a bus transfer, and again has new base layers. The channel's function, every other register bit, every address and every port are unchanged. Where the releases differ, the row or sentence names the release it belongs to.
 
 All arithmetic below is two's complement. ``>>>`` is an arithmetic shift right. ``sat16(v)`` clamps ``v`` to [-32768, 32767] and ``sat8(v)`` to [-128, 127]. Every rounding in this document is round half up, ``(v + 2^(n-1)) >>> n``.
 
@@ -528,7 +528,7 @@ Registers are 32 bits wide on ``clk_axi``. Byte strobes apply to every writable 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4441_5350 (1.3: 0x4441_5331; 1.2: 0x4441_5330; 1.0 and 1.1: 0x4441_5301)
+     - 0x4441_5360 (1.4: 0x4441_5350; 1.3: 0x4441_5331; 1.2: 0x4441_5330; 1.0 and 1.1: 0x4441_5301)
      - identification and revision, see section Identification
    * - 0x004
      - ``CONTROL``
@@ -618,8 +618,10 @@ Identification
      - 1.2
      - 1.3
      - 1.4
+     - 1.5
    * - [31:8]
      - "DAS" in ASCII
+     - 0x444153
      - 0x444153
      - 0x444153
      - 0x444153
@@ -630,14 +632,16 @@ Identification
      - 3
      - 3
      - 5
+     - 6
    * - [3:0]
      - metal revision, changed by a release that changes metal and vias only
      - 1
      - 0
      - 1
      - 0
+     - 0
 
-Releases 1.0 and 1.1 both read 0x4441_5301, so ``ID`` cannot tell them apart. Software can only probe ``IRQ_ENABLE[12]``, which reads back a written 1 in release 1.1 and 0 in release 1.0. Release 1.2 reads 0x4441_5330. Release 1.3 changes metal and vias only, so it keeps base-layer revision 3 and reads 0x4441_5331. Release 1.4 has new base layers and reads 0x4441_5350.
+Releases 1.0 and 1.1 both read 0x4441_5301, so ``ID`` cannot tell them apart. Software can only probe ``IRQ_ENABLE[12]``, which reads back a written 1 in release 1.1 and 0 in release 1.0. Release 1.2 reads 0x4441_5330. Release 1.3 changes metal and vias only, so it keeps base-layer revision 3 and reads 0x4441_5331. Release 1.4 has new base layers and reads 0x4441_5350, and release 1.5, with new base layers again, reads 0x4441_5360.
 
 Outcomes where requests meet
 ----------------------------

@@ -1056,10 +1056,10 @@ Release 1.5 mends a fault of release 1.4 (review table, section Release 1.5). A 
      - ``signoff/das_channel_spares.toml``
    * - top
      - release 1.4's, then ``eco/bus_reset.patch``, in ``build/das_top_r15/src``
-     - ``flow/r15_top.mk``: release 1.4's top flow and settings
+     - ``flow/r15_top.mk``: release 1.4's top flow and settings, with its stage on the routed database reading the cells and clock branches to mend from ``flow/das_top_r15_fix.tcl``
      - ``signoff/das_top_r15.toml``, release 1.4's
 
-``ID`` reads 0x4441_5360 (base-layer revision 6, metal revision 0). Release 1.4's top flow (``flow/r14_top.mk``) and its stage on the routed database (``flow/routed_fix_top.tcl``), which mends cells that T18 named, stay in the repository, and neither ``make signoff`` nor continuous integration runs them. ``make signoff`` at commit 2662e1f rebuilds release 1.4.
+``ID`` reads 0x4441_5360 (base-layer revision 6, metal revision 0). Release 1.4's top flow (``flow/r14_top.mk``) and the list of cells that T18 named (``flow/das_top_r14_fix.tcl``) stay in the repository, and neither ``make signoff`` nor continuous integration runs them. ``make signoff`` at commit 2662e1f rebuilds release 1.4.
 
 Release 2.0 (in preparation)
 ----------------------------

@@ -48,7 +48,7 @@ $(eval $(call stage_rules,$(r14_top_dir),6_4_open,6_3_eco,flow/open_nets_route.t
 
 # the last sign-off misses of T18, capacitance and shift-mode hold at an
 # output port, mended on the routed top
-$(eval $(call stage_rules,$(r14_top_dir),6_5_fix,6_4_open,flow/routed_fix_top.tcl,flow/open_nets.py flow/scale_spef.py constraints/das_top_shift.sdc,$(r14_top_env) SDC_FILE=constraints/das_top_shift.sdc ECO_IN=6_4_open ECO_OUT=6_5_fix))
+$(eval $(call stage_rules,$(r14_top_dir),6_5_fix,6_4_open,flow/routed_fix_top.tcl,flow/das_top_r14_fix.tcl flow/open_nets.py flow/scale_spef.py constraints/das_top_shift.sdc,$(r14_top_env) SDC_FILE=constraints/das_top_shift.sdc ECO_IN=6_4_open ECO_OUT=6_5_fix ROUTED_FIX=flow/das_top_r14_fix.tcl))
 $(eval $(call final_rules,$(r14_top_dir),6_5_fix,$(r14_top_env),$(r14_top_channel_gds)))
 $(eval $(call view_rules,$(r14_top_dir),das_top,$(r14_top_env)))
 

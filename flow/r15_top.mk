@@ -44,7 +44,11 @@ $(eval $(call stage_rules,$(r15_top_dir),6_2_eco,6_route,flow/eco_top.tcl,flow/g
 $(eval $(call stage_rules,$(r15_top_dir),6_3_eco,6_2_eco,flow/eco_top.tcl,,$(r15_top_env) ECO_IN=6_2_eco ECO_OUT=6_3_eco))
 # nets that the extraction reads open, routed again
 $(eval $(call stage_rules,$(r15_top_dir),6_4_open,6_3_eco,flow/open_nets_route.tcl,flow/open_nets.py flow/groups.tcl,$(r15_top_env) ECO_IN=6_3_eco ECO_OUT=6_4_open))
-$(eval $(call final_rules,$(r15_top_dir),6_4_open,$(r15_top_env),$(r15_top_channel_gds)))
+
+# the first sign-off's misses, capacitance, shift-mode hold at an output port
+# and the skid buffer's late clock branch, mended on the routed top
+$(eval $(call stage_rules,$(r15_top_dir),6_5_fix,6_4_open,flow/routed_fix_top.tcl,flow/das_top_r15_fix.tcl flow/open_nets.py flow/scale_spef.py constraints/das_top_shift.sdc,$(r15_top_env) SDC_FILE=constraints/das_top_shift.sdc ECO_IN=6_4_open ECO_OUT=6_5_fix ROUTED_FIX=flow/das_top_r15_fix.tcl))
+$(eval $(call final_rules,$(r15_top_dir),6_5_fix,$(r15_top_env),$(r15_top_channel_gds)))
 $(eval $(call view_rules,$(r15_top_dir),das_top,$(r15_top_env)))
 
 .PHONY: das_top_r15-sources das_top_r15-synth das_top_r15-place das_top_r15-cts das_top_r15-route das_top_r15-final das_top_r15-views
@@ -88,12 +92,13 @@ spare-coverage-das_top_r15:
 	@mkdir -p $(spares_checks_dir)
 	$(spare_coverage) --db $(r15_top_final) --list $(spares_checks_dir)/das_top_r15.txt
 
-# ID[3:0] on the ties of base revision 6, metal revision 0
+# ID[3:0] on the ties of base revision 6, metal revision 0. the slave's read
+# data register takes its name from the net ahead of the output mask
 R15_METAL_REVISION := 0
 revision-query-das_top_r15:
 	$(call r2_top_missing,$(r15_top_final))
 	@mkdir -p $(revision_query_dir)
-	REVISION_DB=$(r15_top_final) REVISION_VALUE=$(R15_METAL_REVISION) $(openroad_run) scripts/revision_query.tcl 2>&1 \
+	REVISION_DB=$(r15_top_final) REVISION_VALUE=$(R15_METAL_REVISION) REVISION_READ=rdata $(openroad_run) scripts/revision_query.tcl 2>&1 \
 	  | tee $(revision_query_dir)/query_das_top_r15.log; \
 	exit $${PIPESTATUS[0]}
 

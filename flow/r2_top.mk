@@ -100,12 +100,13 @@ spare-coverage-das_top_r2:
 	@mkdir -p $(spares_checks_dir)
 	$(spare_coverage) --db $(r2_top_final) --list $(spares_checks_dir)/das_top_r2.txt
 
-# ID[3:0] on the ties of base revision 4, metal revision 0
+# ID[3:0] on the ties of base revision 4, metal revision 0. the slave's read
+# data register takes its name from the net ahead of the output mask
 R2_METAL_REVISION := 0
 revision-query-das_top_r2:
 	$(call r2_top_missing,$(r2_top_final))
 	@mkdir -p $(revision_query_dir)
-	REVISION_DB=$(r2_top_final) REVISION_VALUE=$(R2_METAL_REVISION) $(openroad_run) scripts/revision_query.tcl 2>&1 \
+	REVISION_DB=$(r2_top_final) REVISION_VALUE=$(R2_METAL_REVISION) REVISION_READ=rdata $(openroad_run) scripts/revision_query.tcl 2>&1 \
 	  | tee $(revision_query_dir)/query_das_top_r2.log; \
 	exit $${PIPESTATUS[0]}
 

@@ -4,7 +4,8 @@ source flow/groups.tcl
 set_thread_count $backend_threads
 
 # the last misses of sign-off, mended on the routed top in the shift-mode
-# constraints, cell by cell as T18 named them
+# constraints, cell by cell as the layout's sign-off named them
+source $::env(ROUTED_FIX)
 read_partition_timing
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
@@ -26,12 +27,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# capacitance
-# T18 read beat_data[25]_reg/Q at 309.1 fF and fanout14470/X at 302.5 fF
-# against 300 at the slow corner, where repair on this extraction found the
-# nets and changed nothing, so both drivers take the next drive strength
+# capacitance, each driver at the next drive strength
 set resized {}
-foreach name {{beat_data\[25\]_reg} fanout14470} {
+foreach name $routed_sized_up {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no cell $name to size up"
@@ -55,11 +53,8 @@ foreach name {{beat_data\[25\]_reg} fanout14470} {
 }
 puts "routed fix: sized up [join $resized {, }]"
 
-# output ports in shift
-# T18 read scan_out[32] at -0.011 ns of hold at the fast corner, the sample
-# clock's chain after routing, where the shift stage had held 0.1 ns. this
-# session, with both corners loaded, reads it met, so the port is named
-foreach port {scan_out[32]} {
+# output ports short of hold in shift, a delay cell ahead of each
+foreach port $routed_hold_ports {
   set driver {}
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -74,7 +69,94 @@ foreach port {scan_out[32]} {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input -buffer_name routed_hold_$name -net_name routed_hold_$name
   puts "routed fix: delay cell ahead of $port"
 }
+
+# clock branches that sign-off read late: a clock buffer takes an earlier
+# net, and a clock gate gets a buffer beside it to drive its output wire. a
+# buffer that the retap leaves without a load goes
+set retapped {}
+set rewired {}
+set gate_buffers {}
+foreach {name net_name} $routed_clock_taps {
+  set inst [$block findInst $name]
+  set net [$block findNet $net_name]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "no clock buffer $name or net $net_name to retap"
+  }
+  set input [$inst findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $net
+  lappend retapped "$name from [$old getName] to $net_name"
+  dict set rewired [$net getName] $net
+  set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0} {
+    foreach iterm [$old getITerms] {
+      set driver [$iterm getInst]
+    }
+    set upstream [[$driver findITerm A] getNet]
+    dict set rewired [$upstream getName] $upstream
+    lappend retapped "[$driver getName] removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+  } else {
+    dict set rewired [$old getName] $old
+  }
+}
+foreach name $routed_gate_buffers {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set load_iterms [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads [lmap iterm $load_iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set buffer_name routed_clock_[regsub -all {[^A-Za-z0-9]+} $name _]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name $buffer_name -net_name $buffer_name
+
+  # the tool appends a number to the names, so the buffer is found as the
+  # new driver of the loads
+  set buffer {}
+  foreach iterm [[[lindex $load_iterms 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq {} || $buffer eq $gate} {
+    error "no buffer between $name and its loads"
+  }
+  lappend gate_buffers $buffer $gate
+  lappend retapped "[$buffer getName] beside $name"
+}
+if {[llength $retapped] > 0} {
+  puts "routed fix: [join $retapped {, }]"
+}
 legalize
+
+# legalization lets a new cell join the placement group of its loads, which
+# would take a gate's buffer back to them, so each joins its gate's group
+# instead and is placed beside the gate
+foreach {buffer gate} $gate_buffers {
+  if {[$buffer getGroup] ne "NULL"} {
+    [$buffer getGroup] removeInst $buffer
+  }
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] addInst $buffer
+  }
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+if {[llength $gate_buffers] > 0} {
+  detailed_placement
+}
+foreach {buffer gate} $gate_buffers {
+  lassign [$buffer getLocation] x y
+  lassign [$gate getLocation] gate_x gate_y
+  set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 20.0} {
+    error "[$buffer getName] placed [format %.1f $distance] um from its gate"
+  }
+  puts [format "routed fix: %s %.1f um from its gate" [$buffer getName] $distance]
+}
 
 # only the nets whose pins changed or moved lose their wires
 set touched {}
@@ -90,6 +172,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $rewired]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -397,3 +397,21 @@ F10, ``make flat-timing-das_top_r2`` on T20's and S16's extractions: PASS in bot
 The scan shift check (50 chains), the revision query (metal revision 0), the spare coverage and the four-state reset check of ``r2/rtl`` pass on U4's final database. The stricter antenna deck reads eight gate shapes over 200, at most 215.8, all below 220: the channel's two nets of G4 in ``u_ch0`` and two of the top's own near ``u_code``'s inputs (209.6 and 202.1), a 'tool:' row in ``signoff/pending``.
 
 Power in steady operation (W10, W11) was measured on U4's database before its open-net stage, which rerouted the one spare tie net: W10, the power check alone over W3, and W11 over W5 with every channel at W8's 22.63 mW and the static drop. ``runs/power_compare_r20.rst`` (written by ``scripts/power_compare.py`` from those windows, W8, W9 and T20) gives, like for like: top's own 18.32 mW against the target of 22.0, whole design 126.45 mW against 142, channel 27.03 mW against 30.0, and on the check's figure 17.20 and 107.72 mW, drop 0.111% at the top.
+
+U5 and T22: the bus reset mend
+------------------------------
+
+U5 builds the top again from ``r2/rtl`` of commit 08f499a, which clears every ``clk_core`` register of the top, the slave and the register file on a clock edge (Design specification, section Resets), on G4's channel views and layout, by ``make das_top_r2-final`` at four threads. Synthesis gives 20,606 cells. Routing had no overflow and no violation. On the scaled extraction the routed database read -0.768 ns of setup, the first ECO round ended at -0.390 ns and the second at +0.039 ns. The open-net stage routed the one spare tie net that extracted open, ``spare_g63_low_0``, again at the wider rule, and it then extracted whole.
+
+T22, ``signoff run signoff/das_top_r2.toml --record`` on U5, failed four checks and wrote the level's row of ``runs/signoff.csv`` with those figures:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst hold19030/A 3.142 ns (at most 2.507), _19929_/Y 3.139 ns (at most 2.507)
+   fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst fanout16792/X 314.2 fF (at most 300)
+   fail output_hold/shift/slow_1p08V_125C: -0.11119 ns (at least 0), u_fifo.g_word[6].word[28]_reg/Q to scan_out[32]; 1 of 155 endpoints miss, by 0.1112 ns in all
+   fail port_skew/func/slow_1p08V_125C/clk_core: 1.4788 ns (at most 0.5), trc_data[35]_reg/CLK at 4.616, mean 3.137; 66 of 96 port registers over
+   fail das_channel: build/signoff/das_channel_r2/report.json says PASS, but changed since: r2/rtl/das_top.sv
+   SIGNOFF FAIL das_top_r2 (not signed off): 26 passed; failed: slack, clocks, electrical, levels
+
+Setup is +0.124 ns, ``power_mw`` 73.22. The skid buffer's port registers come 1.48 ns after the mean clock arrival, as in run T1 before the tree's gated-branch step; release 2.0's tree balances its 23 gates' registers as one set (0.004 ns at the tree stage), so a late pair of skid gates can hide behind the NCOs' gates. The levels check fails because the channel's sign-off (S16) lists every file of ``r2/rtl``, ``das_top.sv`` among them, so the channel must be signed off again although its RTL is unchanged. Neither was mended here, and U5's scan, spare and antenna checks and its flat timing were not run. W8 to W11 and ``runs/power_compare_r20.rst`` are U4's and G4's, before the mend.

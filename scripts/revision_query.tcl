@@ -2,7 +2,11 @@ read_db $::env(REVISION_DB)
 set block [ord::get_db_block]
 set bits 4
 set revision_scope u_regs.u_revision.g_bit
+# the read data register, named after the net that it drives
 set read_register s_axi_rdata
+if {[info exists ::env(REVISION_READ)] && $::env(REVISION_READ) ne ""} {
+  set read_register $::env(REVISION_READ)
+}
 # the other-value tie counts as beside its partner within this distance,
 # centre to centre as x plus y: a few sites or the next row
 set beside_limit 10.0

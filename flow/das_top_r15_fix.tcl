@@ -1,0 +1,14 @@
+# T23 read beat_data[27]_reg/Q at 304.3 fF against 300 at the slow corner
+set routed_sized_up {{beat_data\[27\]_reg}}
+
+# T23 read scan_out[32] at -0.092 ns of hold in shift at the fast corner
+set routed_hold_ports {scan_out[32]}
+
+# T23 read the skid buffer's port registers 1.04 ns after the mean clock
+# arrival at the slow corner, against 0.5. the tree stage had hung both skid
+# gates on delaynet_7_clk_core, three delay stages below the leaf beside the
+# gates' trunk buffer, and the output gate drives a 238 um wire to the root
+# of its gated tree (0.92 ns at the slow corner). the trunk buffer takes that
+# leaf instead, and a buffer beside the output gate drives the wire
+set routed_clock_taps {clkbuf_gates_trunk16996 clknet_leaf_8_clk_core}
+set routed_gate_buffers {u_skid.u_gate_output.u_cell}
