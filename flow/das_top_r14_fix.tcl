@@ -10,3 +10,4 @@ set routed_hold_ports {scan_out[32]}
 
 set routed_clock_taps {}
 set routed_gate_buffers {}
+set routed_gate_delays {}

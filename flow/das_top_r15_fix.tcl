@@ -12,3 +12,9 @@ set routed_hold_ports {scan_out[32]}
 # leaf instead, and a buffer beside the output gate drives the wire
 set routed_clock_taps {clkbuf_gates_trunk16996 clknet_leaf_8_clk_core}
 set routed_gate_buffers {u_skid.u_gate_output.u_cell}
+
+# T24, on that fix, read u_skid.spill_data[44]_reg, a port register behind
+# the spill gate, 0.767 ns ahead of the mean arrival at the slow corner, since
+# the retap moved the spill gate's branch too. its gate gets a delay cell
+# ahead of its clock pin
+set routed_gate_delays {u_skid.u_gate_spill.u_cell}

@@ -70,9 +70,18 @@ foreach port $routed_hold_ports {
   puts "routed fix: delay cell ahead of $port"
 }
 
-# clock branches that sign-off read late: a clock buffer takes an earlier
-# net, and a clock gate gets a buffer beside it to drive its output wire. a
-# buffer that the retap leaves without a load goes
+# clock branches that sign-off read late or early: a clock buffer takes an
+# earlier net, a clock gate gets a buffer beside it to drive its output wire
+# or a delay cell ahead of its clock pin. a buffer that the retap leaves
+# without a load goes
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
 set retapped {}
 set rewired {}
 set gate_buffers {}
@@ -115,17 +124,26 @@ foreach name $routed_gate_buffers {
 
   # the tool appends a number to the names, so the buffer is found as the
   # new driver of the loads
-  set buffer {}
-  foreach iterm [[[lindex $load_iterms 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
+  set buffer [net_driver_inst [[lindex $load_iterms 0] getNet]]
   if {$buffer eq {} || $buffer eq $gate} {
     error "no buffer between $name and its loads"
   }
   lappend gate_buffers $buffer $gate
   lappend retapped "[$buffer getName] beside $name"
+}
+foreach name $routed_gate_delays {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  set buffer_name routed_clock_delay_[regsub -all {[^A-Za-z0-9]+} $name _]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name/CLK] -buffer_name $buffer_name -net_name $buffer_name
+  set buffer [net_driver_inst [[$gate findITerm CLK] getNet]]
+  if {$buffer eq {}} {
+    error "no delay cell ahead of $name"
+  }
+  lappend gate_buffers $buffer $gate
+  lappend retapped "[$buffer getName] ahead of $name"
 }
 if {[llength $retapped] > 0} {
   puts "routed fix: [join $retapped {, }]"
@@ -133,7 +151,7 @@ if {[llength $retapped] > 0} {
 legalize
 
 # legalization lets a new cell join the placement group of its loads, which
-# would take a gate's buffer back to them, so each joins its gate's group
+# would take a gate's buffer or delay cell to them, so each joins its gate's group
 # instead and is placed beside the gate
 foreach {buffer gate} $gate_buffers {
   if {[$buffer getGroup] ne "NULL"} {
