@@ -685,7 +685,18 @@ Release 1.4 is a new layout of the top on the release 1.2 channel. Every mask of
      - 105.75 mW, 0.115% (typical corner)
      -
 
-``make handoff`` builds release 1.4's views, with the top's views from ``build/das_top_r14`` and the channel's from ``build/das_channel_spares``, both spare lists (the top's from its spare coverage check) and the flat timing reports of the four instances. ``release.txt`` names the release.
+At commit 2662e1f, ``make handoff`` builds release 1.4's views, with the top's views from ``build/das_top_r14`` and the channel's from ``build/das_channel_spares``.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the top on the release 1.2 channel. Every mask of the top changes, while the outline, the ports, the pins and their order, the floorplan, the power grid and the channel are as in release 1.4. The integrator sees these differences:
+
+* ``ID`` reads 0x4441_5360, base-layer revision 6 and metal revision 0 (Interface specification, section Identification).
+* A write that the slave is carrying out when ``rst_axi_n`` is asserted alone is made whole or not at all, and a read of ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` or ``DROPS`` taken when ``rst_core_n`` is asserted alone returns a whole value, never a mix of old and cleared bits (Interface specification, table "A reset of one domain alone").
+* The top's ``clk_core`` logic leaves reset two ``clk_core`` edges after the core reset's synchronizer, at the same edge as the channels, and the reset table's outputs still fall at the assertion.
+
+Release 1.5's top is not yet signed off (README, section Release 1.5), so its sign-off figures, its flat timing and its hand-off views are still to come. ``make handoff`` builds them from ``build/das_top_r15`` and ``build/das_channel_spares`` once its sign-off passes.
 
 Release 2.0
 -----------

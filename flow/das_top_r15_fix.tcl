@@ -1,8 +1,11 @@
-# T23 read beat_data[27]_reg/Q at 304.3 fF against 300 at the slow corner.
-# T26, on the stage before these two buffers were sized up, read -0.001 ns of
-# setup from u_skid.spill_valid_reg to u_merge.count[4]_reg, through
-# fanout14485 (0.71 ns into 90 fF) and fanout13389 (0.61 ns into 92 fF)
-set routed_sized_up {{beat_data\[27\]_reg} fanout14485 fanout13389}
+# T23 read beat_data[27]_reg/Q at 304.3 fF against 300 at the slow corner,
+# and T28, once the stage had rerouted its nets, beat_data[28]_reg/Q at 300.9
+# fF, whose wire reads 286 fF where the next of the merge FIFO's output nets,
+# beat_data[39], reads 250 fF on the stage's extraction. T26, on the
+# stage before the two buffers were sized up, read -0.001 ns of setup from
+# u_skid.spill_valid_reg to u_merge.count[4]_reg, through fanout14485 (0.71 ns
+# into 90 fF) and fanout13389 (0.61 ns into 92 fF)
+set routed_sized_up {{beat_data\[27\]_reg} {beat_data\[28\]_reg} fanout14485 fanout13389}
 
 # T23 read scan_out[32] at -0.092 ns of hold in shift at the fast corner
 set routed_hold_ports {scan_out[32]}

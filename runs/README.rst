@@ -821,3 +821,91 @@ One row a run that decided something. Each has a short record beside this table.
      -
      -
      - das_top_r14.rst
+   * - U5
+     - das_top_r2
+     - 08f499a
+     - final database on G4's views, with the bus reset mend; open-net stage (spare_g63_low_0 routed again at the wider rule)
+     - +0.039 (scaled extraction)
+     - 
+     - flow not judged
+     - 0
+     - 0 router violations
+     - 20,606 cells synthesized
+     - das_top_r2.rst
+   * - T22
+     - das_top_r2
+     - 08f499a
+     - sign-off of U5 with ``--record``: SIGNOFF FAIL, 26 passed; slew, capacitance, scan_out[32] shift hold -0.111, port skew 1.48 ns at the skid buffer's registers, levels (S16 predates the change of r2/rtl/das_top.sv)
+     - +0.124
+     - 0
+     - -0.111 (shift)
+     - 0
+     - 0
+     - power_mw 73.22
+     - das_top_r2.rst
+   * - J1
+     - das_top_r15
+     - 08f499a
+     - final database on release 1.2's channel; open-net stage (spare_g74_low_0 moved to the high tie), then stage 6_5_fix after T23
+     - +0.082 before 6_5_fix (scaled extraction)
+     - 
+     - flow not judged
+     - 0
+     - 0 router violations
+     - 20,616 cells synthesized
+     - das_top_r15.rst
+   * - T23
+     - das_top_r15
+     - 08f499a
+     - sign-off of J1 before 6_5_fix with ``--record``: SIGNOFF FAIL, 27 passed; beat_data[27]_reg 304.3 fF, scan_out[32] shift hold -0.092, port skew 1.04 ns at the skid buffer's registers
+     - +0.149
+     - 0
+     - -0.092 (shift)
+     - 0
+     - 0
+     - power_mw 105.59
+     - das_top_r15.rst
+   * - T24
+     - das_top_r15
+     - 08f499a
+     - sign-off of J1's first 6_5_fix with ``--record``: SIGNOFF FAIL, 29 passed; port skew 0.767 ns at u_skid.spill_data[44]_reg (early)
+     - passed
+     - 0
+     - passed
+     - 0
+     - 0
+     - 
+     - das_top_r15.rst
+   * - T26
+     - das_top_r15
+     - 08f499a
+     - sign-off of the second 6_5_fix with ``--record``, stopped after timing: setup -0.001 into u_merge.count[4]_reg
+     - -0.001
+     - 0
+     - passed
+     - 0
+     - 0
+     - 
+     - das_top_r15.rst
+   * - T28
+     - das_top_r15
+     - 08f499a
+     - sign-off of the third 6_5_fix with ``--record``: SIGNOFF FAIL, 29 passed; beat_data[28]_reg 300.9 fF
+     - +0.090
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - power_mw 105.59
+     - das_top_r15.rst
+   * - T30
+     - das_top_r15
+     - 08f499a
+     - sign-off of J1's final database (fourth 6_5_fix) with ``--record``, stopped after timing, and T31 with ``--release`` likewise: setup -0.043 into trace_last_reg
+     - -0.043
+     - 0
+     - passed
+     - 0
+     - 0
+     - 
+     - das_top_r15.rst
