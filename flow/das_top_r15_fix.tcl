@@ -11,16 +11,15 @@ set routed_sized_up {{beat_data\[27\]_reg} {beat_data\[28\]_reg} fanout14485 fan
 set routed_hold_ports {scan_out[32]}
 
 # T23 read the skid buffer's port registers 1.04 ns after the mean clock
-# arrival at the slow corner, against 0.5. the tree stage had hung both skid
-# gates on delaynet_7_clk_core, three delay stages below the leaf beside the
-# gates' trunk buffer, and the output gate drives a 238 um wire to the root
-# of its gated tree (0.92 ns at the slow corner). the trunk buffer takes that
-# leaf instead, and a buffer beside the output gate drives the wire
-set routed_clock_taps {clkbuf_gates_trunk16996 clknet_leaf_8_clk_core}
+# arrival at the slow corner, against 0.5. the output gate drives a 238 um
+# wire to the root of its gated tree (0.92 ns at the slow corner), so a
+# buffer beside the gate drives the wire. T24 to T30 also moved the gates'
+# trunk buffer from delaynet_7_clk_core to the leaf beside it, which took
+# the output registers about 0.2 ns ahead of the mean, cost the path from
+# u_skid.spill_valid_reg to trace_last_reg its setup margin (-0.043 ns in
+# T30) and needed a delay cell ahead of the spill gate (T24: a spill
+# register 0.767 ns early). this version keeps the tree stage's tap, so
+# there is no retap and no delay cell
+set routed_clock_taps {}
 set routed_gate_buffers {u_skid.u_gate_output.u_cell}
-
-# T24, on that fix, read u_skid.spill_data[44]_reg, a port register behind
-# the spill gate, 0.767 ns ahead of the mean arrival at the slow corner, since
-# the retap moved the spill gate's branch too. its gate gets a delay cell
-# ahead of its clock pin
-set routed_gate_delays {u_skid.u_gate_spill.u_cell}
+set routed_gate_delays {}

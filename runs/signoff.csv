@@ -95,19 +95,19 @@ das_top_r14,synth_cells,20528
 das_top_r14,timed_endpoints,28601
 das_top_r14,wire_length_um,2.62142e+06
 das_top_r15,bench_trace_rate_hz,9765.62
-das_top_r15,cell_area_um2,683142
+das_top_r15,cell_area_um2,683145
 das_top_r15,core_area_um2,6.60601e+06
 das_top_r15,die_area_um2,6.63196e+06
 das_top_r15,excepted_endpoints,2798
 das_top_r15,exceptions,10
-das_top_r15,hold_slack_ns,0.045566
+das_top_r15,hold_slack_ns,0.052887
 das_top_r15,max_delays_ns,48.695
 das_top_r15,period_ns,8.695
-das_top_r15,power_mw,105.589
-das_top_r15,setup_slack_ns,0.089581
+das_top_r15,power_mw,105.611
+das_top_r15,setup_slack_ns,0.149461
 das_top_r15,synth_cells,20611
 das_top_r15,timed_endpoints,28603
-das_top_r15,wire_length_um,2.61978e+06
+das_top_r15,wire_length_um,2.61972e+06
 das_top_r2,bench_trace_rate_hz,9765.62
 das_top_r2,cell_area_um2,643802
 das_top_r2,core_area_um2,6.60601e+06
