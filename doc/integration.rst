@@ -696,7 +696,26 @@ Release 1.5 is a new layout of the top on the release 1.2 channel. Every mask of
 * A write that the slave is carrying out when ``rst_axi_n`` is asserted alone is made whole or not at all, and a read of ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` or ``DROPS`` taken when ``rst_core_n`` is asserted alone returns a whole value, never a mix of old and cleared bits (Interface specification, table "A reset of one domain alone").
 * The top's ``clk_core`` logic leaves reset two ``clk_core`` edges after the core reset's synchronizer, at the same edge as the channels, and the reset table's outputs still fall at the assertion.
 
-Release 1.5's top is not yet signed off (README, section Release 1.5), so its sign-off figures, its flat timing and its hand-off views are still to come. ``make handoff`` builds them from ``build/das_top_r15`` and ``build/das_channel_spares`` once its sign-off passes.
+.. list-table:: Sign-off figures of release 1.5's top
+   :header-rows: 1
+
+   * - Figure
+     - ``das_top``, release 1.5 (T33)
+     - Flat, four instances (F11)
+   * - worst setup slack, slow corner, ``func``
+     - +0.149 ns
+     - +0.149 ns, every path
+   * - worst hold slack, fast corner
+     - +0.053 ns
+     - +0.040 ns, every path
+   * - shift-mode hold, ``clk_smp`` to ``clk_core``, slow / fast
+     -
+     - +0.540 / +0.090 ns
+   * - ``power_mw`` over the whole workload, static drop at the top
+     - 105.61 mW, 0.203% (typical corner)
+     -
+
+The skid buffer's output registers, which drive ``trc_data``, ``trc_valid`` and ``trc_last``, take their clock 0.356 ns after the mean arrival of the top's ``clk_core`` port registers at the slow corner (T33), within the 0.5 ns that the signoff command's clocks check allows. At commit 5876401, ``make handoff`` builds release 1.5's views, with the top's views from ``build/das_top_r15`` and the channel's from ``build/das_channel_spares``.
 
 Release 2.0
 -----------

@@ -846,7 +846,7 @@ One row a run that decided something. Each has a short record beside this table.
    * - J1
      - das_top_r15
      - 08f499a
-     - final database on release 1.2's channel; open-net stage (spare_g74_low_0 moved to the high tie), then stage 6_5_fix after T23
+     - final database on release 1.2's channel; open-net stage (spare_g74_low_0 moved to the high tie), then stage 6_5_fix in five versions after T23 to T30 (the fifth: gate buffer, four sizings and the scan_out[32] delay cell, no retap)
      - +0.082 before 6_5_fix (scaled extraction)
      - 
      - flow not judged
@@ -901,7 +901,7 @@ One row a run that decided something. Each has a short record beside this table.
    * - T30
      - das_top_r15
      - 08f499a
-     - sign-off of J1's final database (fourth 6_5_fix) with ``--record``, stopped after timing, and T31 with ``--release`` likewise: setup -0.043 into trace_last_reg
+     - sign-off of J1's fourth 6_5_fix with ``--record``, stopped after timing, and T31 with ``--release`` likewise: setup -0.043 into trace_last_reg
      - -0.043
      - 0
      - passed
@@ -909,3 +909,58 @@ One row a run that decided something. Each has a short record beside this table.
      - 0
      - 
      - das_top_r15.rst
+   * - T32, T33
+     - das_top_r15
+     - 08f499a
+     - sign-off of J1's final database (fifth 6_5_fix) with ``--record`` (SIGNOFF PASS, 30 checks) and with ``--release`` (SIGNOFF PASS, 31 checks)
+     - +0.149
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - power_mw 105.61, drop 0.203%
+     - das_top_r15.rst
+   * - F11
+     - das_top_r15
+     - 08f499a
+     - flat timing of the four instances on T33's and S15's extractions: PASS in func and shift at the slow and fast corners; shift hold clk_smp to clk_core +0.540 / +0.090
+     - +0.149
+     - 
+     - +0.040
+     - 
+     - 
+     - 
+     - das_top_r15.rst
+   * - A9
+     - das_top_r15
+     - 08f499a
+     - the stricter antenna deck (make antenna-strict-das_top_r15) on J1's final GDS: seven gate shapes over 200, at most 201.1, the same seven as before stage 6_5_fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - das_top_r15.rst
+   * - A8
+     - das_top_r14, das_top_r2
+     - 6d512aa, 08f499a
+     - the antenna check alone (signoff 1.6d) on H2's and U5's tops, the only earlier tops in this build folder: PASS on each, the channel's inputs not checked for want of ANTENNAGATEAREA; the 'tool:' rows stand
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff/pending
+   * - W12
+     - das_channel_spares
+     - release 1.0's channel RTL (S15's database)
+     - the power check alone (signoff 1.6d) on S15's database: 19.658 mW, memories 5.372 mW, both equal to S15's; the 'tool:' row power_macro_enable_product stands
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff/pending

@@ -1,5 +1,5 @@
-Release 1.5 top (J1, T23 to T31) on release 1.2's channel (S15)
-===============================================================
+Release 1.5 top (J1, T23 to T33, F11) on release 1.2's channel (S15)
+====================================================================
 
 Release 1.5's top is a new layout of release 1.4's RTL with ``eco/bus_reset.patch`` (every ``clk_core`` register of the top, the slave and the register file cleared on a clock edge, the reset table's outputs masked by the synchronizers, and ``ID`` 0x4441_5360), built by ``make das_top_r15-final`` (``flow/r15_top.mk``) at four threads on release 1.2's channel, whose views, layout and sign-off (S15) are those of release 1.4.
 
@@ -48,17 +48,47 @@ T28, ``--record`` on the third version, passed every check but one, with the clo
 
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst beat_data[28]_reg/Q 300.9 fF (at most 300)
 
-On that stage's extraction ``beat_data[28]`` reads 286 fF of wire, the next of the merge FIFO's output nets 250 fF. The stage's fourth and last version also sizes up ``beat_data[28]_reg``. It adds two cells (a delay cell, a clock buffer, a delay cell, less the removed delay buffer), reroutes 192 nets with no violation and no antenna net, and no net of its extraction is open. On the final database the scan shift check (50 chains, 11,337 flip-flops), the spare coverage (164.3 um, 90 groups, none beyond 200 um) and the revision query (metal revision 0) pass.
+On that stage's extraction ``beat_data[28]`` reads 286 fF of wire, the next of the merge FIFO's output nets 250 fF. The stage's fourth version also sizes up ``beat_data[28]_reg``. It adds two cells (a delay cell, a clock buffer, a delay cell, less the removed delay buffer), reroutes 192 nets with no violation and no antenna net, and no net of its extraction is open. On that version's database the scan shift check, the spare coverage and the revision query passed.
 
-Sign-off and flat timing
-------------------------
-
-T30, ``--record`` on the final database, and T31, ``--release`` on it, both read one endpoint short of setup, and both were stopped after their timing checks:
+T30, ``--record`` on the fourth version, and T31, ``--release`` on it, both read one endpoint short of setup, and both were stopped after their timing checks:
 
 .. code-block:: text
 
    fail setup/func/slow_1p08V_125C: -0.042921 ns (at least 0), u_skid.spill_valid_reg/Q to trace_last_reg/D; 1 of 10444 endpoints miss, by 0.04292 ns in all
 
-Every other check that T30 reached passed (lock, design, size, structure, placement, equivalence, antenna, grid, crossings, parasitics, electrical, corners, bench, clocks, exceptions, constrained, sdc, macros, routing, coverage, power, lvs, ir). ``trace_last_reg`` sits behind the output gate, whose branch the stage brought from 1.04 ns late to about 0.2 ns ahead of the mean arrival, so every path into the skid buffer's output registers lost about 1.2 ns of setup, and the reroute of the last version took the rest. By the timing session on the stage's extraction, the buffer beside the gate alone would leave the output registers about 0.25 ns after the mean (an estimate), and without the retap the spill gate needs no delay cell, as T23 showed. The next version of the stage is therefore the gate buffer and the two capacitance and two fan-out sizings without the retap and the delay cell, which restores about 0.46 ns on this path. It was not run in this record. Release 1.5's top is not signed off, and its flat timing and hand-off views were not made.
+Every other check that T30 reached passed (lock, design, size, structure, placement, equivalence, antenna, grid, crossings, parasitics, electrical, corners, bench, clocks, exceptions, constrained, sdc, macros, routing, coverage, power, lvs, ir). ``trace_last_reg`` sits behind the output gate, whose branch the retap had brought from 1.04 ns late to about 0.2 ns ahead of the mean arrival, so every path into the skid buffer's output registers lost about 1.2 ns of setup. A timing session on the stage's extraction put the output registers about 0.25 ns after the mean with the gate buffer alone (an estimate), and T23 had shown the spill gate within the limit without the retap.
 
-The stricter antenna deck (``make antenna-strict-das_top_r15``) reads seven gate shapes over 200 on J1's final GDS, the same seven as before the stage on the routed database, all below 220: two at 201.1 (Ant.b_Metal3), three at 200.5 (Ant.b_Metal2) and two at 200.4 (Ant.b_Metal4), a 'tool:' row in ``signoff/pending``.
+The fifth and last version of the stage (``flow/das_top_r15_fix.tcl``) is therefore the gate buffer, the sizings of ``beat_data[27]_reg``, ``beat_data[28]_reg``, ``fanout14485`` and ``fanout13389`` and the delay cell ahead of ``scan_out[32]``, without the retap and without the delay cell ahead of the spill gate; ``delaybuf_7_clk_core`` stays. It adds two cells (the delay cell and the clock buffer, 4.7 um from its gate), reroutes 184 nets with no violation and no antenna net, and no net of its extraction is open. On the stage's extraction with the capacitance times 1.12 (a timing session, not sign-off), ``trace_last_reg``'s clock arrives at 3.65 ns and the path from ``u_skid.spill_valid_reg`` has +0.55 ns.
+
+Sign-off and flat timing
+------------------------
+
+T32, ``signoff run signoff/das_top_r15.toml --record`` on the final database, gave SIGNOFF PASS with 30 checks and wrote the level's rows of ``runs/signoff.csv``. T33, ``signoff run signoff/das_top_r15.toml --release``, gave SIGNOFF PASS with 31 checks, the record check among them (16 of 16 items). Both read the same figures:
+
+.. code-block:: text
+
+   pass setup/func/slow_1p08V_125C 0.14946 ns (at least 0), u_fifo.read_binary[0]_reg/Q to g_nco[3].u_nco.in_data[15]_reg/D
+   pass hold/func/fast_1p32V_m40C 0.052887 ns (at least 0), u_ch0/lag_data[15] to u_merge.in_lag_data[15]_reg/D
+   pass output_hold/shift/fast_1p32V_m40C 0.05409 ns (at least 0), u_fifo.g_word[1].word[63]_reg/Q to scan_out[33]
+   pass port_skew/func/slow_1p08V_125C/clk_core 0.35552 ns (at most 0.5), trace_valid_reg/CLK at 3.493, mean 3.137; 0 of 96 port registers over
+   pass capacitance/func/slow_1p08V_125C 0 pins over; worst beat_data[37]_reg/Q 270.4 fF (at most 300)
+   pass total 105.6 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   pass drop/VDD 0.20275 % (at most 1), 2.43 mV at routed_clock_u_skid_u_gate_output_u_cell19293 (1790.16, 1867.83)
+   pass all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   pass control 95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+   SIGNOFF PASS das_top_r15: 31 passed; not applicable: frozen, rebuilt, faults
+
+The mutant survivors are 5, 6 and 111, as in releases 1.3 and 1.4. The antenna check passes with its note that the inputs of ``das_channel`` are not checked, for want of ANTENNAGATEAREA in the channel's LEF.
+
+F11, ``make flat-timing-das_top_r15`` on T33's and S15's extractions (four sessions in 196 s), passes in both modes at both corners: every path +0.149 ns of setup at the slow corner and +0.040 ns of hold at the fast corner in ``func`` (at ``u_ch3/u_bank0.u_macro/B_DIN[4]``), +14.946 and +0.040 ns in ``shift``. A run of the same target on T32's extraction gave the same figures. Between the two clocks in shift:
+
+.. code-block:: text
+
+   shift slow: clk_smp to clk_core hold 0.540 ns at scan_out[33]
+   shift slow: clk_core to clk_smp hold 2.209 ns at u_fifo.u_sync_read_pointer.stage[0]_reg/D
+   shift fast: clk_smp to clk_core hold 0.090 ns at scan_out[33]
+   shift fast: clk_core to clk_smp hold 0.892 ns at u_fifo.u_sync_read_pointer.stage[0]_reg/D
+
+On the final database the scan shift check (50 chains, 11,337 flip-flops), the spare coverage (164.3 um, 90 groups, none beyond 200 um), the revision query (metal revision 0) and the four-state reset check of the RTL pass. ``make das_top_r15-views`` wrote the top's abstract and its three timing views, one corner a session, and ``make handoff`` built release 1.5's views from J1, S15, T33 and F11 (41 files in the manifest).
+
+A9, ``make antenna-strict-das_top_r15`` on the final GDS, reads seven gate shapes over 200 on the stricter antenna deck, the same seven as before the stage on the routed database, all below 220: two at 201.1 (Ant.b_Metal3), three at 200.5 (Ant.b_Metal2) and two at 200.4 (Ant.b_Metal4), a 'tool:' row in ``signoff/pending``.

@@ -2,7 +2,7 @@
 
 The correlation engine of a four-fiber distributed acoustic sensing interrogator, in IHP SG13G2 at 115 MHz. Each fiber delivers 8-bit I/Q at 5 MS/s. Every 512 samples, each channel correlates the last 1,024 samples against the 1,024-chip Frank code that modulates the laser (forward FFT, multiply by the conjugate code spectrum, inverse FFT) and returns a complex Rayleigh trace of 1,024 lags, 9.77 kHz per fiber. The design has two levels: the channel partition `das_channel` (two 512x16 raw buffers, two 512x32 frame banks, one shared radix-2 butterfly), hardened once and placed four times, and the top `das_top` (sample FIFO, NCO derotation, the 512x64 code-spectrum memory, trace merge, AXI4-Lite registers).
 
-Release 1.5 is in progress, and release 1.4 (commit 2662e1f) is the current release. Release 1.5 mends the top so that a reset of one domain alone never cuts a bus transfer: the AXI4-Lite slave, the register file and every `clk_core` register of the top are cleared on a clock edge, two flip-flops after their synchronizers, and the reset table's ready, valid and last outputs are masked by the synchronizers from the assertion. It is a new layout of the top on the release 1.2 channel, with `ID` 0x4441_5360. The RTL and its test are done; the layout (J1) is not yet signed off, since its last sign-off (T30) reads one endpoint 0.043 ns short of setup after the stage that mended the first sign-off's misses (section Release 1.5 below). Release 2.0, a power recovery of both levels from RTL that carries the same mends, is in progress (section Release 2.0 below). Release 1.4 (the sample FIFO's reset mend) is described in its section below, and `make signoff` at commit 2662e1f rebuilds it and its hand-off views; releases 1.0 to 1.3 (the design, the sample-overflow flag by a functional ECO, spare groups and a revision field, and a metal-only fix of the code server) are described in their sections, and `make signoff` at commit 20b9ebb rebuilds them.
+Release 1.5 (commit 5876401) is the current release. It mends the top so that a reset of one domain alone never cuts a bus transfer: the AXI4-Lite slave, the register file and every `clk_core` register of the top are cleared on a clock edge, two flip-flops after their synchronizers, and the reset table's ready, valid and last outputs are masked by the synchronizers from the assertion. It is a new layout of the top on the release 1.2 channel, with `ID` 0x4441_5360, signed off with `--release` (T33), and `make signoff` at commit 5876401 rebuilds it and its hand-off views (section Release 1.5 below). Release 2.0, a power recovery of both levels from RTL that carries the same mends, is in progress (section Release 2.0 below). Release 1.4 (commit 2662e1f, the sample FIFO's reset mend) is described in its section below, and `make signoff` at commit 2662e1f rebuilds it and its hand-off views; releases 1.0 to 1.3 (the design, the sample-overflow flag by a functional ECO, spare groups and a revision field, and a metal-only fix of the code server) are described in their sections, and `make signoff` at commit 20b9ebb rebuilds them.
 
 ![das_top of release 1.5 (J1), routed: four channel copies around the central column, u_code at its north end](runs/das_top_r15_routed.png)
 
@@ -10,27 +10,27 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the channel port
 
 ## Targets and results
 
-Release 1.5's figures come from S15 (the channel's sign-off with `--release` at commit 6921384), J1 (the top's flow) and its sign-off runs T28 (`--record`, complete, on the stage's third version, one capacitance pin over) and T30 (`--record` on the final database, stopped after its timing checks), all on this machine in one build folder that it started empty (`runs/das_top_r15.rst`). They are not signed-off figures. Release 1.4's come from S15, H2, T18 and F9 at commit e43f913 (`runs/das_top_r14.rst`); releases 1.0 to 1.3 are given in the README of commit 20b9ebb.
+Release 1.5's figures come from S15 (the channel's sign-off with `--release` at commit 6921384), J1 (the top's flow), T33 (the top's sign-off with `--release` at commit 5876401, whose figures T32 with `--record` wrote to `runs/signoff.csv`) and F11 (flat timing on T33's and S15's extractions), all on this machine in one build folder that it started empty (`runs/das_top_r15.rst`). Release 1.4's come from S15, H2, T18 and F9 at commit e43f913 (`runs/das_top_r14.rst`); releases 1.0 to 1.3 are given in the README of commit 20b9ebb.
 
 | Target | Specification | Release 1.4 | Run | Release 1.5 | Run |
 |---|---|---|---|---|---|
-| trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | T18, bench `workload` | 9,765.6 Hz | T28, bench `workload` |
+| trace rate, slowest channel | at least 9,765 Hz | 9,765.6 Hz | T18, bench `workload` | 9,765.6 Hz | T33, bench `workload` |
 | channel, setup at slow corner, 115 MHz, 5% OCV | slack not negative | +0.067 ns (release 1.2's channel) | S15 | +0.067 ns (release 1.2's channel) | S15 |
 | channel, hold at fast corner | slack not negative | +0.047 ns | S15 | +0.047 ns | S15 |
-| top, setup at slow corner | slack not negative | +0.130 ns | T18 | -0.043 ns, one endpoint (T28 on the stage's third version: +0.090 ns) | T30 |
-| top, hold at fast corner | slack not negative | +0.065 ns | T18 | +0.046 ns | T28 |
-| top, port registers against the mean clock arrival | within 0.5 ns (`clk_core`) | passed | T18 | passed, after J1's stage on the routed database (T23 read 1.04 ns) | T28, T30 |
-| shift mode, hold between `clk_smp` and `clk_core`, slow / fast | slack not negative | `clk_smp` to `clk_core` +0.615 / +0.136 ns, `clk_core` to `clk_smp` +2.091 / +0.837 ns | F9 | not run on release 1.5 | |
-| top, routing | no overflow, no violation | 0 overflow, 0 router violations, routing and drc checks pass | H2, T18 | 0 overflow, 0 router violations, routing and drc checks pass | J1, T28 |
-| flat timing, four instances, second budgets | meets in every mode and corner | every path +0.154 / +0.040 ns (`func`), +14.763 / +0.040 ns (`shift`) | F9 | not run on release 1.5 | |
+| top, setup at slow corner | slack not negative | +0.130 ns | T18 | +0.149 ns | T33 |
+| top, hold at fast corner | slack not negative | +0.065 ns | T18 | +0.053 ns | T33 |
+| top, port registers against the mean clock arrival | within 0.5 ns (`clk_core`) | passed | T18 | 0.356 ns (`trace_valid_reg`), after J1's stage on the routed database (T23 read 1.04 ns) | T33 |
+| shift mode, hold between `clk_smp` and `clk_core`, slow / fast | slack not negative | `clk_smp` to `clk_core` +0.615 / +0.136 ns, `clk_core` to `clk_smp` +2.091 / +0.837 ns | F9 | `clk_smp` to `clk_core` +0.540 / +0.090 ns, `clk_core` to `clk_smp` +2.209 / +0.892 ns | F11 |
+| top, routing | no overflow, no violation | 0 overflow, 0 router violations, routing and drc checks pass | H2, T18 | 0 overflow, 0 router violations, routing and drc checks pass | J1, T33 |
+| flat timing, four instances, second budgets | meets in every mode and corner | every path +0.154 / +0.040 ns (`func`), +14.763 / +0.040 ns (`shift`) | F9 | every path +0.149 / +0.040 ns (`func`), +14.946 / +0.040 ns (`shift`) | F11 |
 | channel cells | about 17,000 (estimate) | 17,504 at `TWIDDLE_WIDTH` 12, plus 828 spare cells | S15 | unchanged | S15 |
-| top's own cells | about 11,000 (estimate) | 20,528 synthesized, 35,194 placed at this level | H2, T18 | 20,616 synthesized | J1 |
-| whole design | about 79,000 cells, 17 SRAMs | 89,650 cells at all levels, 17 SRAMs | T18 | not counted, 17 SRAMs | |
+| top's own cells | about 11,000 (estimate) | 20,528 synthesized, 35,194 placed at this level | H2, T18 | 20,611 synthesized, 35,418 placed at this level | T33, J1 |
+| whole design | about 79,000 cells, 17 SRAMs | 89,650 cells at all levels, 17 SRAMs | T18 | 89,733 cells at all levels, 17 SRAMs | T33 |
 | channel utilization | 56% | outline fixed at RTL freeze at 56.0%, die 1266.72 x 956.34 um | S6 | unchanged | |
 | spare coverage, largest distance from a cell to a complete group | 200 um (plan) | channel 198.5 um; top 177.4 um, 90 groups | H2 | channel 198.5 um; top 164.3 um, 90 groups | J1 |
 | scan chains | each in one clock domain, about 300 flip-flops at most | top 18 own chains of at most 289, spare flip-flops on no chain | H2 scan check | 50 chains through both levels, 11,337 flip-flops, spare flip-flops on no chain | J1 scan check |
-| static drop | channel 2.0%, top 1.0% | channel 0.067%, top 0.115% (estimates: ideal supplies at every top-metal pin shape) | S15, T18 | channel 0.067%; the top's ir check passes | S15, T28, T30 |
-| sign-off | SIGNOFF PASS at every level | channel 31 checks (S15), top 31 checks (T18), SIGNOFF PASS with `--release` | S15, T18 | channel 31 checks (S15); top not signed off: T28 29 of 30 checks, T30 one setup endpoint short | S15, T28, T30 |
+| static drop | channel 2.0%, top 1.0% | channel 0.067%, top 0.115% (estimates: ideal supplies at every top-metal pin shape) | S15, T18 | channel 0.067%, top 0.203% (estimates, as for release 1.4) | S15, T33 |
+| sign-off | SIGNOFF PASS at every level | channel 31 checks (S15), top 31 checks (T18), SIGNOFF PASS with `--release` | S15, T18 | channel 31 checks (S15), top 31 checks (T33), SIGNOFF PASS with `--release` | S15, T33 |
 
 `TWIDDLE_WIDTH` is 12: at 16 bits the channel had 18,751 cells and at 12 bits 17,541 at the first synthesis (17,504 now), the nearest to the estimate. The top's own logic is about 1.8 times its estimate, mostly the four NCOs with their tables (about 8,150 cells) and the 32-entry merge FIFO with its registered ports. Cell counts leave out buffers and ties added by the back end.
 
@@ -45,21 +45,20 @@ Closed:
 - Release 1.4's change: the sample FIFO's read side takes a copy of the sample reset asserted on a `clk_core` edge, and its write side counts a drop only while its sample reset synchronizer is high (`eco/sample_reset.patch`, and in `r2/rtl`). `make sample-reset-check` passes on both RTLs, and `make sample-reset-check-bad` sees release 1.3's FIFO fail it on the read side (`sample_valid` and the pointers changing 6.695 ns after a `clk_core` edge) and on the drop (`drop` rising between `clk_smp` edges, `STATUS[12]` set for an empty FIFO), both in CI. The bench's twelve runs, the four-state reset check and the port comparison with release 2.0 pass on release 1.4's RTL.
 - Release 1.4's implementation at commit 2662e1f: the channel rebuilt from an empty build folder and signed off with `--release` (S15, release 1.2's figures), the new top (H2) signed off with `--release` (T18), flat timing of the four instances in both modes at the slow and fast corners (F9), its own checks and its hand-off views.
 - Release 1.5's change: the AXI4-Lite slave takes the same copy of the bus reset as the register file, every `clk_core` register of the top takes the core reset's copy as the channels already did inside, and the slave's ready and valid outputs, `s_axi_rdata`, `trc_valid` and `trc_last` are masked by the synchronizers (`eco/bus_reset.patch`, and in `r2/rtl`). `make bus-reset-check` passes on both RTLs, and `make bus-reset-check-bad` sees release 1.4's RTL fail it with 28 errors, `u_axi.access` changing 15.892 ns after a `clk_axi` edge with the register file out of reset, and `SAMPLE_INDEX`, `STATUS`, `TRACES`, `DROPS` and the read data changing 7.196 ns after a `clk_core` edge with the slave out of reset, both in CI. The bench's twelve runs with mutants and coverage, the four-state reset check, the sample reset check and the port comparison with release 2.0 pass on release 1.5's RTL.
-- Release 1.5's own checks on J1's final database: the scan shift check (50 chains), the revision query (metal revision 0), the spare coverage (164.3 um) and the four-state reset check of its RTL.
+- Release 1.5's implementation at commit 5876401: the new top (J1, with the fifth version of its stage on the routed database) signed off with `--release` (T33, 31 checks), flat timing of the four instances in both modes at the slow and fast corners (F11), its own checks on the final database (the scan shift check, 50 chains; the revision query, metal revision 0; the spare coverage, 164.3 um; the four-state reset check of its RTL) and its hand-off views (41 files), on release 1.2's channel (S15).
 - Release 2.0's RTL, its schedule model with the bench's sample streams, the port comparison, the channel test against the reference model, the assertion and survivor checks (all in CI), and the release 2.0 channel of run G4: SIGNOFF PASS with `--record` (S16), 22.63 mW in steady operation on the check's figure (W8).
 - Release 2.0's top before the bus reset mend (U4 on G4's views, RTL of commit 267b08d): SIGNOFF PASS with `--record` (T20, 30 checks, `power_mw` 72.71 against the goal of 92.0), flat timing of the four instances (F10), scan shift, revision query, spare coverage (180.8 um) and four-state reset check passed, and its power in steady operation within every target of the Design specification (W8 to W11, `runs/power_compare_r20.rst`).
 
 Open:
-- Release 1.5's top is not signed off. J1's last sign-off, T30 on the final database, reads `u_skid.spill_valid_reg` to `trace_last_reg` 0.043 ns short of setup at the slow corner, since the stage on the routed database that mended T23's late skid buffer branch moved the output registers' clock about 1.2 ns earlier; the next version of the stage, without the retap, is written down in `runs/das_top_r15.rst` and not run. Its `--release` run, its flat timing and its hand-off views are still to come, and `make signoff` and `make handoff` at this commit build release 1.5 and fail until then. Release 1.4 stays the current release.
 - The release record, `make signoff` on a fresh clone with an empty build folder, has not been made for releases 1.4 and 1.5 or for release 2.0. Their figures come from stage runs in one build folder that this machine started empty (C2, G4, H2, U4, J1, U5), made from the committed files, and their sign-off runs.
 - Release 2.0's top with the bus reset mend (U5) fails its sign-off (T22, `--record`): four slew and capacitance pins, `scan_out[32]` 0.111 ns short of shift-mode hold, the skid buffer's port registers 1.48 ns after the mean clock arrival (release 2.0's tree balances all its gated registers as one set), and the levels check, since the channel's sign-off S16 lists `r2/rtl/das_top.sv` among its files and must be run again (`runs/das_top_r2.rst`). `make signoff-r2` therefore fails, and `make signoff` builds release 1.5 alone. Release 2.0 is not released: its release record, its hand-off views (`make handoff` builds release 1.5's) and the review row R2-5 are still to come.
-- The stricter antenna deck (not the signoff command's check, which passes every layout) reads nets over the plan's ratio of 200, all below 220: four gate shapes in release 2.0's channel (at most 215.8, G4; G3 read 204.8), eight in release 2.0's top (the channel's two nets in `u_ch0` and two of the top's own near `u_code`, at most 215.8, U4), and four gates in release 1.4's top (three near `u_code`, at most 209.1, H2) and seven gate shapes in release 1.5's (J1, at most 201.1). They stand in `signoff/pending`; the top rows are 'tool:' rows, since the command and the flow credit a driver that joins the net only above the layer being judged.
+- The stricter antenna deck (not the signoff command's check, which passes every layout) reads nets over the plan's ratio of 200, all below 220: four gate shapes in release 2.0's channel (at most 215.8, G4; G3 read 204.8), eight in release 2.0's top (the channel's two nets in `u_ch0` and two of the top's own near `u_code`, at most 215.8, U4), and four gates in release 1.4's top (three near `u_code`, at most 209.1, H2) and seven gate shapes in release 1.5's (at most 201.1, A9 on J1's final layout). They stand in `signoff/pending`; the top rows are 'tool:' rows, since the command and the flow credit a driver that joins the net only above the layer being judged.
 - The router joins a branch of some spare tie nets only through a via that the extraction does not take as a junction, so the net extracts open although it is wired whole. The top flows' open-net stage routes such a net again at a wider rule and, if that does not serve, moves the spare flip-flops' data and scan inputs to the group's high tie (U4's net came out whole at the wider rule, H2's only after the move). The cause in the router's or the extraction's wiring was not found.
 - The sample FIFO's behaviour at a reset of one domain rests on two path-delay conditions (Design specification, section Resets): at a sample reset, the read side's synchronizer must take the reset no later than a core period after the cleared write pointer reaches the pointer synchronizer, and at a core reset, the cleared write pointer must reach the pointer synchronizer no more than a core period before the reset reaches the read side's further flip-flops. Both paths start at the pin, and no timing check bounds them.
 - With release 1.5's mend the core domain runs on for two `clk_core` edges after the assertion of `rst_core_n`, so a read of `SAMPLE_INDEX` taken then can return a count that the register took after the assertion (0x28 where it held 0x27 at the assertion, in the bus reset test), whole and never a mix. The bus reset test's limits are listed in `tests/README.rst`: `STATUS` and `DROPS` read 0 in its trials, so the read check cannot fail for them, and at zero delay no RTL mixes a write or a read, so the whole-write and read checks failed only on hand-edited copies.
 - The locked bench's `backpressure` run drives `trc_ready` at random with 60% ready and fails on any lost trace, which the Interface specification (section Least acceptance rate) no longer promises for such a sink; it passes with its fixed seed at the nominal rate.
 - The `duplicates` tool lists new repeated code: `flow/r15_top.mk` repeats the rules of `flow/r14_top.mk` with release 1.5's names, since release 1.4's file stays in the tree outside the build, and the bus reset bench repeats the port declarations of the other top-level benches. `flow/routed_fix_top.tcl` and `flow/open_nets_route.tcl` repeat the load, reroute and extraction lines of `flow/eco_top.tcl`, and the crossing rounds of `flow/shift_hold_top.tcl` repeat the shape of its port rounds. They were not merged into one procedure, because `flow/load.tcl` and `flow/groups.tcl`, where it would live, are summed by every stage of both levels.
-- The power check's memory figure weighs a frame bank by the product of its enable duties (a 'tool:' row in `signoff/pending`, tried again in S15 with signoff 1.6d, unchanged); release 2.0's like-for-like figures replace it by the kit's Liberty energies. Power figures are at the typical corner and leave out glitch power, and the whole design's steady figure takes each channel at its stated W1 power (an estimate).
+- The power check's memory figure weighs a frame bank by the product of its enable duties (a 'tool:' row in `signoff/pending`, tried again in S15 and W12 with signoff 1.6d, unchanged); release 2.0's like-for-like figures replace it by the kit's Liberty energies. Power figures are at the typical corner and leave out glitch power, and the whole design's steady figure takes each channel at its stated W1 power (an estimate).
 - Carried over from releases 1.0 to 1.3 (their rows in `signoff/pending` stay for those releases): release 1.2's top spare coverage (221.2 um), the stricter antenna deck's 'tool:' rows of the release 1.x tops, mutant 92 of the second draw (a survivor), mutant 111 (reasoned equivalent), and, in releases 1.0 to 1.4, the found-by-scratch-run case of a bus master that holds a code-window write valid into `rst_axi_n`, which a compliant AXI4 master never does (`tests/README.rst`).
 - What the bench cannot see is listed in `tests/README.rst` (section on what it cannot see), and the release 2.0 channel's control mutants reach 75.0%, with survivors listed in `tests/release2.rst`.
 
@@ -91,7 +90,7 @@ The top ECO stages of releases 1.1 to 1.3 (`flow/eco.mk`, `flow/spares_top.mk`, 
 
 ## Release 1.5
 
-Release 1.5 is in progress: its RTL, test and layout are in the tree, and its top is not yet signed off. It mends a fault of release 1.4 (review table, section Release 1.5, rows R15-1 and R15-2), found by a case worked cycle by cycle and then seen in a four-state event-driven simulation, since zero-delay simulation shows neither place:
+Release 1.5 is commit 5876401, whose top T33 signed off with `--release`. It mends a fault of release 1.4 (review table, section Release 1.5, rows R15-1 and R15-2), found by a case worked cycle by cycle and then seen in a four-state event-driven simulation, since zero-delay simulation shows neither place:
 
 - With `rst_axi_n` asserted alone in the cycle in which the slave's access strobe is high, the slave's synchronizer cleared the strobe at once while the register file, on the copy two `clk_core` edges later, still sampled it, so `SCALE`, `FREQ` or `CONTROL` could take a value never written. The slave now takes the same copy, and the write is made whole or not at all before the registers take their reset values.
 - With `rst_core_n` asserted alone in the cycle in which the slave loads a read of `SAMPLE_INDEX`, `STATUS`, `TRACES` or `DROPS`, the synchronizer cleared them at once while the slave sampled them, so the read could return a mix of old and cleared bits. Every `clk_core` register of the top now takes the core reset's copy, as the channels already did inside, so nothing that the bus reads, or that feeds it, changes between clock edges.
@@ -99,10 +98,11 @@ Release 1.5 is in progress: its RTL, test and layout are in the tree, and its to
 The slave's ready and valid outputs, `s_axi_rdata`, `trc_valid` and `trc_last` are masked by the synchronizers, so every port behaves at the assertion as the reset table gives. The mend moves most of the top's flip-flops to another reset net, so the top is laid out anew (`flow/r15_top.mk`) from release 1.4's RTL with `eco/bus_reset.patch`, on release 1.2's channel, by release 1.4's flow; `ID` reads 0x4441_5360 (base-layer revision 6). The test that fails before the mend is `make bus-reset-check-bad` (release 1.4's RTL), and `make bus-reset-check` passes on release 1.5's (`tests/README.rst`, section Bus transfers at a reset of one domain alone).
 
 - Channel: release 1.2's, as in release 1.4 (S15).
-- Top: J1 routed with no overflow and no violation, and its two ECO rounds ended at +0.082 ns on the scaled extraction. T23 (`--record`) failed three checks: `beat_data[27]_reg/Q` at 304.3 fF, `scan_out[32]` 0.092 ns short of shift-mode hold, and the skid buffer's port registers 1.04 ns after the mean clock arrival, because the output clock gate drove a 238 um wire to its gated tree itself and its trunk hung three delay stages low. Stage `6_5_fix` (`flow/das_top_r15_fix.tcl`) sized the register up, put a delay cell ahead of `scan_out[32]`, took the gates' trunk buffer to the leaf beside it and put a buffer beside the gate.
-- Sign-off: T24, T26 and T28 (`--record`) each read what the next version of the stage then mended: the spill gate's register 0.767 ns early (the retap had moved its branch too, now a delay cell ahead of that gate), `u_skid.spill_valid_reg` to `u_merge.count[4]_reg` 0.001 ns short (two fan-out buffers sized up) and `beat_data[28]_reg/Q` at 300.9 fF (sized up). T28 passed the other 29 checks, drc, lvs, power (`power_mw` 105.59) and mutants among them. T30 on the final database reads `u_skid.spill_valid_reg` to `trace_last_reg` 0.043 ns short of setup, a path into the output registers whose clock the stage had moved about 1.2 ns earlier, and it and T31 (`--release`) were stopped after their timing checks.
-- Not yet run on release 1.5: the signed-off `--release` run, flat timing of the four instances and the hand-off views.
-- Own checks on the final database: the scan shift check (50 chains, 11,337 flip-flops), the spare coverage (164.3 um, 90 groups) and the revision query (metal revision 0) pass; the stricter antenna deck reads seven gate shapes over 200 (at most 201.1, a 'tool:' row in `signoff/pending`).
+- Top: J1 routed with no overflow and no violation, and its two ECO rounds ended at +0.082 ns on the scaled extraction. T23 (`--record`) failed three checks: `beat_data[27]_reg/Q` at 304.3 fF, `scan_out[32]` 0.092 ns short of shift-mode hold, and the skid buffer's port registers 1.04 ns after the mean clock arrival, because the output clock gate drove a 238 um wire to its gated tree itself and its trunk hung three delay stages low. Stage `6_5_fix` (`flow/das_top_r15_fix.tcl`) mends them on the routed database, in five versions, each after a sign-off run. The first sized the register up, put a delay cell ahead of `scan_out[32]`, took the gates' trunk buffer to the leaf beside it and put a buffer beside the gate.
+- Sign-off: T24, T26, T28 and T30 (`--record`) each read what the next version of the stage then mended: the spill gate's register 0.767 ns early (the retap had moved its branch too; a delay cell ahead of that gate), `u_skid.spill_valid_reg` to `u_merge.count[4]_reg` 0.001 ns short (two fan-out buffers sized up), `beat_data[28]_reg/Q` at 300.9 fF (sized up) and `u_skid.spill_valid_reg` to `trace_last_reg` 0.043 ns short, a path into the output registers whose clock the retap had moved about 1.2 ns earlier. The fifth and last version keeps the tree stage's tap: the buffer beside the output gate, the four sizings and the delay cell ahead of `scan_out[32]`, with no retap and no delay cell ahead of the spill gate.
+- T32 (`--record`) and T33 (`--release`) on the final database: SIGNOFF PASS, 30 and 31 checks. Setup +0.149 ns at the slow corner and hold +0.053 ns at the fast corner in `func`, the skid buffer's output registers 0.356 ns after the mean clock arrival (at most 0.5), the largest driver load 270.4 fF, `power_mw` 105.61 (release 1.4: 105.75), static drop 0.203%, mutants 93.3% and 95.0% (survivors 5, 6 and 111, as in release 1.4).
+- F11, `make flat-timing-das_top_r15` on T33's and S15's extractions: PASS in both modes at both corners, every path +0.149 / +0.040 ns in `func`. Between `clk_smp` and `clk_core` in shift, hold is +0.540 ns at the slow corner and +0.090 ns at the fast (at `scan_out[33]`), and +2.209 and +0.892 ns in the other direction.
+- Own checks on the final database: the scan shift check (50 chains, 11,337 flip-flops), the spare coverage (164.3 um, 90 groups), the revision query (metal revision 0) and the four-state reset check pass; the stricter antenna deck reads seven gate shapes over 200, at most 201.1, the same seven as before the stage (A9, a 'tool:' row in `signoff/pending`). `make handoff` builds release 1.5's views (41 files) from J1, S15, T33 and F11.
 
 The run record is `runs/das_top_r15.rst`.
 
