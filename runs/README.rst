@@ -942,6 +942,17 @@ One row a run that decided something. Each has a short record beside this table.
      - 
      - 
      - das_top_r15.rst
+   * - R8
+     - das_channel_spares, das_top_r15
+     - 08f499a (flow of 5876401)
+     - make signoff SIGNOFF_FLAGS=--release on a fresh clone of 5876401 with an empty build folder, 2 h 16 min: SIGNOFF PASS at both levels (lock N/A in the clone's folder), own checks passed, antenna-strict-das_top_r15 open as listed; databases byte for byte C2's and J1's
+     - +0.149
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - power_mw 105.61
+     - das_top_r15.rst
    * - A8
      - das_top_r14, das_top_r2
      - 6d512aa, 08f499a

@@ -1,5 +1,5 @@
-Release 1.5 top (J1, T23 to T33, F11) on release 1.2's channel (S15)
-====================================================================
+Release 1.5 top (J1, T23 to T33, F11, R8) on release 1.2's channel (S15)
+========================================================================
 
 Release 1.5's top is a new layout of release 1.4's RTL with ``eco/bus_reset.patch`` (every ``clk_core`` register of the top, the slave and the register file cleared on a clock edge, the reset table's outputs masked by the synchronizers, and ``ID`` 0x4441_5360), built by ``make das_top_r15-final`` (``flow/r15_top.mk``) at four threads on release 1.2's channel, whose views, layout and sign-off (S15) are those of release 1.4.
 
@@ -92,3 +92,16 @@ F11, ``make flat-timing-das_top_r15`` on T33's and S15's extractions (four sessi
 On the final database the scan shift check (50 chains, 11,337 flip-flops), the spare coverage (164.3 um, 90 groups, none beyond 200 um), the revision query (metal revision 0) and the four-state reset check of the RTL pass. ``make das_top_r15-views`` wrote the top's abstract and its three timing views, one corner a session, and ``make handoff`` built release 1.5's views from J1, S15, T33 and F11 (41 files in the manifest).
 
 A9, ``make antenna-strict-das_top_r15`` on the final GDS, reads seven gate shapes over 200 on the stricter antenna deck, the same seven as before the stage on the routed database, all below 220: two at 201.1 (Ant.b_Metal3), three at 200.5 (Ant.b_Metal2) and two at 200.4 (Ant.b_Metal4), a 'tool:' row in ``signoff/pending``.
+
+Release record
+--------------
+
+R8, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 5876401 with an empty build folder, took 2 h 16 min on 15 cores (the channel to its views 17 minutes, the top to GDS 1 h 40 min while the channel's sign-off ran, the top's sign-off 16 minutes with the own checks beside it, then flat timing and the hand-off views) and ended in:
+
+.. code-block:: text
+
+   SIGNOFF PASS das_channel_spares: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS das_top_r15: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-das_top_r15
+
+The lock check had nothing to compare in the clone's folder, so it is N/A there; it passes in the working tree (S15, T33). Every figure of both levels equals the record, and the record check passes. The final databases, DEFs and netlists of ``das_channel``, ``das_channel_spares`` and ``das_top_r15`` are byte for byte those of C2 and J1 (the GDS files differ in their dates), and ``make handoff-compare`` reads R8's hand-off views against this tree's as 33 files identical and 8 differing only in time stamps.

@@ -45,12 +45,13 @@ Closed:
 - Release 1.4's change: the sample FIFO's read side takes a copy of the sample reset asserted on a `clk_core` edge, and its write side counts a drop only while its sample reset synchronizer is high (`eco/sample_reset.patch`, and in `r2/rtl`). `make sample-reset-check` passes on both RTLs, and `make sample-reset-check-bad` sees release 1.3's FIFO fail it on the read side (`sample_valid` and the pointers changing 6.695 ns after a `clk_core` edge) and on the drop (`drop` rising between `clk_smp` edges, `STATUS[12]` set for an empty FIFO), both in CI. The bench's twelve runs, the four-state reset check and the port comparison with release 2.0 pass on release 1.4's RTL.
 - Release 1.4's implementation at commit 2662e1f: the channel rebuilt from an empty build folder and signed off with `--release` (S15, release 1.2's figures), the new top (H2) signed off with `--release` (T18), flat timing of the four instances in both modes at the slow and fast corners (F9), its own checks and its hand-off views.
 - Release 1.5's change: the AXI4-Lite slave takes the same copy of the bus reset as the register file, every `clk_core` register of the top takes the core reset's copy as the channels already did inside, and the slave's ready and valid outputs, `s_axi_rdata`, `trc_valid` and `trc_last` are masked by the synchronizers (`eco/bus_reset.patch`, and in `r2/rtl`). `make bus-reset-check` passes on both RTLs, and `make bus-reset-check-bad` sees release 1.4's RTL fail it with 28 errors, `u_axi.access` changing 15.892 ns after a `clk_axi` edge with the register file out of reset, and `SAMPLE_INDEX`, `STATUS`, `TRACES`, `DROPS` and the read data changing 7.196 ns after a `clk_core` edge with the slave out of reset, both in CI. The bench's twelve runs with mutants and coverage, the four-state reset check, the sample reset check and the port comparison with release 2.0 pass on release 1.5's RTL.
+- Release 1.5's release record: R8, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 5876401 with an empty build folder, ended in `make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-das_top_r15` (section Release 1.5).
 - Release 1.5's implementation at commit 5876401: the new top (J1, with the fifth version of its stage on the routed database) signed off with `--release` (T33, 31 checks), flat timing of the four instances in both modes at the slow and fast corners (F11), its own checks on the final database (the scan shift check, 50 chains; the revision query, metal revision 0; the spare coverage, 164.3 um; the four-state reset check of its RTL) and its hand-off views (41 files), on release 1.2's channel (S15).
 - Release 2.0's RTL, its schedule model with the bench's sample streams, the port comparison, the channel test against the reference model, the assertion and survivor checks (all in CI), and the release 2.0 channel of run G4: SIGNOFF PASS with `--record` (S16), 22.63 mW in steady operation on the check's figure (W8).
 - Release 2.0's top before the bus reset mend (U4 on G4's views, RTL of commit 267b08d): SIGNOFF PASS with `--record` (T20, 30 checks, `power_mw` 72.71 against the goal of 92.0), flat timing of the four instances (F10), scan shift, revision query, spare coverage (180.8 um) and four-state reset check passed, and its power in steady operation within every target of the Design specification (W8 to W11, `runs/power_compare_r20.rst`).
 
 Open:
-- The release record, `make signoff` on a fresh clone with an empty build folder, has not been made for releases 1.4 and 1.5 or for release 2.0. Their figures come from stage runs in one build folder that this machine started empty (C2, G4, H2, U4, J1, U5), made from the committed files, and their sign-off runs.
+- The release record, `make signoff` on a fresh clone with an empty build folder, has not been made for release 1.4 or for release 2.0. Their figures come from stage runs in one build folder that this machine started empty (C2, G4, H2, U4, U5), made from the committed files, and their sign-off runs.
 - Release 2.0's top with the bus reset mend (U5) fails its sign-off (T22, `--record`): four slew and capacitance pins, `scan_out[32]` 0.111 ns short of shift-mode hold, the skid buffer's port registers 1.48 ns after the mean clock arrival (release 2.0's tree balances all its gated registers as one set), and the levels check, since the channel's sign-off S16 lists `r2/rtl/das_top.sv` among its files and must be run again (`runs/das_top_r2.rst`). `make signoff-r2` therefore fails, and `make signoff` builds release 1.5 alone. Release 2.0 is not released: its release record, its hand-off views (`make handoff` builds release 1.5's) and the review row R2-5 are still to come.
 - The stricter antenna deck (not the signoff command's check, which passes every layout) reads nets over the plan's ratio of 200, all below 220: four gate shapes in release 2.0's channel (at most 215.8, G4; G3 read 204.8), eight in release 2.0's top (the channel's two nets in `u_ch0` and two of the top's own near `u_code`, at most 215.8, U4), and four gates in release 1.4's top (three near `u_code`, at most 209.1, H2) and seven gate shapes in release 1.5's (at most 201.1, A9 on J1's final layout). They stand in `signoff/pending`; the top rows are 'tool:' rows, since the command and the flow credit a driver that joins the net only above the layer being judged.
 - The router joins a branch of some spare tie nets only through a via that the extraction does not take as a junction, so the net extracts open although it is wired whole. The top flows' open-net stage routes such a net again at a wider rule and, if that does not serve, moves the spare flip-flops' data and scan inputs to the group's high tie (U4's net came out whole at the wider rule, H2's only after the move). The cause in the router's or the extraction's wiring was not found.
@@ -103,6 +104,7 @@ The slave's ready and valid outputs, `s_axi_rdata`, `trc_valid` and `trc_last` a
 - T32 (`--record`) and T33 (`--release`) on the final database: SIGNOFF PASS, 30 and 31 checks. Setup +0.149 ns at the slow corner and hold +0.053 ns at the fast corner in `func`, the skid buffer's output registers 0.356 ns after the mean clock arrival (at most 0.5), the largest driver load 270.4 fF, `power_mw` 105.61 (release 1.4: 105.75), static drop 0.203%, mutants 93.3% and 95.0% (survivors 5, 6 and 111, as in release 1.4).
 - F11, `make flat-timing-das_top_r15` on T33's and S15's extractions: PASS in both modes at both corners, every path +0.149 / +0.040 ns in `func`. Between `clk_smp` and `clk_core` in shift, hold is +0.540 ns at the slow corner and +0.090 ns at the fast (at `scan_out[33]`), and +2.209 and +0.892 ns in the other direction.
 - Own checks on the final database: the scan shift check (50 chains, 11,337 flip-flops), the spare coverage (164.3 um, 90 groups), the revision query (metal revision 0) and the four-state reset check pass; the stricter antenna deck reads seven gate shapes over 200, at most 201.1, the same seven as before the stage (A9, a 'tool:' row in `signoff/pending`). `make handoff` builds release 1.5's views (41 files) from J1, S15, T33 and F11.
+- Release record: R8, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 5876401 with an empty build folder, took 2 h 16 min on 15 cores and ended in `make signoff: every level SIGNOFF PASS, own checks passed, open as listed in signoff/pending: antenna-strict-das_top_r15`, with SIGNOFF PASS at `das_channel_spares` (30 checks) and `das_top_r15` (30 checks) and every figure equal to the record (record check 15 of 15 and 16 of 16 items). The lock check had nothing to compare in the clone's folder (N/A), and passes in the working tree (S15, T33). Both levels' final databases, DEFs and netlists are byte for byte those of C2 and J1, and its hand-off views equal this tree's, 33 files identical and 8 differing only in the time stamps inside the GDS and SPEF files (`make handoff-compare`).
 
 The run record is `runs/das_top_r15.rst`.
 
