@@ -50,7 +50,7 @@ Each reset is active low and asserted asynchronously. Each passes a two-stage sy
    * - ``rst_core_n``
      - sample FIFO (both sides), NCO phases, sample index, channels, code server, trace merge, counters and sticky flags
      - configuration registers, code memory contents, ``clk_axi`` and ``axi_phase`` keep running in phase
-     - ``trc_valid`` falls at once and a trace in progress is never completed; ``smp_valid`` is ignored; a code-window access waits; a read of ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` or ``DROPS`` that the slave takes at the assertion returns the value before the reset or 0 (release 1.5)
+     - ``trc_valid`` falls at once and a trace in progress is never completed; ``smp_valid`` is ignored; a code-window access waits; a read of ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` or ``DROPS`` that the slave takes at the assertion returns a value that the register held between the assertion and its clear, never a mix of bits (release 1.5)
      - ``STATUS[12]`` and the whole report path on both clocks are cleared, so a report in flight is lost. No drop is counted while the write side is in reset.
    * - ``rst_axi_n``
      - AXI4-Lite slave, configuration registers (to their reset values), interrupt enables; with ``CONTROL`` at 0 no channel starts a new trace, and with ``FREQ`` at 0 the NCOs stop turning until the registers are written again

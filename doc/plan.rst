@@ -254,7 +254,7 @@ The three resets, ``rst_core_n``, ``rst_axi_n`` and ``rst_smp_n``, are active lo
 
 Asynchronous assertion alone could end a memory access inside its sampling window, or change a register between the edges at which logic outside its reset samples it. Two further flip-flops without an asynchronous clear (``das_reset_hold``) therefore follow each synchronizer and give a copy of the reset that is asserted on a clock edge. The copies reset every register of the top and the channels except the sample FIFO's write side, its side of the overflow report, the synchronizers themselves and the clock divider. The logic on a copy leaves reset two ``clk_core`` edges after its synchronizer. The AXI4-Lite slave's ready and valid outputs and ``s_axi_rdata`` are masked by the bus reset's synchronizer, and ``trc_valid`` and ``trc_last`` by the core reset's, so that they fall at the assertion as the reset table gives.
 
-No register that the bus or the register file samples, and no register that feeds one, then changes between clock edges. A write that the slave carries out as ``rst_axi_n`` is asserted alone is taken by the register file whole at a ``clk_axi`` edge, or not at all, before the copy clears the registers. A read of ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` or ``DROPS`` that the slave takes as ``rst_core_n`` is asserted alone returns the value before the reset or the cleared value. Release 1.4 and earlier gave only the memories' pins, the logic that feeds them, the ``clk_axi`` registers that ``clk_core`` logic reads and, in release 1.4, the FIFO's read side the copy, so the slave's access strobe and the core registers that the bus reads could change between the edges of their samplers.
+No register that the bus or the register file samples, and no register that feeds one, then changes between clock edges. A write that the slave carries out as ``rst_axi_n`` is asserted alone is taken by the register file whole at a ``clk_axi`` edge, or not at all, before the copy clears the registers. A read of ``SAMPLE_INDEX``, ``STATUS``, ``TRACES`` or ``DROPS`` that the slave takes as ``rst_core_n`` is asserted alone returns a value that the register held between the assertion and its clear. Release 1.4 and earlier gave only the memories' pins, the logic that feeds them, the ``clk_axi`` registers that ``clk_core`` logic reads and, in release 1.4, the FIFO's read side the copy, so the slave's access strobe and the core registers that the bus reads could change between the edges of their samplers.
 
 ``rst_smp_n``
    Synchronized on ``clk_smp`` for the FIFO's write side and, through a synchronizer of its own and the further flip-flops, on ``clk_core`` for the read side. ``rst_core_n`` reaches the write side in the same way. While either pin is low, the write pointer and the read pointer's synchronizer are held clear and ``smp_valid`` is ignored, and from the second or third rising ``clk_core`` edge after the sample reset's assertion the read pointer and the write pointer's synchronizer are held clear too. The FIFO therefore comes out of any single reset empty with equal pointers. The rest of the design is unaffected.

@@ -56,7 +56,7 @@ Open:
 - The stricter antenna deck (not the signoff command's check, which passes every layout) reads nets over the plan's ratio of 200, all below 220: four gate shapes in release 2.0's channel (at most 215.8, G4; G3 read 204.8), eight in release 2.0's top (the channel's two nets in `u_ch0` and two of the top's own near `u_code`, at most 215.8, U4), and four gates in release 1.4's top (three near `u_code`, at most 209.1, H2) and seven gate shapes in release 1.5's (at most 201.1, A9 on J1's final layout). They stand in `signoff/pending`; the top rows are 'tool:' rows, since the command and the flow credit a driver that joins the net only above the layer being judged.
 - The router joins a branch of some spare tie nets only through a via that the extraction does not take as a junction, so the net extracts open although it is wired whole. The top flows' open-net stage routes such a net again at a wider rule and, if that does not serve, moves the spare flip-flops' data and scan inputs to the group's high tie (U4's net came out whole at the wider rule, H2's only after the move). The cause in the router's or the extraction's wiring was not found.
 - The sample FIFO's behaviour at a reset of one domain rests on two path-delay conditions (Design specification, section Resets): at a sample reset, the read side's synchronizer must take the reset no later than a core period after the cleared write pointer reaches the pointer synchronizer, and at a core reset, the cleared write pointer must reach the pointer synchronizer no more than a core period before the reset reaches the read side's further flip-flops. Both paths start at the pin, and no timing check bounds them.
-- With release 1.5's mend the core domain runs on for two `clk_core` edges after the assertion of `rst_core_n`, so a read of `SAMPLE_INDEX` taken then can return a count that the register took after the assertion (0x28 where it held 0x27 at the assertion, in the bus reset test), whole and never a mix. The bus reset test's limits are listed in `tests/README.rst`: `STATUS` and `DROPS` read 0 in its trials, so the read check cannot fail for them, and at zero delay no RTL mixes a write or a read, so the whole-write and read checks failed only on hand-edited copies.
+- The bus reset test's limits are listed in `tests/README.rst`: `STATUS` and `DROPS` read 0 in its trials, so the read check cannot fail for them, and at zero delay no RTL mixes a write or a read, so the whole-write and read checks failed only on hand-edited copies.
 - The locked bench's `backpressure` run drives `trc_ready` at random with 60% ready and fails on any lost trace, which the Interface specification (section Least acceptance rate) no longer promises for such a sink; it passes with its fixed seed at the nominal rate.
 - The `duplicates` tool lists new repeated code: `flow/r15_top.mk` repeats the rules of `flow/r14_top.mk` with release 1.5's names, since release 1.4's file stays in the tree outside the build, and the bus reset bench repeats the port declarations of the other top-level benches. `flow/routed_fix_top.tcl` and `flow/open_nets_route.tcl` repeat the load, reroute and extraction lines of `flow/eco_top.tcl`, and the crossing rounds of `flow/shift_hold_top.tcl` repeat the shape of its port rounds. They were not merged into one procedure, because `flow/load.tcl` and `flow/groups.tcl`, where it would live, are summed by every stage of both levels.
 - The power check's memory figure weighs a frame bank by the product of its enable duties (a 'tool:' row in `signoff/pending`, tried again in S15 and W12 with signoff 1.6d, unchanged); release 2.0's like-for-like figures replace it by the kit's Liberty energies. Power figures are at the typical corner and leave out glitch power, and the whole design's steady figure takes each channel at its stated W1 power (an estimate).
